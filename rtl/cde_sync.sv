@@ -1,0 +1,12 @@
+// Two-stage synchronizer
+
+module cde_sync #(
+  parameter int WIDTH = 1
+) (
+  input  logic             clk,
+  input  logic             reset_n,
+  input  logic [WIDTH-1:0] d,
+  output logic [WIDTH-1:0] q
+);
+
+endmodule
