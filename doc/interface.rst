@@ -217,6 +217,11 @@ hypothesis on the result port, copies it to ``RESULT`` and sets
 ``N * T`` cycles plus an overhead of under 320 cycles. The overhead is
 derived in the plan (section *Round overhead*).
 
+A hypothesis h filters frequencies up to about ``h T / 2^16`` cycles per
+sample. Above ``h = 2^15 / T`` the chirp sweeps past the band, so keep the
+first round's hypotheses below that value and choose ``STEP`` no wider than
+the dip of the score around the expected dispersion.
+
 When every lane of a round has zero summed power, ``NO_SIGNAL`` is set for
 that search and leaves in ``RESULT`` and ``STATUS`` with its word.
 
