@@ -165,8 +165,13 @@ bit name             set by
 The checks are made in the order ``BUSY``, ``NO_BLOCK``, ``BAD_SHAPE``, and
 only the first failure is recorded. ``BAD_SHAPE`` is judged against the block
 that the search would read, so after a ``NEW_BLOCK`` swap it is the new one.
-``ARM`` is judged on its own and may be given in the same write as ``SWEEP``
-or ``SEARCH``. ``SWEEP`` and ``SEARCH`` together set ``BUSY``.
+``ARM`` is checked for ``BUSY`` and then ``BAD_LENGTH`` on its own, and its
+error is recorded besides any error of a ``SWEEP`` or ``SEARCH`` in the same
+write. When ``ARM`` comes in the same write as ``SWEEP`` or ``SEARCH`` with
+``NEW_BLOCK``, the swap is made first, so the waiting block becomes the read
+bank and the capture is armed into the other bank. ``NEW_BLOCK`` without
+``SWEEP`` or ``SEARCH`` has no effect. ``SWEEP`` and ``SEARCH`` together set
+``BUSY``.
 
 Table windows
 -------------
@@ -270,7 +275,8 @@ synchronizer. Each must be held low for at least 15 ns, which is three
 domain to see the reset through its two-stage synchronizer and for every gated
 unit to see two edges of its synchronous reset.
 
-While ``rst_n`` is low and for two ``clk`` edges after it rises:
+From the first ``clk`` edge after ``rst_n`` falls until two ``clk`` edges
+after it rises:
 
 - beats on the snapshot port are ignored, and ``res_valid`` is low;
 - every register of the ``clk`` domain returns to its reset value, an armed
@@ -279,9 +285,14 @@ While ``rst_n`` is low and for two ``clk`` edges after it rises:
   contents, but nothing reads them before they are written again;
 - the APB bridge sets ``BRIDGE.CORE_RESET`` and ``CORE_IN_RESET``; an access
   that the ``clk`` domain has not yet acknowledged ends with ``apb_pslverr``
-  and no effect, one that it has acknowledged ends with OKAY and its read
-  data, and every new access but one to ``BRIDGE`` ends at once with
-  ``apb_pslverr`` and no effect.
+  and no effect, and one that it has acknowledged ends with OKAY and its
+  read data.
+
+``CORE_IN_RESET`` rises two to three ``pclk`` cycles after ``rst_n`` falls.
+An access that starts before then ends with ``apb_pslverr`` and no effect, or
+with OKAY if the ``clk`` domain acknowledged it before the reset. An access
+that starts later, except one to ``BRIDGE``, ends at once with
+``apb_pslverr`` and no effect.
 
 ``CORE_IN_RESET`` falls two to four ``pclk`` cycles after ``rst_n`` rises. An
 access that starts in that window may end either way: with ``apb_pslverr`` and
@@ -290,7 +301,8 @@ served. After its reset the ``clk`` domain waits until an open request from
 the bridge has ended before it serves another, so no access is performed
 twice.
 
-While ``presetn`` is low and for two ``pclk`` edges after it rises:
+From the first ``pclk`` edge after ``presetn`` falls until two ``pclk``
+edges after it rises:
 
 - ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` are low, and an
   access that starts in that time waits until the bridge leaves reset and is

@@ -7,4 +7,21 @@ module cde_reset_sync (
   output logic reset_n_out
 );
 
+  logic stage1;
+  logic stage2;
+
+  // assert at once, release through both stages
+  always_ff @(posedge clk or negedge reset_n_in) begin
+    if (!reset_n_in) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // bypass in test mode so that scan controls the reset
+  assign reset_n_out = test_mode ? reset_n_in : stage2;
+
 endmodule
