@@ -1,7 +1,7 @@
 // Willet-CDE top level
 
 module cde #(
-  parameter int LANES = 8
+  parameter int LANES = 10
 ) (
   input  logic        clk,
   input  logic        rst_n,
