@@ -68,8 +68,9 @@ The word is accepted at the first rising edge of ``clk`` at which both
 ``res_valid`` and ``res_ready`` are high, and ``res_valid`` falls after that
 edge. ``res_data`` does not change while ``res_valid`` is high. When a search
 ends while an earlier word still waits for ``res_ready``, the new word is held
-back, and the search stays busy until the earlier word has been accepted. The
-new word then appears in the next cycle, so no result is lost or overwritten.
+back, and the search stays busy until the earlier word has been accepted. ``res_valid``
+is then low for exactly one cycle, and the new word is presented from the
+next rising edge, so no result is lost or overwritten.
 
 APB port
 --------
