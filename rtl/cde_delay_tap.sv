@@ -17,37 +17,110 @@ module cde_delay_tap (
 );
 
   // Each Booth row keeps an inverted sign bit, which adds 2^8 at the row's
-  // weight, 256 * (1 + 4 + 16 + 64) for the four rows of one product. A pair
-  // of samples has four products in each component.
-  localparam logic [17:0] PRODUCT_OFFSET = 18'(256 * 85);
-  localparam logic [17:0] PAIR_OFFSET = 4 * PRODUCT_OFFSET;
-  localparam int          FLUSH_BEATS = 8;
+  // weight, 256 * (1 + 4 + 16 + 64) for the four rows of one product. The
+  // rows of a sample pair sum to its four products plus PAIR_OFFSET, which
+  // is never negative and below 2^18, so the pair can leave the product
+  // stage in carry-save form and be extended with zeros.
+  localparam logic [27:0] PAIR_OFFSET = 28'(4 * 256 * 85);
+  localparam logic [27:0] WORD_OFFSET = 2 * PAIR_OFFSET;
 
-  // Radix-4 Booth rows of x times c, negated on request, plus PRODUCT_OFFSET
-  function automatic logic [17:0] booth_rows(
-    input logic [7:0] x,
-    input logic [7:0] c,
-    input logic       negative
+  // Radix-4 Booth digits of a sample component: one, two and sign per digit
+  function automatic logic [11:0] booth_digits(input logic [7:0] value);
+    logic [8:0] bits;
+    logic [3:0] one;
+    logic [3:0] two;
+    logic [3:0] flip;
+
+    bits = {value, 1'b0};
+    for (int j = 0; j < 4; j++) begin
+      one[j] = bits[2*j+1] ^ bits[2*j];
+      two[j] = (bits[2*j+2] & ~bits[2*j+1] & ~bits[2*j]) | (~bits[2*j+2] & bits[2*j+1] & bits[2*j]);
+      flip[j] = bits[2*j+2];
+    end
+    booth_digits = {flip, two, one};
+  endfunction
+
+  // Sign bits of one product, placed at the weights of its rows
+  function automatic logic [8:0] booth_flips(input logic [11:0] digits, input logic negate);
+    booth_flips = '0;
+    for (int j = 0; j < 4; j++) begin
+      booth_flips[2*j] = digits[8+j] ^ negate;
+    end
+  endfunction
+
+  // Booth row j of x, sign bit inverted, without its sign correction
+  function automatic logic [17:0] booth_row(
+    input logic [7:0]  x,
+    input logic [11:0] digits,
+    input logic        negate,
+    input int          j
   );
-    logic [8:0] digits;
     logic [8:0] single;
     logic [8:0] double;
     logic [8:0] row;
-    logic       one;
-    logic       two;
-    logic       flip;
 
-    digits = {c, 1'b0};
     single = {x[7], x};
     double = {x, 1'b0};
-    booth_rows = '0;
-    for (int j = 0; j < 4; j++) begin
-      one = digits[2*j+1] ^ digits[2*j];
-      two = (digits[2*j+2] & ~digits[2*j+1] & ~digits[2*j]) | (~digits[2*j+2] & digits[2*j+1] & digits[2*j]);
-      flip = digits[2*j+2] ^ negative;
-      row = (({9{one}} & single) | ({9{two}} & double)) ^ {9{flip}};
-      booth_rows = booth_rows + (18'({~row[8], row[7:0]}) << (2 * j)) + (18'(flip) << (2 * j));
+    row = (({9{digits[j]}} & single) | ({9{digits[4+j]}} & double)) ^ {9{digits[8+j] ^ negate}};
+    booth_row = 18'({~row[8], row[7:0]}) << (2 * j);
+  endfunction
+
+  // Rows of one pair's real or imaginary part. For the earlier sample a and
+  // the later sample b, the real part is ai bi + aq bq and the imaginary part
+  // aq bi - ai bq.
+  function automatic logic [16:0][17:0] pair_rows(
+    input logic [31:0] later,
+    input logic [23:0] earlier_real,
+    input logic [23:0] earlier_imag,
+    input logic [8:0]  flips,
+    input logic        imaginary
+  );
+    for (int s = 0; s < 2; s++) begin
+      for (int j = 0; j < 4; j++) begin
+        if (imaginary) begin
+          pair_rows[8*s+j] = booth_row(later[16*s +: 8], earlier_imag[12*s +: 12], 1'b0, j);
+          pair_rows[8*s+4+j] = booth_row(later[16*s+8 +: 8], earlier_real[12*s +: 12], 1'b1, j);
+        end else begin
+          pair_rows[8*s+j] = booth_row(later[16*s +: 8], earlier_real[12*s +: 12], 1'b0, j);
+          pair_rows[8*s+4+j] = booth_row(later[16*s+8 +: 8], earlier_imag[12*s +: 12], 1'b0, j);
+        end
+      end
     end
+    pair_rows[16] = 18'(flips);
+  endfunction
+
+  // One 3:2 level on three rows
+  function automatic logic [35:0] compress(input logic [17:0] a, input logic [17:0] b, input logic [17:0] c);
+    compress = {((a & b) | (a & c) | (b & c)) << 1, a ^ b ^ c};
+  endfunction
+
+  // Reduce seventeen rows to two in six 3:2 levels
+  function automatic logic [35:0] reduce_rows(input logic [16:0][17:0] rows);
+    logic [11:0][17:0] level1;
+    logic [7:0][17:0]  level2;
+    logic [5:0][17:0]  level3;
+    logic [3:0][17:0]  level4;
+    logic [2:0][17:0]  level5;
+
+    for (int g = 0; g < 5; g++) begin
+      {level1[2*g+1], level1[2*g]} = compress(rows[3*g], rows[3*g+1], rows[3*g+2]);
+    end
+    level1[10] = rows[15];
+    level1[11] = rows[16];
+    for (int g = 0; g < 4; g++) begin
+      {level2[2*g+1], level2[2*g]} = compress(level1[3*g], level1[3*g+1], level1[3*g+2]);
+    end
+    for (int g = 0; g < 2; g++) begin
+      {level3[2*g+1], level3[2*g]} = compress(level2[3*g], level2[3*g+1], level2[3*g+2]);
+    end
+    level3[4] = level2[6];
+    level3[5] = level2[7];
+    for (int g = 0; g < 2; g++) begin
+      {level4[2*g+1], level4[2*g]} = compress(level3[3*g], level3[3*g+1], level3[3*g+2]);
+    end
+    {level5[1], level5[0]} = compress(level4[0], level4[1], level4[2]);
+    level5[2] = level4[3];
+    reduce_rows = compress(level5[0], level5[1], level5[2]);
   endfunction
 
   // Saturate a pass sum to 23 bits
@@ -88,19 +161,21 @@ module cde_delay_tap (
     .gclk        (gclk)
   );
 
-  // Read requests. Every pass reads the block in order and then sends
-  // FLUSH_BEATS zero words, which pushes the block's last word through the
-  // window and makes every product with n + k >= L zero.
+  // Read requests. Pass k reads the block in order and then sends k / 4 + 1
+  // zero words, which push the block's last word through the delay line and
+  // make every product with n + k >= L zero.
   logic        issuing;
   logic [9:0]  beat;
   logic        beat_real;
   logic        beat_last;
   logic [4:0]  pass_index;
+  logic [5:0]  spacing;
   logic [9:0]  next_beat;
   logic [10:0] last_beat;
 
+  assign spacing = {1'b0, pass_index} + 6'd1;
   assign next_beat = beat + 10'd1;
-  assign last_beat = {1'b0, block_len} + 11'(FLUSH_BEATS - 1);
+  assign last_beat = {1'b0, block_len} + 11'(spacing[5:2]);
   assign rd_valid = issuing & beat_real;
   assign rd_word = beat[8:0];
 
@@ -138,6 +213,7 @@ module cde_delay_tap (
   logic [1:0] real_delay;
   logic [1:0] last_delay;
   logic [1:0] head_delay;
+  logic [5:0] spacing_delay [2];
 
   always_ff @(posedge gclk) begin
     if (!core_reset_n) begin
@@ -151,53 +227,109 @@ module cde_delay_tap (
     end
   end
 
-  // Window of ten words, newest at the top. Word 0 is the previous cycle's
-  // word 1, so the products read it a cycle after the spacing select.
-  logic [63:0]  window [10];
-  logic [639:0] window_bits;
-  logic [9:1]   window_real;
-  logic         window_last;
-  logic [4:0]   select_index;
+  always_ff @(posedge gclk) begin
+    spacing_delay[0] <= spacing;
+    spacing_delay[1] <= spacing_delay[0];
+  end
+
+  // set up the delay line when a pass's first word arrives
+  logic [8:1] insert_above;
+  logic [1:0] lane_offset;
 
   always_ff @(posedge gclk) begin
-    window[9] <= real_delay[1] ? word : '0;
-    for (int i = 0; i < 9; i++) begin
-      window[i] <= window[i+1];
+    if (head_delay[1]) begin
+      for (int i = 1; i <= 8; i++) begin
+        insert_above[i] <= i > spacing_delay[1][5:2];
+      end
+      lane_offset <= spacing_delay[1][1:0];
     end
+  end
+
+  // arriving word and the one before it
+  logic [63:0] newest;
+  logic [63:0] previous;
+  logic        newest_real;
+  logic        newest_last;
+
+  always_ff @(posedge gclk) begin
+    newest <= real_delay[1] ? word : '0;
+    previous <= newest;
   end
 
   always_ff @(posedge gclk) begin
     if (!core_reset_n) begin
-      window_real <= '0;
-      window_last <= 1'b0;
+      newest_real <= 1'b0;
+      newest_last <= 1'b0;
     end else begin
-      window_real <= {real_delay[1], window_real[9:2]};
-      window_last <= last_delay[1];
+      newest_real <= real_delay[1];
+      newest_last <= last_delay[1];
     end
   end
 
-  // The request side is two beats into the same pass when its first word
-  // arrives, so the pass index is still that of the arriving word.
+  // Delay line for the earlier sample of each pair. A word enters at stage
+  // k / 4 + 1, so it leaves stage 1 while the words k later are newest and
+  // previous. Stages above the entry point copy the newest word, which is a
+  // flush word whenever the entry point moves up.
+  logic [63:0] delay_word [1:9];
+  logic [9:1]  delay_real;
+
   always_ff @(posedge gclk) begin
-    if (head_delay[1]) begin
-      select_index <= pass_index;
+    delay_word[9] <= newest;
+    for (int i = 1; i <= 8; i++) begin
+      delay_word[i] <= insert_above[i] ? newest : delay_word[i+1];
     end
   end
 
-  always_comb begin
-    for (int i = 0; i < 10; i++) begin
-      window_bits[64*i +: 64] = window[i];
+  always_ff @(posedge gclk) begin
+    if (!core_reset_n || start) begin
+      delay_real <= '0;
+    end else begin
+      delay_real[9] <= newest_real;
+      for (int i = 1; i <= 8; i++) begin
+        delay_real[i] <= insert_above[i] ? newest_real : delay_real[i+1];
+      end
     end
   end
 
-  // select the four samples k later
-  logic [15:0] far [4];
-  logic        select_valid;
-  logic        select_last;
+  // select the later samples and encode the earlier ones
+  logic [127:0] recent;
+  logic [11:0]  encoded_real [4];
+  logic [11:0]  encoded_imag [4];
+  logic [15:0]  later [4];
+  logic [11:0]  digits_real [4];
+  logic [11:0]  digits_imag [4];
+  logic [8:0]   flips_real [2];
+  logic [8:0]   flips_imag [2];
+  logic         select_valid;
+  logic         select_last;
+
+  assign recent = {newest, previous};
+
+  for (genvar j = 0; j < 4; j++) begin : g_encode
+    assign encoded_real[j] = booth_digits(delay_word[1][16*j +: 8]);
+    assign encoded_imag[j] = booth_digits(delay_word[1][16*j+8 +: 8]);
+  end
 
   always_ff @(posedge gclk) begin
     for (int j = 0; j < 4; j++) begin
-      far[j] <= window_bits[16 * (5 + j + 32'(select_index)) +: 16];
+      later[j] <= recent[16 * (j + 32'(lane_offset)) +: 16];
+      digits_real[j] <= encoded_real[j];
+      digits_imag[j] <= encoded_imag[j];
+    end
+  end
+
+  // Precompute the sign corrections of each pair, so that the product stage
+  // adds one row for them instead of sixteen bits.
+  always_ff @(posedge gclk) begin
+    for (int p = 0; p < 2; p++) begin
+      flips_real[p] <= booth_flips(encoded_real[2*p], 1'b0)
+                     + booth_flips(encoded_imag[2*p], 1'b0)
+                     + booth_flips(encoded_real[2*p+1], 1'b0)
+                     + booth_flips(encoded_imag[2*p+1], 1'b0);
+      flips_imag[p] <= booth_flips(encoded_imag[2*p], 1'b0)
+                     + booth_flips(encoded_real[2*p], 1'b1)
+                     + booth_flips(encoded_imag[2*p+1], 1'b0)
+                     + booth_flips(encoded_real[2*p+1], 1'b1);
     end
   end
 
@@ -206,41 +338,28 @@ module cde_delay_tap (
       select_valid <= 1'b0;
       select_last <= 1'b0;
     end else begin
-      select_valid <= window_real[1];
-      select_last <= window_last;
+      select_valid <= delay_real[1];
+      select_last <= newest_last;
     end
   end
 
-  // products of two sample pairs
-  logic [17:0] real_low;
-  logic [17:0] real_high;
-  logic [17:0] imag_low;
-  logic [17:0] imag_high;
-  logic [17:0] real_pair [2];
-  logic [17:0] imag_pair [2];
+  // products of two sample pairs in carry-save form
+  logic [35:0] real_pair [2];
+  logic [35:0] imag_pair [2];
   logic        product_valid;
   logic        product_last;
 
-  always_comb begin
-    for (int p = 0; p < 2; p++) begin
-      real_pair[p] = - PAIR_OFFSET;
-      imag_pair[p] = - PAIR_OFFSET;
-      for (int j = 2 * p; j < 2 * p + 2; j++) begin
-        real_pair[p] = real_pair[p]
-                     + booth_rows(far[j][7:0], window[0][16*j +: 8], 1'b0)
-                     + booth_rows(far[j][15:8], window[0][16*j+8 +: 8], 1'b0);
-        imag_pair[p] = imag_pair[p]
-                     + booth_rows(far[j][7:0], window[0][16*j+8 +: 8], 1'b0)
-                     + booth_rows(far[j][15:8], window[0][16*j +: 8], 1'b1);
-      end
-    end
-  end
-
   always_ff @(posedge gclk) begin
-    real_low <= real_pair[0];
-    real_high <= real_pair[1];
-    imag_low <= imag_pair[0];
-    imag_high <= imag_pair[1];
+    for (int p = 0; p < 2; p++) begin
+      real_pair[p] <= reduce_rows(pair_rows({later[2*p+1], later[2*p]},
+                                            {digits_real[2*p+1], digits_real[2*p]},
+                                            {digits_imag[2*p+1], digits_imag[2*p]},
+                                            flips_real[p], 1'b0));
+      imag_pair[p] <= reduce_rows(pair_rows({later[2*p+1], later[2*p]},
+                                            {digits_real[2*p+1], digits_real[2*p]},
+                                            {digits_imag[2*p+1], digits_imag[2*p]},
+                                            flips_imag[p], 1'b1));
+    end
   end
 
   always_ff @(posedge gclk) begin
@@ -263,8 +382,14 @@ module cde_delay_tap (
       real_total <= '0;
       imag_total <= '0;
     end else if (product_valid) begin
-      real_total <= real_total + 28'(signed'(real_low)) + 28'(signed'(real_high));
-      imag_total <= imag_total + 28'(signed'(imag_low)) + 28'(signed'(imag_high));
+      real_total <= real_total
+                  + 28'(real_pair[0][17:0]) + 28'(real_pair[0][35:18])
+                  + 28'(real_pair[1][17:0]) + 28'(real_pair[1][35:18])
+                  - WORD_OFFSET;
+      imag_total <= imag_total
+                  + 28'(imag_pair[0][17:0]) + 28'(imag_pair[0][35:18])
+                  + 28'(imag_pair[1][17:0]) + 28'(imag_pair[1][35:18])
+                  - WORD_OFFSET;
     end
   end
 

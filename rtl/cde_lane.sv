@@ -63,7 +63,7 @@ module cde_lane (
     end
   endfunction
 
-  // Round to 10 bits and return the magnitude in ones' complement
+  // Round to 10 bits, giving the sign and the ones' complement magnitude
   function automatic logic [9:0] round_magnitude(input logic [22:0] value);
     logic [22:0] biased;
     logic [12:0] rounded;
@@ -205,6 +205,10 @@ module cde_lane (
   // each restart clone 32 sinks instead of 16.
   logic [15:0] phase;
   logic [15:0] delta_offset;
+
+  // The masked vectors keep their names, so that synthesis can map the mask
+  // gates on their own. Folded into the adders, a mask reaches two or three
+  // gates a bit and breaks the clone fanout limit.
   (* keep *) logic [15:0] phase_kept;
   (* keep *) logic [15:0] delta_kept;
 
@@ -249,7 +253,7 @@ module cde_lane (
     x_imag <= sample_q;
   end
 
-  // fused complex multiply-accumulate
+  // fused complex multiply-accumulate, masks kept as above
   logic [22:0] acc_real;
   logic [22:0] acc_imag;
   (* keep *) logic [22:0] acc_real_kept;
