@@ -1,0 +1,158 @@
+# Willet-CDE flow settings
+
+set design cde
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set lef_dir $platform/lef
+set out build/flow
+if {[info exists ::env(FLOW_OUT)]} {
+  set out $::env(FLOW_OUT)
+}
+set threads 8
+if {[info exists ::env(THREADS)]} {
+  set threads $::env(THREADS)
+}
+
+# Libraries
+# LVT comes first, so flops, ties and the clock tree are LVT.
+set vts {LVT RVT SLVT}
+set vt_tags {LVT L RVT R SLVT SL}
+proc corner_libs {corner} {
+  global lib_dir vts
+  set files {}
+  foreach vt $vts {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+      lappend files $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$date.lib.gz
+    }
+    lappend files $lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+  }
+  return $files
+}
+set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
+set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+
+# Macros
+set sram_masters {fakeram_256x64 fakeram_32x46 fakeram7_128x64}
+set sram_libs {}
+set sram_lefs {}
+foreach master $sram_masters {
+  lappend sram_libs $lib_dir/$master.lib
+  lappend sram_lefs $lef_dir/$master.lef
+}
+
+# Physical views
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach tag {L R SL} {
+  lappend cell_lefs $lef_dir/asap7sc7p5t_28_${tag}_1x_220121a.lef
+}
+
+# Cells kept out of mapping and repair
+# DFFHQx4 has no scan twin, and the xp and x1p cells are weak and hard to reach.
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DHL* DLL*}
+
+# Synthesis
+set abc_delay_target 700
+
+# Floorplan
+set core_utilization 0.54
+# A frozen outline is given as width and height in um, else it is derived from synthesis
+set core_size {}
+set core_aspect 1.5
+set core_margin 1.08
+set bank_channel 12.0
+set macro_halo 1.08
+set site asap7sc7p5t
+set row_height 0.27
+set site_width 0.054
+
+# Power grid
+set m5_pitch 10.8
+set sram_m5_pitch 4.32
+set mesh_pitch 20.0
+
+# Scan
+set core_chains 14
+set apb_chains 2
+set scan_band 10.8
+set first_stage {\.stage1[^[:alnum:]_]}
+
+# Taps
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Placement
+set place_density 0.65
+set max_utilization 75
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set pin_hor_layer M4
+set pin_ver_layer M5
+
+# Read the design into OpenROAD
+# The kit's SIMPLE libraries carry timing groups on output pins, which OpenSTA reports and skips.
+proc read_views {} {
+  global tech_lef cell_lefs sram_lefs slow_libs sram_libs threads
+  set_thread_count $threads
+  suppress_message STA 1212
+  read_lef $tech_lef
+  foreach lef [concat $cell_lefs $sram_lefs] {
+    read_lef $lef
+  }
+  foreach lib [concat $slow_libs $sram_libs] {
+    read_liberty [mended $lib]
+  }
+}
+
+# Mend the clock gates' falling arc in a run-time copy of the flop libraries
+# Its condition disables the default arc, so a gate that scan_en holds open would pass
+# no rising edge and leave its registers unclocked in shift mode.
+proc mended {lib} {
+  global out
+  if {![string match *_SEQ_* $lib]} {
+    return $lib
+  }
+  set copy $out/lib/[file tail $lib]
+  if {![file exists $copy] || [file mtime $copy] < [file mtime $lib]} {
+    file mkdir $out/lib
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set count [regsub -all {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";} $text {\1} text]
+    if {$count == 0} {
+      error "no clock gate arc to mend in $lib"
+    }
+    set file [open $copy.tmp w]
+    puts -nonewline $file $text
+    close $file
+    file rename -force $copy.tmp $copy
+  }
+  return $copy
+}
+
+# Read a mode's SDC and fail on any message about it
+proc read_constraints {mode} {
+  global platform
+  set sdc constraints/$mode.sdc
+  utl::teeStringBegin
+  read_sdc $sdc
+  set messages [utl::teeStringEnd]
+  if {[regexp {\[(WARNING|ERROR) STA-\d+\]} $messages]} {
+    error "$sdc does not read cleanly"
+  }
+  source $platform/setRC.tcl
+}
+
+proc load_stage {stage} {
+  global out
+  read_views
+  read_db $out/$stage.odb
+  read_constraints func
+}
+
+proc save_stage {stage} {
+  global out
+  write_db $out/$stage.odb
+  puts "Saved $out/$stage.odb"
+}

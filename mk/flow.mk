@@ -1,0 +1,99 @@
+# Synthesis and placement
+
+FLOW := $(BUILD)/flow
+SUMS := $(FLOW)/sums
+OPENROAD := openroad -exit -no_init -threads $(THREADS)
+export THREADS
+export FLOW_OUT := $(FLOW)
+
+FLOW_RTL := $(sort $(wildcard rtl/*.sv))
+FLOW_COMMON := flow/settings.tcl
+FLOW_SDC := constraints/func.sdc constraints/shift.sdc
+
+# Content stamps
+# A stage depends on the checksums of its inputs, which change only with their
+# content, so a rewritten but equal file does not rerun the stages after it.
+sums = $(patsubst %,$(SUMS)/%.md5,$(1))
+
+$(SUMS)/%.md5: %
+	@mkdir -p $(dir $@)
+	@md5sum $< > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PRECIOUS: $(SUMS)/%.md5
+
+# Run one OpenROAD stage and keep its log
+define run_stage
+	@echo "flow: $(1)"
+	@mkdir -p $(FLOW)
+	@$(OPENROAD) flow/$(1).tcl > $(FLOW)/$(1).log 2>&1 || { tail -30 $(FLOW)/$(1).log; echo "flow: $(1) failed"; exit 1; }
+endef
+
+# Hold a stage's database to both modes' constraints
+define check_constraints
+	@echo "flow: constraints of $(1)"
+	@STAGE=$(1) $(OPENROAD) flow/constraints.tcl > $(FLOW)/$(1).constraints.log 2>&1 || { grep -E "FAIL|Unconstrained|Error|does not read" $(FLOW)/$(1).constraints.log | head -40; echo "flow: constraints of $(1) failed"; exit 1; }
+endef
+
+$(FLOW)/synth.v: $(call sums,$(FLOW_RTL) flow/synth.tcl $(FLOW_COMMON))
+	@echo "flow: synthesis"
+	@mkdir -p $(FLOW)
+	@yosys -c flow/synth.tcl -l $(FLOW)/synth.log > /dev/null 2>&1 || { tail -30 $(FLOW)/synth.log; echo "flow: synthesis failed"; exit 1; }
+	@grep -E "^ +[0-9]+ .* cells$$|Chip area" $(FLOW)/synth_stat.txt | head -2
+
+$(FLOW)/floorplan.odb: $(call sums,$(FLOW)/synth.v flow/floorplan.tcl flow/constraints.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call run_stage,floorplan)
+	@grep -E "^Standard cell area|^Core |^Outline" $(FLOW)/floorplan.log
+	$(call check_constraints,floorplan)
+
+$(FLOW)/pdn.odb: $(call sums,$(FLOW)/floorplan.odb flow/pdn.tcl $(FLOW_COMMON))
+	$(call run_stage,pdn)
+
+$(FLOW)/scan_replace.odb: $(call sums,$(FLOW)/pdn.odb flow/scan_replace.tcl $(FLOW_COMMON))
+	$(call run_stage,scan_replace)
+	@grep -E "^Scan flops|^Flops left" $(FLOW)/scan_replace.log
+
+$(FLOW)/tapcell.odb: $(call sums,$(FLOW)/scan_replace.odb flow/tapcell.tcl $(FLOW_COMMON))
+	$(call run_stage,tapcell)
+
+$(FLOW)/pins.odb: $(call sums,$(FLOW)/tapcell.odb flow/pins.tcl $(FLOW_COMMON))
+	$(call run_stage,pins)
+
+$(FLOW)/global_place.odb: $(call sums,$(FLOW)/pins.odb flow/global_place.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,global_place)
+
+$(FLOW)/scan_stitch.odb: $(call sums,$(FLOW)/global_place.odb flow/scan_stitch.tcl flow/constraints.tcl $(FLOW_COMMON) $(FLOW_SDC))
+	$(call run_stage,scan_stitch)
+	$(call check_constraints,scan_stitch)
+
+$(FLOW)/detail_place.odb: $(call sums,$(FLOW)/scan_stitch.odb flow/detail_place.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,detail_place)
+
+$(FLOW)/report.txt: $(call sums,$(FLOW)/detail_place.odb flow/report.tcl flow/picture.py $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,report)
+	@sed -n '1,16p' $(FLOW)/report.txt
+
+$(FLOW)/check_floorplan.log: $(call sums,$(FLOW)/detail_place.odb $(FLOW)/synth.v flow/check_floorplan.tcl $(FLOW_COMMON))
+	@echo "flow: floorplan check"
+	@STAGE=detail_place $(OPENROAD) flow/check_floorplan.tcl > $@.new 2>&1 || { grep -E "^FAIL|Error|CHECK" $@.new; exit 1; }
+	@grep -E "^FAIL|CHECK" $@.new
+	@mv $@.new $@
+
+.PHONY: flow-synth flow-floorplan flow-place flow-detail flow-report flow-check flow-early flow-clean
+
+flow-synth: $(FLOW)/synth.v
+flow-floorplan: $(FLOW)/floorplan.odb
+
+# The flow through global placement, as CI runs it
+flow-place: $(FLOW)/scan_stitch.odb
+
+flow-detail: $(FLOW)/detail_place.odb
+flow-report: $(FLOW)/report.txt $(FLOW)/check_floorplan.log
+flow-check: $(FLOW)/check_floorplan.log
+
+# Early sign-off of the constraints and taps on the placed database
+flow-early: $(FLOW)/detail_place.odb
+	signoff run signoff/cde.toml --early $(FLOW)/detail_place.odb
+
+flow-clean:
+	rm -rf $(FLOW)
