@@ -70,7 +70,10 @@ edge. ``res_data`` does not change while ``res_valid`` is high. When a search
 ends while an earlier word still waits for ``res_ready``, the new word is held
 back, and the search stays busy until the earlier word has been accepted. ``res_valid``
 is then low for exactly one cycle, and the new word is presented from the
-next rising edge, so no result is lost or overwritten.
+next rising edge, so no result is lost or overwritten. ``RESULT``,
+``STATUS.NO_SIGNAL`` and ``INT_STATUS.RESULT`` change in the cycle in which a
+word is presented on ``res_data``, so a held-back word changes none of them
+until then.
 
 APB port
 --------
@@ -117,7 +120,8 @@ offset  name           access contents
 0x800   ``SCORES``     RO     score table window, 128 entries of 8 bytes
 ======= ============== ====== ==============================================
 
-Bits not listed read as zero and are ignored on writes.
+Bits not listed read as zero and are ignored on writes. Every register
+without a stated reset value resets to zero.
 
 ``CTRL`` command bits, each acting in the cycle that the write reaches the
 ``clk`` domain:
@@ -308,7 +312,8 @@ edges after it rises:
 - ``apb_pready``, ``apb_pslverr``, ``apb_prdata`` and ``irq`` are low, and an
   access that starts in that time waits until the bridge leaves reset and is
   then served;
-- ``BRIDGE.CORE_RESET`` is cleared;
+- ``BRIDGE.CORE_RESET`` is cleared, and a core reset still in progress when
+  the bridge leaves its own reset sets it again;
 - an access that was open when ``presetn`` fell may or may not take effect in
   the ``clk`` domain; the ``clk`` domain is not otherwise disturbed, and a
   run in progress goes on.

@@ -17,23 +17,53 @@ module cde_tb;
   real         pclk_offset_ns;
   int          seed;
 
+  // Drive every input from a module process, 1 ps after the classes set it.
+  // Continuous logic behind a variable that only class code writes through
+  // the virtual interface is not rescheduled by the simulator, so a netlist
+  // would see stale inputs.
+  logic        drive_rst_n = 0;
+  logic        drive_presetn = 0;
+  logic [31:0] drive_snap_i = '0;
+  logic [31:0] drive_snap_q = '0;
+  logic        drive_snap_valid = 0;
+  logic        drive_snap_start = 0;
+  logic        drive_res_ready = 0;
+  logic        drive_psel = 0;
+  logic        drive_penable = 0;
+  logic        drive_pwrite = 0;
+  logic [11:0] drive_paddr = '0;
+  logic [31:0] drive_pwdata = '0;
+
+  always @(u_if.rst_n) #0.001 drive_rst_n = u_if.rst_n;
+  always @(u_if.presetn) #0.001 drive_presetn = u_if.presetn;
+  always @(u_if.snap_i) #0.001 drive_snap_i = u_if.snap_i;
+  always @(u_if.snap_q) #0.001 drive_snap_q = u_if.snap_q;
+  always @(u_if.snap_valid) #0.001 drive_snap_valid = u_if.snap_valid;
+  always @(u_if.snap_start) #0.001 drive_snap_start = u_if.snap_start;
+  always @(u_if.res_ready) #0.001 drive_res_ready = u_if.res_ready;
+  always @(u_if.psel) #0.001 drive_psel = u_if.psel;
+  always @(u_if.penable) #0.001 drive_penable = u_if.penable;
+  always @(u_if.pwrite) #0.001 drive_pwrite = u_if.pwrite;
+  always @(u_if.paddr) #0.001 drive_paddr = u_if.paddr;
+  always @(u_if.pwdata) #0.001 drive_pwdata = u_if.pwdata;
+
   cde dut (
     .clk         (u_if.clk),
-    .rst_n       (u_if.rst_n),
-    .snap_i      (u_if.snap_i),
-    .snap_q      (u_if.snap_q),
-    .snap_valid  (u_if.snap_valid),
-    .snap_start  (u_if.snap_start),
+    .rst_n       (drive_rst_n),
+    .snap_i      (drive_snap_i),
+    .snap_q      (drive_snap_q),
+    .snap_valid  (drive_snap_valid),
+    .snap_start  (drive_snap_start),
     .res_data    (u_if.res_data),
     .res_valid   (u_if.res_valid),
-    .res_ready   (u_if.res_ready),
+    .res_ready   (drive_res_ready),
     .pclk        (u_if.pclk),
-    .presetn     (u_if.presetn),
-    .apb_psel    (u_if.psel),
-    .apb_penable (u_if.penable),
-    .apb_pwrite  (u_if.pwrite),
-    .apb_paddr   (u_if.paddr),
-    .apb_pwdata  (u_if.pwdata),
+    .presetn     (drive_presetn),
+    .apb_psel    (drive_psel),
+    .apb_penable (drive_penable),
+    .apb_pwrite  (drive_pwrite),
+    .apb_paddr   (drive_paddr),
+    .apb_pwdata  (drive_pwdata),
     .apb_prdata  (u_if.prdata),
     .apb_pready  (u_if.pready),
     .apb_pslverr (u_if.pslverr),
@@ -88,7 +118,8 @@ module cde_tb;
     end
   end
 
-  // APB outputs and irq stay low while presetn is low and two edges after
+  // APB outputs and irq stay low while presetn is low and two edges after.
+  // At power-up they are judged once the reset has lasted three edges.
   int apb_reset_edges = 3;
 
   always @(posedge u_if.pclk) begin
@@ -97,7 +128,7 @@ module cde_tb;
   end
 
   always @(negedge u_if.pclk) begin
-    if (apb_reset_edges > 0 && (u_if.pready || u_if.pslverr || u_if.prdata != '0 || u_if.irq))
+    if (apb_reset_edges > 0 && u_if.pclk_cycles > 3 && (u_if.pready || u_if.pslverr || u_if.prdata != '0 || u_if.irq))
       bench_fail($sformatf("APB outputs not low in the presetn window: pready %0b pslverr %0b prdata %08h irq %0b",
                            u_if.pready, u_if.pslverr, u_if.prdata, u_if.irq));
   end

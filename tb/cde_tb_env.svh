@@ -55,7 +55,7 @@ class cde_tb_env;
     sink = new(vif, seed);
   endfunction
 
-  // ---------------------------------------------------------------- basics
+  // basics
 
   function automatic int unsigned rand32();
     random_state ^= random_state << 13;
@@ -92,7 +92,7 @@ class cde_tb_env;
     return {{9{value[22]}}, value};
   endfunction
 
-  // ------------------------------------------------------------ APB access
+  // APB access
 
   task automatic access(input logic write, input logic [11:0] addr, input logic [31:0] wdata,
                         output logic [31:0] rdata, output logic error, output logic aborted);
@@ -205,7 +205,7 @@ class cde_tb_env;
                      (32'(exp_wait_len) << 16) | 32'(exp_read_len), block));
   endtask
 
-  // --------------------------------------------------------------- resets
+  // resets
 
   task automatic bank_state_reset();
     exp_read_bank = 0;
@@ -269,7 +269,7 @@ class cde_tb_env;
     end
   endtask
 
-  // --------------------------------------------------------------- cases
+  // cases
 
   task automatic load_case(input int slot, input string name);
     logic [67:0] block  [512];
@@ -382,7 +382,7 @@ class cde_tb_env;
     end
   endtask
 
-  // --------------------------------------------------------------- capture
+  // capture
 
   task automatic capture_arm(input int slot);
     logic [31:0] status;
@@ -417,7 +417,7 @@ class cde_tb_env;
     capture_finish(slot);
   endtask
 
-  // ---------------------------------------------------------- delay taps
+  // delay taps
 
   task automatic take_new_block();
     if (exp_wait_len == 0) fail("bench: NEW_BLOCK without a waiting capture");
@@ -467,7 +467,7 @@ class cde_tb_env;
     say($sformatf("delay-tap table of %s matches", case_name[slot]));
   endtask
 
-  // --------------------------------------------------------------- search
+  // search
 
   task automatic program_search(input int slot, input int rounds);
     write_reg(AddrShape, 32'(cfg_n[slot]) | (32'(cfg_t[slot]) << 16) | (32'(rounds) << 24));
@@ -475,16 +475,16 @@ class cde_tb_env;
     write_reg(AddrStep, 32'(cfg_step[slot]));
   endtask
 
-  // Start a search. The returned cycle is the second clk edge after the pclk
-  // edge that samples the CTRL write's setup phase: the earliest edge at
-  // which the request can leave the bridge's two-stage synchronizer.
+  // Start a search. The returned cycle is the count of clk edges at the pclk
+  // edge that first samples apb_psel high for the CTRL write, the start of
+  // the round overhead in the plan.
   task automatic search_start(input int slot, input logic new_block, input int rounds, output longint start_cycle);
     logic [31:0] status;
     logic [31:0] flags;
 
     program_search(slot, rounds);
     write_reg(AddrCtrl, CmdSearch | (new_block ? CmdNewBlock : 32'h0));
-    start_cycle = vif.setup_cycle + 2;
+    start_cycle = vif.setup_cycle;
     expect_reg(AddrError, 0, 32'hFFFF_FFFF, "ERROR after SEARCH");
     if (new_block) take_new_block();
     read_reg(AddrStatus, status);
@@ -578,7 +578,7 @@ class cde_tb_env;
 
   `include "cde_tb_runs.svh"
 
-  // ------------------------------------------------------------- main
+  // main
 
   task automatic run();
     apb.start();

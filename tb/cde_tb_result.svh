@@ -69,14 +69,19 @@ class cde_tb_result;
       endcase
 
       // A reset may clear res_valid at once or at the next edge, so the port
-      // is required low only from the first edge with rst_n low.
+      // is required low only from the first edge with rst_n low. At power-up
+      // the flip-flops start from any state, so the port is judged only once
+      // the reset has lasted its minimum of 17 edges.
       accept = 0;
       if (reset_edges > 0 || !vif.rst_n) begin
-        if (vif.res_valid && reset_edges > 0) bench_fail("result port: res_valid high inside the reset window");
+        if (vif.res_valid && reset_edges > 0 && vif.clk_cycles > 17)
+          bench_fail("result port: res_valid high inside the reset window");
       end else begin
         if (last_valid && !last_accepted && vif.res_valid && vif.res_data != last_data)
           bench_fail($sformatf("result port: res_data changed from %04h to %04h while res_valid was high",
                                last_data, vif.res_data));
+        if (last_accepted && vif.res_valid)
+          bench_fail("result port: res_valid did not fall after the accepted word");
         if (last_valid && !last_accepted && !vif.res_valid)
           bench_fail("result port: res_valid fell before the word was accepted");
         if (vif.res_valid && (!last_valid || last_accepted)) valid_rise_cycle = vif.clk_cycles;

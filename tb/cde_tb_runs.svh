@@ -50,7 +50,7 @@
     check_irq("registers before reset");
   endtask
 
-  // ---------------------------------------------------------------- workload
+  // workload
 
   task automatic run_workload();
     longint  start_cycle;
@@ -106,9 +106,11 @@
     search(0, 1'b1, 1, cycles_one);
     check_banks("after the one-round search");
 
-    // Each figure counts from the second clk edge after the pclk edge that
-    // samples the CTRL write, so it includes the bridge's request register,
-    // the command decode, the search setup and the result register.
+    // Both figures count from the pclk edge that first samples apb_psel high
+    // for the CTRL write to the clk edge at which res_valid rises, so they
+    // include the request's crossing, the start checks and the result
+    // register. The first is the one-round search that bounds every round,
+    // the second the mean of the later rounds of the full search.
     overhead_first = cycles_one - work;
     overhead_rest = (cycles_full - cycles_one + rounds - 2) / (rounds - 1) - work;
     say($sformatf("round overhead: first round %0d, later rounds %0d on average", overhead_first, overhead_rest));
@@ -126,7 +128,7 @@
     expect_reg(AddrResult, 32'(word), 32'hFFFF_FFFF, "RESULT after the idle window");
   endtask
 
-  // ---------------------------------------------------------------- dispersed
+  // dispersed
 
   task automatic run_dispersed();
     longint cycles;
@@ -139,7 +141,7 @@
     say($sformatf("dispersed: result %04h matches the model", result_word[0][15:0]));
   endtask
 
-  // ---------------------------------------------------------------- extremes
+  // extremes
 
   task automatic run_extremes();
     longint cycles;
@@ -155,7 +157,7 @@
     end
   endtask
 
-  // ---------------------------------------------------------------- zero
+  // zero
 
   task automatic run_zero();
     longint      cycles;
@@ -204,7 +206,7 @@
     if (status[7] != result_word[1][16]) fail($sformatf("STATUS %08h: NO_SIGNAL of the tap1 search", status));
   endtask
 
-  // ---------------------------------------------------------------- recheck
+  // recheck
 
   task automatic run_recheck();
     longint      start_cycle;
@@ -257,7 +259,7 @@
     check_banks("after the third estimate");
   endtask
 
-  // ---------------------------------------------------------------- tables
+  // tables
 
   task automatic run_tables();
     longint      start_cycle;
@@ -334,7 +336,7 @@
     search_check(1, cfg_rounds[1]);
   endtask
 
-  // ---------------------------------------------------------------- hold
+  // hold
 
   task automatic run_hold();
     longint      start_cycle;
@@ -399,8 +401,9 @@
     sink.take(100, word, found, second_cycle);
     if (!found || word != second[15:0])
       fail($sformatf("second word expected %04h got %04h", second[15:0], word));
-    if (second_cycle - first_cycle > 3)
-      fail($sformatf("second word accepted %0d cycles after the first", second_cycle - first_cycle));
+    if (second_cycle - first_cycle != 2)
+      fail($sformatf("second word accepted %0d cycles after the first, expected 2 (one cycle low)",
+                     second_cycle - first_cycle));
     search_check(0, short_rounds);
     check_scores(0, rounds);
 
@@ -409,7 +412,7 @@
     search(0, 1'b0, rounds, cycles);
   endtask
 
-  // ---------------------------------------------------------------- errors
+  // errors
 
   task automatic command_error(input logic [31:0] command, input logic [31:0] error, input string what);
     write_reg(AddrCtrl, command);
@@ -590,9 +593,41 @@
     read_reg(AddrShape, shape);
     if (shape != 32'h0101_0001) fail($sformatf("SHAPE written during the search reads %08h", shape));
 
+    // NEW_BLOCK alone, and ARM given with SWEEP or SEARCH
+    say("ARM with other commands");
+    write_reg(AddrCtrl, CmdNewBlock);
+    expect_reg(AddrError, 0, 32'hFFFF_FFFF, "NEW_BLOCK alone while armed");
+    check_banks("after NEW_BLOCK alone while armed");
+    write_reg(AddrCtrl, CmdArm | CmdSweep);
+    expect_reg(AddrError, ErrBusy, 32'hFFFF_FFFF, "ARM while armed, with SWEEP");
+    write_reg(AddrError, ErrBusy);
+    expect_reg(AddrStatus, StSweepBusy | StCapArmed, StSweepBusy | StCapArmed, "SWEEP served beside the refused ARM");
+    sweep_finish(0);
+    capture_send(1, 2, 10, 0);
+    capture_finish(1);
+    write_reg(AddrCtrl, CmdNewBlock);
+    expect_reg(AddrError, 0, 32'hFFFF_FFFF, "NEW_BLOCK alone with a capture waiting");
+    check_banks("after NEW_BLOCK alone with a capture waiting");
+    write_reg(AddrCapLen, 0);
+    write_reg(AddrCtrl, CmdArm | CmdSweep | CmdSearch | CmdNewBlock);
+    expect_reg(AddrError, ErrBadLength | ErrBusy, 32'hFFFF_FFFF, "ARM with CAP_LEN 0 beside SWEEP and SEARCH");
+    write_reg(AddrError, ErrBadLength | ErrBusy);
+    check_banks("after the refused ARM, SWEEP and SEARCH");
+    expect_reg(AddrStatus, 0, StCapArmed | StSweepBusy | StSearchBusy, "nothing runs after the refused write");
+    write_reg(AddrCapLen, 32'(cfg_len[1]));
+    write_reg(AddrCtrl, CmdArm | CmdSweep | CmdNewBlock);
+    expect_reg(AddrError, 0, 32'hFFFF_FFFF, "ARM with SWEEP and NEW_BLOCK");
+    take_new_block();
+    check_banks("after the swap and ARM in one write");
+    expect_reg(AddrStatus, StCapArmed, StCapArmed, "armed into the other bank after the swap");
+    capture_send(1, 2, 10, 0);
+    capture_finish(1);
+    sweep_finish(1);
+
     // every interrupt bit, its enable and its clear
     say("interrupts");
     write_reg(AddrIntEnable, 0);
+    capture_arm(1);
     capture_send(1, 2, 10, 0);
     wait_status(StCapWaiting, StCapWaiting, 2000, "tap1 capture", status);
     exp_wait_len = cfg_len[1];
@@ -602,7 +637,7 @@
     check_dtap(1);
     program_search(1, cfg_rounds[1]);
     write_reg(AddrCtrl, CmdSearch);
-    search_wait(1, cfg_rounds[1], vif.setup_cycle + 2, cycles);
+    search_wait(1, cfg_rounds[1], vif.setup_cycle, cycles);
     write_reg(AddrCtrl, CmdSweep | CmdSearch);
     expect_reg(AddrIntStatus, 32'hF, 32'hFFFF_FFFF, "INT_STATUS with every event");
     check_irq("nothing enabled");
@@ -623,7 +658,7 @@
     check_scores(1, cfg_rounds[1]);
   endtask
 
-  // ---------------------------------------------------------------- resets
+  // resets
 
   task automatic reset_pulse(input int kind, input real width_ns);
     case (kind)
@@ -765,6 +800,7 @@
     logic [15:0] token;
     logic [31:0] center;
     logic        first_error;
+    longint      fall_pclk;
 
     load_case(0, "random_a");
     load_case(1, "tap1");
@@ -859,7 +895,17 @@
     say("accesses while rst_n is low");
     write_reg(AddrCenter, 32'h00AA);
     set_resets(1'b1, 1'b0, 1'b0, 1'b0);
-    do read_reg(AddrBridge, bridge); while (!bridge[1]);
+    fall_pclk = vif.pclk_cycles;
+
+    // CORE_IN_RESET rises two to three pclk cycles after rst_n falls
+    forever begin
+      read_reg(AddrBridge, bridge);
+      if (bridge[1] && vif.pclk_cycles - fall_pclk < 2)
+        fail($sformatf("CORE_IN_RESET rose %0d pclk edges after rst_n fell", vif.pclk_cycles - fall_pclk));
+      if (!bridge[1] && vif.setup_pclk - fall_pclk > 4)
+        fail($sformatf("CORE_IN_RESET still low %0d pclk edges after rst_n fell", vif.setup_pclk - fall_pclk));
+      if (bridge[1]) break;
+    end
     expect_reg(AddrBridge, BridgeCoreReset | BridgeCoreInReset, 32'hFFFF_FFFF, "BRIDGE while rst_n is low");
     apb.transfer(1'b1, 1'b0, AddrCenter, 32'h0, rdata, error, aborted, waits);
     if (!error || waits != 0) fail($sformatf("read in reset: pslverr %0b after %0d wait cycles", error, waits));
