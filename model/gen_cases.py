@@ -198,6 +198,10 @@ def write_case(folder, case):
     write_hex(os.path.join(folder, "result.hex"), [model.result_word(result)], 5)
     write_hex(os.path.join(folder, "rounds.hex"),
               [center << 16 | step for center, step in result.rounds], 8)
+
+    # record the true dispersion of a known-dispersion block
+    if case.h0 is not None:
+        write_hex(os.path.join(folder, "truth.hex"), [case.h0], 4)
     return result
 
 

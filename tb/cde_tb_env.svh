@@ -334,6 +334,29 @@ class cde_tb_env;
                   cfg_step[slot], result_word[slot]));
   endtask
 
+  // search result against the true dispersion of the block
+  // The result must lie within one final step, STEP >> (ROUNDS - 1), of h0,
+  // counted modulo 2^16.
+  task automatic check_truth(input int slot);
+    logic [19:0] truth [1];
+    logic [15:0] h0;
+    logic [15:0] distance;
+    int          final_step;
+
+    truth[0] = '1;
+    $readmemh({case_dir, "/", case_name[slot], "/truth.hex"}, truth);
+    if (truth[0][19:16] != 0) fail($sformatf("case %s: truth.hex missing or over 16 bits", case_name[slot]));
+    h0 = truth[0][15:0];
+    distance = result_word[slot][15:0] - h0;
+    if (distance[15]) distance = -distance;
+    final_step = cfg_step[slot] >> (cfg_rounds[slot] - 1);
+    if (int'(distance) > final_step)
+      fail($sformatf("case %s: result %04h is %0d from the true dispersion %04h, over the final step %0d",
+                     case_name[slot], result_word[slot][15:0], distance, h0, final_step));
+    say($sformatf("case %s: result %04h lies %0d from the true dispersion %04h, final step %0d",
+                  case_name[slot], result_word[slot][15:0], distance, h0, final_step));
+  endtask
+
   // winner of one round of a case: lowest score, ties to the lower lane
   task automatic round_winner(input int slot, input int round, output logic [15:0] h, output logic all_zero);
     int best;

@@ -99,6 +99,7 @@
     $display("FIGURE busy_end_ns %0d", longint'($realtime));
     search_wait(0, rounds, start_cycle, cycles_full);
     search_check(0, rounds);
+    check_truth(0);
     check_banks("after the workload search");
 
     // one round on the second capture
@@ -139,6 +140,7 @@
     sink.set_mode(ReadyRandom, 40);
     estimate(0, cycles);
     say($sformatf("dispersed: result %04h matches the model", result_word[0][15:0]));
+    check_truth(0);
   endtask
 
   // extremes
