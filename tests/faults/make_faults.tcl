@@ -65,9 +65,9 @@ switch $fault {
     }
   }
   renamed_stage {
-    # Rename lane 6's acc_imag registers, so the stage loses half its registers
-    foreach inst [find {^g_lane\[6\]\.u_lane\.acc_imag\[\d+\]\$}] {
-      $inst rename [string map {acc_imag acc_spare} [$inst getName]]
+    # Rename lane 6's accumulators, so its multiply-accumulate stage has no registers
+    foreach inst [find {^g_lane\[6\]\.u_lane\.acc_(real|imag)\[\d+\]\$}] {
+      $inst rename [string map {.acc_ .spare_} [$inst getName]]
     }
   }
   default {
