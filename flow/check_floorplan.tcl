@@ -130,26 +130,38 @@ foreach inst $macros {
   pass [format "%s %s at %.3f %.3f, pins facing %s" $name [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $facing]
 }
 
-# Keep-outs: no standard cell within the halo of a macro
+# Keep-outs: no row, and once legalized no cell, within the halo of a macro
 set halo [ord::microns_to_dbu $macro_halo]
-set intruders 0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
-    continue
-  }
-  set box [$inst getBBox]
+proc near {box macros halo} {
   foreach macro $macros {
     set far [$macro getBBox]
     if {[$box xMin] < [$far xMax] + $halo && [$far xMin] - $halo < [$box xMax] && [$box yMin] < [$far yMax] + $halo && [$far yMin] - $halo < [$box yMax]} {
-      incr intruders
-      if {$intruders <= 5} {
-        fail "[$inst getName] lies within the keep-out of [$macro getName]"
-      }
+      return [$macro getName]
     }
   }
+  return ""
 }
-if {$intruders == 0} {
-  pass "no cell within $macro_halo um of a macro"
+set intruders 0
+foreach row [$block getRows] {
+  set macro [near [$row getBBox] $macros $halo]
+  if {$macro ne "" && [incr intruders] <= 5} {
+    fail "row [$row getName] runs into the keep-out of $macro"
+  }
+}
+set legal [expr {![catch {check_placement}]}]
+foreach inst [expr {$legal ? [$block getInsts] : {}}] {
+  if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} {
+    continue
+  }
+  set macro [near [$inst getBBox] $macros $halo]
+  if {$macro ne "" && [incr intruders] <= 5} {
+    fail "[$inst getName] lies within the keep-out of $macro"
+  }
+}
+if {$intruders > 5} {
+  fail "[expr {$intruders - 5}] more rows or cells in keep-outs"
+} elseif {$intruders == 0} {
+  pass "no row[expr {$legal ? " and no cell" : ""}] within $macro_halo um of a macro[expr {$legal ? "" : " (cells not legalized yet)"}]"
 }
 
 # Pin sides

@@ -52,7 +52,11 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_tns
 
-# Legalize
+# Legalize, then repair what legalization cost and legalize again
+detailed_placement
+optimize_mirroring
+estimate_parasitics -placement
+repair_timing -setup -max_utilization $max_utilization
 detailed_placement
 optimize_mirroring
 check_placement -verbose

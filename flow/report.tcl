@@ -8,10 +8,10 @@ set block [ord::get_db_block]
 utl::teeFileBegin $out/report.txt
 
 # Note the run
-set commit [exec git rev-parse --short HEAD]
-set changed [exec git status --porcelain -- rtl]
+set source [open $out/synth_source.txt]
 puts "Placed reports of [clock format [clock seconds] -format {%Y-%m-%d %H:%M}]"
-puts "RTL at commit $commit[expr {$changed eq "" ? "" : ", with uncommitted changes to [llength [split $changed "\n"]] files"}]"
+puts [string trim [read $source]]
+close $source
 puts "Slow corner (SS), ideal clocks, 5% derates and the uncertainty of the functional SDC"
 puts ""
 

@@ -16,7 +16,6 @@ if {[info exists ::env(THREADS)]} {
 # Libraries
 # LVT comes first, so flops, ties and the clock tree are LVT.
 set vts {LVT RVT SLVT}
-set vt_tags {LVT L RVT R SLVT SL}
 proc corner_libs {corner} {
   global lib_dir vts
   set files {}
@@ -29,7 +28,6 @@ proc corner_libs {corner} {
   return $files
 }
 set slow_libs [corner_libs SS]
-set fast_libs [corner_libs FF]
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # Macros
@@ -79,7 +77,7 @@ set scan_band 10.8
 set first_stage {\.stage1[^[:alnum:]_]}
 
 # Taps
-set tap_cell TAPCELL_ASAP7_75t_L
+set tap_cell TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
 # Placement

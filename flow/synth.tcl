@@ -9,8 +9,12 @@ foreach lib $slow_libs {
   read_liberty -lib -overwrite $lib
 }
 
-# Read the RTL
+# Read the RTL and note its commit
 set rtl_files [lsort [glob rtl/*.sv]]
+set source [open $out/synth_source.txt w]
+set changed [llength [split [exec git status --porcelain -- rtl] "\n"]]
+puts $source "RTL at commit [exec git rev-parse --short HEAD][expr {$changed ? ", with uncommitted changes to $changed files" : ""}], synthesized [clock format [clock seconds] -format {%Y-%m-%d %H:%M}]"
+close $source
 read_slang --top $design {*}$rtl_files
 hierarchy -check -top $design
 

@@ -73,11 +73,16 @@ $(FLOW)/report.txt: $(call sums,$(FLOW)/detail_place.odb flow/report.tcl flow/pi
 	$(call run_stage,report)
 	@sed -n '1,16p' $(FLOW)/report.txt
 
-$(FLOW)/check_floorplan.log: $(call sums,$(FLOW)/detail_place.odb $(FLOW)/synth.v flow/check_floorplan.tcl $(FLOW_COMMON))
-	@echo "flow: floorplan check"
-	@STAGE=detail_place $(OPENROAD) flow/check_floorplan.tcl > $@.new 2>&1 || { grep -E "^FAIL|Error|CHECK" $@.new; exit 1; }
-	@grep -E "^FAIL|CHECK" $@.new
-	@mv $@.new $@
+# Hold a stage's database to the floorplan and scan targets
+define check_floorplan
+$(FLOW)/check_$(1).log: $(call sums,$(FLOW)/$(1).odb $(FLOW)/synth.v flow/check_floorplan.tcl $(FLOW_COMMON))
+	@echo "flow: floorplan check of $(1)"
+	@STAGE=$(1) $(OPENROAD) flow/check_floorplan.tcl > $$@.new 2>&1 || { grep -E "^FAIL|Error|CHECK" $$@.new; exit 1; }
+	@grep -E "^FAIL|CHECK" $$@.new
+	@mv $$@.new $$@
+endef
+$(eval $(call check_floorplan,scan_stitch))
+$(eval $(call check_floorplan,detail_place))
 
 .PHONY: flow-synth flow-floorplan flow-place flow-detail flow-report flow-check flow-early flow-clean
 
@@ -85,11 +90,11 @@ flow-synth: $(FLOW)/synth.v
 flow-floorplan: $(FLOW)/floorplan.odb
 
 # The flow through global placement, as CI runs it
-flow-place: $(FLOW)/scan_stitch.odb
+flow-place: $(FLOW)/scan_stitch.odb $(FLOW)/check_scan_stitch.log
 
 flow-detail: $(FLOW)/detail_place.odb
-flow-report: $(FLOW)/report.txt $(FLOW)/check_floorplan.log
-flow-check: $(FLOW)/check_floorplan.log
+flow-report: $(FLOW)/report.txt $(FLOW)/check_detail_place.log
+flow-check: $(FLOW)/check_detail_place.log
 
 # Early sign-off of the constraints and taps on the placed database
 flow-early: $(FLOW)/detail_place.odb
