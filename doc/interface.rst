@@ -37,14 +37,16 @@ port                          dir    width clock   edge   budget in ``func``
 ``apb_pslverr``               out    1     pclk    north  output 2.0 ns
 ``irq``                       out    1     pclk    north  output 2.0 ns
 ``test_mode``                 in     1     static  south  held 0 in operation
-``scan_en``                   in     1     clk     south  held 0 in operation
-``scan_in``                   in     16    clk     south  shift mode only
-``scan_out``                  out    16    clk     south  shift mode only
+``scan_en``                   in     1     both    south  held 0 in operation
+``scan_in``                   in     16    both    south  shift mode only
+``scan_out``                  out    16    both    south  shift mode only
 ============================= ====== ===== ======= ====== =====================
 
 In the ``shift`` mode both clocks run at 5 ns and every port is budgeted at
-2.0 ns in and out. Chains 0 to 13 are clocked by ``clk`` and chains 14 and 15
-by ``pclk``.
+2.0 ns in and out. Chains 0 to 13 (``scan_in[13:0]``, ``scan_out[13:0]``)
+are clocked by ``clk`` and chains 14 and 15 by ``pclk``. In the ``func`` mode
+the scan ports carry the same budget and are cut by a false path, because
+``scan_en`` is held 0 there.
 
 Snapshot port
 -------------

@@ -12,3 +12,15 @@ model = ["sim/fakeram_32x46.sv"]
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
+
+[files]
+synth = "build/flow/synth.v"
+odb = "build/flow/detail_place.odb"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
