@@ -470,6 +470,11 @@ class cde_tb_env;
     check_dtap(slot);
   endtask
 
+  function automatic logic [31:0] dtap_half(input int slot, input int entry, input int half);
+    if (half != 0) return sign_extend23(dtap_words[slot][entry][45:23]);
+    return sign_extend23(dtap_words[slot][entry][22:0]);
+  endfunction
+
   task automatic check_dtap_entry(input int slot, input int entry);
     logic [31:0] data;
     logic [45:0] expected;

@@ -83,6 +83,14 @@ package cde_tb_pkg;
     return "read";
   endfunction
 
+  function automatic string access_name(input int access);
+    case (access)
+      0:       return "read";
+      1:       return "write";
+      default: return "delay-tap read";
+    endcase
+  endfunction
+
   function automatic string extreme_case(input int index);
     case (index)
       0:       return "fullscale";

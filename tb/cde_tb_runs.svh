@@ -803,6 +803,18 @@
     logic [31:0] center;
     logic        first_error;
     longint      fall_pclk;
+    logic [31:0] low;
+    logic [31:0] high;
+    logic        is_new;
+    logic        is_old;
+    bit          reset_done;
+    int          entry;
+    int          half;
+    int          reads;
+    int          written;
+    int          newest;
+    int          target;
+    longint      start_cycle;
 
     load_case(0, "random_a");
     load_case(1, "tap1");
@@ -962,6 +974,59 @@
     // normal operation
     say("estimate after the resets");
     estimate(1, cycles);
+
+    // during delay-tap reads while a sweep writes the table
+    say("rst_n during delay-tap reads in a sweep");
+    capture(0);
+    sweep_start(1'b1);
+    start_cycle = vif.clk_cycles;
+    reads = 0;
+    newest = -1;
+    target = rand_range(4, 24);
+    reset_done = 0;
+    fork
+      while (!reset_done) begin
+        entry = rand_range(0, 31);
+        half = rand_range(0, 1);
+        apb.transfer(1'b1, 1'b0, AddrDtap + 12'(8 * entry + 4 * half), 32'h0, rdata, error, aborted, waits);
+        if (!error && rdata != dtap_half(1, entry, half) && rdata != dtap_half(0, entry, half))
+          fail($sformatf("DTAP %0d.%0d read across rst_n: %08h is neither old %08h nor new %08h", entry, half,
+                         rdata, dtap_half(1, entry, half), dtap_half(0, entry, half)));
+        if (!error && rdata != dtap_half(1, entry, half) && entry > newest) newest = entry;
+        reads++;
+      end
+
+      // reset once the sweep has passed a random entry
+      begin
+        while (newest < target) begin
+          @(negedge vif.clk);
+          if (vif.clk_cycles - start_cycle > 200000) fail("bench: the sweep never reached its reset point");
+        end
+        wait_clk(rand_range(0, 200));
+        core_reset_pulse(ResetMinNs);
+        reset_done = 1;
+      end
+    join
+    wait_core_ready("reset during delay-tap reads");
+    write_reg(AddrBridge, BridgeCoreReset);
+    expect_reg(AddrStatus, 0, 32'hFFFF_FFFF, "STATUS after rst_n stopped the sweep");
+
+    // the tables keep their contents, and the sweep wrote a prefix of entries
+    written = 0;
+    for (int k = 0; k < 32; k++) begin
+      read_reg(AddrDtap + 12'(8 * k), low);
+      read_reg(AddrDtap + 12'(8 * k + 4), high);
+      is_new = low == dtap_half(0, k, 0) && high == dtap_half(0, k, 1);
+      is_old = low == dtap_half(1, k, 0) && high == dtap_half(1, k, 1);
+      if (!is_new && !is_old)
+        fail($sformatf("DTAP entry %0d after rst_n stopped the sweep: %08h %08h is neither old nor new", k, high, low));
+      if (is_new && !is_old && written < k)
+        fail($sformatf("DTAP entry %0d holds the new value but entry %0d the old one", k, written));
+      if (is_new && written == k) written++;
+    end
+    say($sformatf("%0d delay-tap reads before rst_n, %0d entries written by the stopped sweep (reset after entry %0d)",
+                  reads, written, newest));
+    check_scores(1, cfg_rounds[1]);
   endtask
 
   task automatic run_reset_apb();
@@ -1070,6 +1135,11 @@
     int          iteration;
     logic [15:0] token;
     logic [15:0] other;
+    logic [11:0] address;
+    logic [31:0] expected;
+    logic        write;
+    int          entry;
+    int          half;
 
     load_case(0, "tap1");
     check_lanes(0);
@@ -1092,39 +1162,51 @@
       works_normally(iteration++);
     end
 
-    // in every clk cycle of a read and a write transfer
+    // in every clk cycle of a read, a write and a delay-tap read
     start = vif.clk_cycles;
     read_reg(AddrCenter, rdata);
     transfer_cycles = int'(vif.clk_cycles - start);
     say($sformatf("a register read takes %0d clk cycles", transfer_cycles));
     for (int kind = 0; kind < 3; kind++) begin
-      for (int write = 0; write < 2; write++) begin
-        say($sformatf("%s for 15 ns in each clk cycle of a %s", reset_name(kind), direction(write)));
-        for (int j = 0; j <= transfer_cycles + 2; j++) begin
+      for (int access = 0; access < 3; access++) begin
+        write = access == 1;
+        say($sformatf("%s for 15 ns in each clk cycle of a %s", reset_name(kind), access_name(access)));
+        for (int j = 0; j <= transfer_cycles + 4; j++) begin
           token = 16'(rand32());
           other = token ^ 16'h5A5A;
           write_reg(AddrCenter, 32'(token));
+          address = AddrCenter;
+          expected = 32'(token);
+
+          // Every sweep of this run reads tap1, so each entry holds its value.
+          if (access == 2) begin
+            entry = rand_range(0, 31);
+            half = rand_range(0, 1);
+            address = AddrDtap + 12'(8 * entry + 4 * half);
+            expected = dtap_half(0, entry, half);
+          end
+
           @(posedge vif.pclk);
           #1;
           fork
-            apb.transfer(1'b0, 1'(write), AddrCenter, 32'(other), rdata, error, aborted, waits);
+            apb.transfer(1'b0, write, address, 32'(other), rdata, error, aborted, waits);
             begin
               wait_clk(j);
               reset_pulse(kind, ResetMinNs);
             end
           join
-          if (!write && !aborted && !error && rdata != 32'(token))
-            fail($sformatf("%s at cycle %0d of a read: OKAY with %08h, expected %08h", reset_name(kind), j,
-                           rdata, token));
+          if (!write && !aborted && !error && rdata != expected)
+            fail($sformatf("%s at cycle %0d of a %s of 0x%03h: OKAY with %08h, expected %08h", reset_name(kind), j,
+                           access_name(access), address, rdata, expected));
           if (kind == ResetApb && !aborted && error)
             fail($sformatf("presetn at cycle %0d: pslverr without a core reset", j));
           if (kind == ResetApb) begin
             wait_core_ready("presetn in a transfer");
             read_reg(AddrCenter, center);
             if (center != 32'(token) && !(write && center == 32'(other)))
-              fail($sformatf("presetn at cycle %0d of a %s: CENTER %08h", j, direction(write), center));
+              fail($sformatf("presetn at cycle %0d of a %s: CENTER %08h", j, access_name(access), center));
           end
-          recover(kind, $sformatf("%s at cycle %0d of a %s", reset_name(kind), j, direction(write)));
+          recover(kind, $sformatf("%s at cycle %0d of a %s", reset_name(kind), j, access_name(access)));
           works_normally(iteration++);
         end
       end
