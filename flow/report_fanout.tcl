@@ -58,17 +58,22 @@ proc plain {name} {
 }
 
 set root_patterns {
-  restart_root {(^|\.)restart_root$}
-  clear_root   {(^|\.)clear_root$}
-  enable_root  {(^|\.)enable_root$}
-  lane_active  {(^|\.)lane_active$|\.u_lane\.active$}
+  restart_phase_root {(^|\.)(restart_phase_root|restart_root\[0\])$}
+  restart_delta_root {(^|\.)(restart_delta_root|restart_root\[1\])$}
+  clear_real_root    {(^|\.)(clear_real_root|clear_root\[0\])$}
+  clear_imag_root    {(^|\.)(clear_imag_root|clear_root\[1\])$}
+  enable_root        {(^|\.)enable_root$}
+  lane_active        {(^|\.)lane_active$|\.u_lane\.active$}
 }
 set clone_roots {
-  restart_phase_clone restart_root
-  restart_delta_clone restart_root
-  clear_real_clone    clear_root
-  clear_imag_clone    clear_root
-  enable_clone        enable_root
+  restart_phase_clone      restart_phase_root
+  restart_delta_low_clone  restart_delta_root
+  restart_delta_high_clone restart_delta_root
+  clear_real_low_clone     clear_real_root
+  clear_real_high_clone    clear_real_root
+  clear_imag_low_clone     clear_imag_root
+  clear_imag_high_clone    clear_imag_root
+  enable_clone             enable_root
 }
 set lane_datapath {x_real x_imag coef_real coef_imag phase delta_offset h2 delta0 acc_real acc_imag
   real_sum_row real_carry_row imag_sum_row imag_carry_row peak sum}

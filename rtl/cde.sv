@@ -345,8 +345,8 @@ module cde #(
   logic [LANES-1:0]      lane_load;
   logic [15:0]           lane_h2;
   logic [15:0]           lane_delta0;
-  logic                  restart_root;
-  logic                  clear_root;
+  logic [1:0]            restart_root;
+  logic [1:0]            clear_root;
   logic                  enable_root;
   logic [LANES*20-1:0]   lane_peak;
   logic [LANES*31-1:0]   lane_sum;

@@ -8,8 +8,8 @@ module cde_lane (
   input  logic        cfg_load,
   input  logic [15:0] cfg_h2,
   input  logic [15:0] cfg_delta0,
-  input  logic        restart_root,
-  input  logic        clear_root,
+  input  logic [1:0]  restart_root,
+  input  logic [1:0]  clear_root,
   input  logic        enable_root,
   input  logic [7:0]  sample_i,
   input  logic [7:0]  sample_q,
@@ -137,55 +137,56 @@ module cde_lane (
   );
 
   // Control clones. Each is its own register so that synthesis keeps it.
+  // The clones have no reset. The lane clock runs during reset, so a clone
+  // takes its root's reset value one edge later, and no reset gate sits
+  // between a root and its clones.
   (* keep *) logic restart_phase_clone;
-  (* keep *) logic restart_delta_clone;
-  (* keep *) logic clear_real_clone;
-  (* keep *) logic clear_imag_clone;
+  (* keep *) logic restart_delta_low_clone;
+  (* keep *) logic restart_delta_high_clone;
+  (* keep *) logic clear_real_low_clone;
+  (* keep *) logic clear_real_high_clone;
+  (* keep *) logic clear_imag_low_clone;
+  (* keep *) logic clear_imag_high_clone;
   (* keep *) logic enable_clone;
 
   (* keep *)
   always_ff @(posedge gclk) begin
-    if (!core_reset_n) begin
-      restart_phase_clone <= 1'b0;
-    end else begin
-      restart_phase_clone <= restart_root;
-    end
+    restart_phase_clone <= restart_root[0];
   end
 
   (* keep *)
   always_ff @(posedge gclk) begin
-    if (!core_reset_n) begin
-      restart_delta_clone <= 1'b0;
-    end else begin
-      restart_delta_clone <= restart_root;
-    end
+    restart_delta_low_clone <= restart_root[1];
   end
 
   (* keep *)
   always_ff @(posedge gclk) begin
-    if (!core_reset_n) begin
-      clear_real_clone <= 1'b0;
-    end else begin
-      clear_real_clone <= clear_root;
-    end
+    restart_delta_high_clone <= restart_root[1];
   end
 
   (* keep *)
   always_ff @(posedge gclk) begin
-    if (!core_reset_n) begin
-      clear_imag_clone <= 1'b0;
-    end else begin
-      clear_imag_clone <= clear_root;
-    end
+    clear_real_low_clone <= clear_root[0];
   end
 
   (* keep *)
   always_ff @(posedge gclk) begin
-    if (!core_reset_n) begin
-      enable_clone <= 1'b0;
-    end else begin
-      enable_clone <= enable_root;
-    end
+    clear_real_high_clone <= clear_root[0];
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    clear_imag_low_clone <= clear_root[1];
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    clear_imag_high_clone <= clear_root[1];
+  end
+
+  (* keep *)
+  always_ff @(posedge gclk) begin
+    enable_clone <= enable_root;
   end
 
   // hypothesis
@@ -201,8 +202,8 @@ module cde_lane (
 
   // Coefficient generator. The delta register holds delta - delta0, so a
   // restart only clears the phase and delta registers. A load would need a
-  // mux, whose select reaches two gates a bit in this library and would give
-  // each restart clone 32 sinks instead of 16.
+  // mux, whose select reaches two gates a bit in this library and would
+  // double the sinks of every restart clone.
   logic [15:0] phase;
   logic [15:0] delta_offset;
 
@@ -213,7 +214,8 @@ module cde_lane (
   (* keep *) logic [15:0] delta_kept;
 
   assign phase_kept = phase & ~{16{restart_phase_clone}};
-  assign delta_kept = delta_offset & ~{16{restart_delta_clone}};
+  assign delta_kept[7:0] = delta_offset[7:0] & ~{8{restart_delta_low_clone}};
+  assign delta_kept[15:8] = delta_offset[15:8] & ~{8{restart_delta_high_clone}};
 
   always_ff @(posedge gclk) begin
     phase <= phase_kept + delta_kept + delta0;
@@ -260,8 +262,13 @@ module cde_lane (
   (* keep *) logic [22:0] acc_imag_kept;
   logic        acc_complete;
 
-  assign acc_real_kept = acc_real & ~{23{clear_real_clone}};
-  assign acc_imag_kept = acc_imag & ~{23{clear_imag_clone}};
+  // Each half's clear is split at bit 15. Synthesis folds the masks of the
+  // upper bits into the carry logic, at about two gates a bit, so the upper
+  // clone takes fewer bits.
+  assign acc_real_kept[14:0] = acc_real[14:0] & ~{15{clear_real_low_clone}};
+  assign acc_real_kept[22:15] = acc_real[22:15] & ~{8{clear_real_high_clone}};
+  assign acc_imag_kept[14:0] = acc_imag[14:0] & ~{15{clear_imag_low_clone}};
+  assign acc_imag_kept[22:15] = acc_imag[22:15] & ~{8{clear_imag_high_clone}};
 
   always_ff @(posedge gclk) begin
     acc_real <= acc_real_kept
@@ -298,7 +305,7 @@ module cde_lane (
     if (!core_reset_n) begin
       score_valid <= 1'b0;
     end else begin
-      score_valid <= clear_real_clone & acc_complete;
+      score_valid <= clear_imag_high_clone & acc_complete;
     end
   end
 

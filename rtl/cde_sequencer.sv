@@ -23,8 +23,8 @@ module cde_sequencer #(
   output logic [LANES-1:0]    lane_load,
   output logic [15:0]         lane_h2,
   output logic [15:0]         lane_delta0,
-  output logic                restart_root,
-  output logic                clear_root,
+  output logic [1:0]          restart_root,
+  output logic [1:0]          clear_root,
   output logic                enable_root,
   input  logic [LANES*20-1:0] lane_peak,
   input  logic [LANES*31-1:0] lane_sum,
@@ -258,15 +258,24 @@ module cde_sequencer #(
   // read requests and lane roots
   // The roots load one edge after the request (restart) and two edges after
   // it (clear, enable), so that their clones meet the sample in each lane.
+  // Each root bit is its own kept register, because synthesis would merge
+  // equal registers and give one root all the clones of both bits.
+  (* keep *) logic restart_phase_root;
+  (* keep *) logic restart_delta_root;
+  (* keep *) logic clear_real_root;
+  (* keep *) logic clear_imag_root;
+
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
-      rd_valid     <= 1'b0;
-      flush        <= 1'b0;
-      clear_next   <= 1'b0;
-      enable_next  <= 1'b0;
-      restart_root <= 1'b0;
-      clear_root   <= 1'b0;
-      enable_root  <= 1'b0;
+      rd_valid           <= 1'b0;
+      flush              <= 1'b0;
+      clear_next         <= 1'b0;
+      enable_next        <= 1'b0;
+      restart_phase_root <= 1'b0;
+      restart_delta_root <= 1'b0;
+      clear_real_root    <= 1'b0;
+      clear_imag_root    <= 1'b0;
+      enable_root        <= 1'b0;
     end else begin
       if (load_last) begin
         rd_valid <= 1'b1;
@@ -274,14 +283,19 @@ module cde_sequencer #(
         rd_valid <= 1'b0;
       end
 
-      flush        <= data_end;
-      restart_root <= rd_valid && first_tap;
-      clear_next   <= (rd_valid && first_tap) || flush;
-      enable_next  <= rd_valid;
-      clear_root   <= clear_next;
-      enable_root  <= enable_next;
+      flush              <= data_end;
+      restart_phase_root <= rd_valid && first_tap;
+      restart_delta_root <= rd_valid && first_tap;
+      clear_next         <= (rd_valid && first_tap) || flush;
+      enable_next        <= rd_valid;
+      clear_real_root    <= clear_next;
+      clear_imag_root    <= clear_next;
+      enable_root        <= enable_next;
     end
   end
+
+  assign restart_root = {restart_delta_root, restart_phase_root};
+  assign clear_root   = {clear_imag_root, clear_real_root};
 
   // divider and table strobes
   always_ff @(posedge clk) begin

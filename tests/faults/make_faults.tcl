@@ -38,9 +38,9 @@ proc output_net {inst} {
 
 switch $fault {
   merged_clone {
-    # Merge lane 3's clear_imag_clone into its clear_real_clone, as flat synthesis would
-    set kept [find {^g_lane\[3\]\.u_lane\.clear_real_clone\$}]
-    set merged [find {^g_lane\[3\]\.u_lane\.clear_imag_clone\$}]
+    # Merge lane 3's clear_imag_low_clone into its clear_real_low_clone, as flat synthesis would
+    set kept [find {^g_lane\[3\]\.u_lane\.clear_real_low_clone\$}]
+    set merged [find {^g_lane\[3\]\.u_lane\.clear_imag_low_clone\$}]
     set target [output_net $kept]
     foreach iterm [[output_net $merged] getITerms] {
       if {[$iterm isInputSignal]} {
