@@ -1,14 +1,11 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before any design work, by
-reviewers who had no part in it. They worked concrete cases through it and
-recomputed its budgets, and every finding below came with a failing case. The
-plan carries every fix. Delay figures in the failing cases are hand estimates
-from the SS Liberty, not results of runs.
-
-No run has been made yet, so every row stands until the run or check that
-covers it has passed, and the run records will give its figure.
+The plan was reviewed against the requirements before design work. Each
+finding below comes with a failing case, and the plan carries every fix.
+Delay figures in the failing cases are hand estimates from the SS Liberty,
+not results of runs. The section *Status* gives what each covering test or
+run has shown so far.
 
 .. list-table::
    :header-rows: 1
@@ -112,8 +109,11 @@ covers it has passed, and the run records will give its figure.
      - The coefficient restart loaded 32 bits from one register, or 39 sinks
        if it shared a clear clone.
      - minor
-     - A restart root with two clones in each lane, one for phase and one for
-       delta. A root drives 20 clones at 10 lanes.
+     - Restart roots for phase and for delta, with one phase clone and two
+       delta clones in each lane. The clear is split the same way, two clones
+       for each accumulator half behind its own root, because a half's 23
+       mask gates with the scan-in and the score strobe exceed 24 sinks. A
+       root drives at most 20 clones at 10 lanes.
      - the fanout and clone report
 
 The review did not estimate the static IR drop or the idle power, because the

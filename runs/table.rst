@@ -1,0 +1,28 @@
+Runs
+====
+
+Every run that decided something, newest last. Timing is at SS (0.63 V,
+100 C) with the functional SDC, 5% derates and the specification's
+uncertainty; before clock tree synthesis the clocks are ideal, so hold is
+shown only as a sanity figure. Area is standard-cell area without taps. A
+dash marks a figure that the stage does not produce.
+
+====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
+run    date         stage reached  WNS (ps) TNS (ps)  hold (ps) overflow DRC   area um2 record
+====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
+S01    2026-12-23   synthesis      --       --        --        --       --    5,242    *lanes*
+P01    2026-12-23   placement      -67.8    -1,594.0  11.6      --       --    6,036    *placement-lanes8*
+S02    2026-12-23   synthesis      --       --        --        --       --    6,072    *lanes*
+P02    2026-12-23   placement      -5.4     -65.5     12.1      --       --    6,679    *placement-lanes8*
+G01    2026-12-23   global route   -33.5    -5,091.5  --        0        --    6,679    *placement-clones*
+B01    2026-12-23   bench          --       --        --        --       --    --       *bench*
+P03    2026-12-23   placement      +0.04    0.0       11.7      --       --    6,681    *placement-clones*
+P04    2026-12-23   placement      0.0      0.0       11.9      --       --    6,738    *placement-clones*
+====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
+
+Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
+one at 10. P01 and P02 are the placed designs of each, and G01 is a trial
+global route of P03 (same RTL as P02, with a second repair round). B01 is
+the testbench with mutants and coverage, whose figures are in its record.
+P04 is the CI script's flow on a fresh clone at commit d8e4816, after the
+clone split.
