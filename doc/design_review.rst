@@ -121,3 +121,27 @@ plan gave no grid geometry then. The plan now derives both (sections *Power
 grid and IR drop* and *Idle power*), and the sign-off IR check and the
 idle-power script measure them. A later change to the architecture is
 reviewed in the same way and added to this table.
+
+Status
+------
+
+============ ==================================================================
+finding      what the covering test or run has shown
+============ ==================================================================
+1            results 1 and 3 from the true dispersion, final steps 4 and 8
+             (runs ``workload`` and ``dispersed``, record *bench*)
+2, 3         run ``recheck`` passes
+4            runs ``reset_core`` and ``reset_min`` pass; the four-state reset
+             simulation is not written yet
+5            runs ``zero`` and ``errors`` pass
+6            runs ``reset_core`` and ``reset_min`` pass, with a reset in every
+             clk cycle of a register read, a register write and a table read
+7, 9, 10     stage-balance report: 88.8 to 94.2% at synthesis (run S03) and
+             93.9 to 97.0% after placement (run P04), latencies 3 and 2
+8            floorplan check passes in CI; the banks' read-path slack is to be
+             read from the routed timing report
+11           not yet run: needs hold at FF after the clock tree
+12           fanout report: 22 sinks at most (run P04); two clones lie just
+             outside their lane's box
+============ ==================================================================
+

@@ -48,3 +48,10 @@ The stage-balance report passes at P04 (excerpt in
 the period and meets setup, and the latencies are 3 and 2 edges in every
 lane. All figures rest on ideal clocks, placement parasitics and the
 typical-only SRAM views.
+
+Run S03 ran the same stage-balance report on the floorplan database of P04,
+which holds the synthesized netlist before placement (excerpt in
+``runs/excerpts/s03_stages.txt``). Every checked stage uses 88.8 to 94.2% of
+the period, with the multiply-accumulate at 93.1% in lane 0, and the
+latencies are the same.
+

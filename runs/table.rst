@@ -18,6 +18,7 @@ G01    2026-12-23   global route   -33.5    -5,091.5  --        0        --    6
 B01    2026-12-23   bench          --       --        --        --       --    --       *bench*
 P03    2026-12-23   placement      +0.04    0.0       11.7      --       --    6,681    *placement-clones*
 P04    2026-12-23   placement      0.0      0.0       11.9      --       --    6,738    *placement-clones*
+S03    2026-12-23   synthesis      --       --        --        --       --    6,054    *placement-clones*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -25,4 +26,5 @@ one at 10. P01 and P02 are the placed designs of each, and G01 is a trial
 global route of P03 (same RTL as P02, with a second repair round). B01 is
 the testbench with mutants and coverage, whose figures are in its record.
 P04 is the CI script's flow on a fresh clone at commit d8e4816, after the
-clone split.
+clone split, and S03 the stage-balance report on its synthesized
+netlist in the floorplan database.
