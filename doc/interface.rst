@@ -15,32 +15,32 @@ Ports
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
 
-============================= ====== ===== ======= ====== =====================
-port                          dir    width clock   edge   budget in ``func``
-============================= ====== ===== ======= ====== =====================
-``clk``                       in     1             south  888.889 ps period
-``rst_n``                     in     1     async   south  active low
-``snap_i``, ``snap_q``        in     32    clk     west   input 400 ps
-``snap_valid``, ``snap_start``in     1     clk     west   input 400 ps
-``res_data``                  out    16    clk     east   output 440 ps
-``res_valid``                 out    1     clk     east   output 440 ps
-``res_ready``                 in     1     clk     east   input 440 ps
-``pclk``                      in     1             north  5 ns period
-``presetn``                   in     1     async   north  active low
-``apb_psel``                  in     1     pclk    north  input 2.0 ns
-``apb_penable``               in     1     pclk    north  input 2.0 ns
-``apb_pwrite``                in     1     pclk    north  input 2.0 ns
-``apb_paddr``                 in     12    pclk    north  input 2.0 ns
-``apb_pwdata``                in     32    pclk    north  input 2.0 ns
-``apb_prdata``                out    32    pclk    north  output 2.0 ns
-``apb_pready``                out    1     pclk    north  output 2.0 ns
-``apb_pslverr``               out    1     pclk    north  output 2.0 ns
-``irq``                       out    1     pclk    north  output 2.0 ns
-``test_mode``                 in     1     static  south  held 0 in operation
-``scan_en``                   in     1     both    south  held 0 in operation
-``scan_in``                   in     16    both    south  shift mode only
-``scan_out``                  out    16    both    south  shift mode only
-============================= ====== ===== ======= ====== =====================
+=============================== ====== ===== ======= ====== =====================
+port                            dir    width clock   edge   budget in ``func``
+=============================== ====== ===== ======= ====== =====================
+``clk``                         in     1             south  888.889 ps period
+``rst_n``                       in     1     async   south  active low
+``snap_i``, ``snap_q``          in     32    clk     west   input 400 ps
+``snap_valid``, ``snap_start``  in     1     clk     west   input 400 ps
+``res_data``                    out    16    clk     east   output 440 ps
+``res_valid``                   out    1     clk     east   output 440 ps
+``res_ready``                   in     1     clk     east   input 440 ps
+``pclk``                        in     1             north  5 ns period
+``presetn``                     in     1     async   north  active low
+``apb_psel``                    in     1     pclk    north  input 2.0 ns
+``apb_penable``                 in     1     pclk    north  input 2.0 ns
+``apb_pwrite``                  in     1     pclk    north  input 2.0 ns
+``apb_paddr``                   in     12    pclk    north  input 2.0 ns
+``apb_pwdata``                  in     32    pclk    north  input 2.0 ns
+``apb_prdata``                  out    32    pclk    north  output 2.0 ns
+``apb_pready``                  out    1     pclk    north  output 2.0 ns
+``apb_pslverr``                 out    1     pclk    north  output 2.0 ns
+``irq``                         out    1     pclk    north  output 2.0 ns
+``test_mode``                   in     1     static  south  held 0 in operation
+``scan_en``                     in     1     both    south  held 0 in operation
+``scan_in``                     in     16    both    south  shift mode only
+``scan_out``                    out    16    both    south  shift mode only
+=============================== ====== ===== ======= ====== =====================
 
 In the ``shift`` mode both clocks run at 5 ns and every port is budgeted at
 2.0 ns in and out. Chains 0 to 13 (``scan_in[13:0]``, ``scan_out[13:0]``)
