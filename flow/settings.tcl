@@ -28,6 +28,7 @@ proc corner_libs {corner} {
   return $files
 }
 set slow_libs [corner_libs SS]
+set fast_libs [corner_libs FF]
 set flop_lib $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 
 # Macros
@@ -88,18 +89,45 @@ set clock_layers {M4 M7}
 set pin_hor_layer M4
 set pin_ver_layer M5
 
+# Clock tree
+# The platform estimates clock wires at 51 ohm/um, while the tree runs on M5 at 19.
+set clock_wire_layer M5
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_sram_buffer BUFx8_ASAP7_75t_L
+set hold_margin 5
+set setup_margin 2
+
+# Global route
+set layer_adjustments {M2 0.40 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Fill
+# Fill goes in after routing, where decap cells can break spacing to the wires, so only
+# plain fillers are used.
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
 # Read the design into OpenROAD
 # The kit's SIMPLE libraries carry timing groups on output pins, which OpenSTA reports and skips.
-proc read_views {} {
-  global tech_lef cell_lefs sram_lefs slow_libs sram_libs threads
+# With both corners the slow one comes first, and the macros' typical view serves each.
+proc read_views {{corners slow}} {
+  global tech_lef cell_lefs sram_lefs slow_libs fast_libs sram_libs threads
   set_thread_count $threads
   suppress_message STA 1212
   read_lef $tech_lef
   foreach lef [concat $cell_lefs $sram_lefs] {
     read_lef $lef
   }
-  foreach lib [concat $slow_libs $sram_libs] {
-    read_liberty [mended $lib]
+  if {$corners eq "slow"} {
+    foreach lib [concat $slow_libs $sram_libs] {
+      read_liberty [mended $lib]
+    }
+    return
+  }
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib [concat [set ${corner}_libs] $sram_libs] {
+      read_liberty -corner $corner [mended $lib]
+    }
   }
 }
 
@@ -142,11 +170,18 @@ proc read_constraints {mode} {
   source $platform/setRC.tcl
 }
 
-proc load_stage {stage} {
+# Stages after the clock tree read the SDC with the tree built and clocks propagated
+proc load_stage {stage {corners slow} {clocks ideal}} {
   global out
-  read_views
+  read_views $corners
   read_db $out/$stage.odb
+  if {$clocks eq "propagated"} {
+    set ::clock_tree_built 1
+  }
   read_constraints func
+  if {$clocks eq "propagated"} {
+    set_propagated_clock [all_clocks]
+  }
 }
 
 proc save_stage {stage} {

@@ -84,6 +84,51 @@ endef
 $(eval $(call check_floorplan,scan_stitch))
 $(eval $(call check_floorplan,detail_place))
 
+# Clock tree, routing and views
+$(FLOW)/cts.odb: $(call sums,$(FLOW)/detail_place.odb flow/cts.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,cts)
+	@grep -E "^Root gates|^SRAM |^worst slack|^tns" $(FLOW)/cts.log | tail -9
+
+$(FLOW)/global_route.odb: $(call sums,$(FLOW)/cts.odb flow/global_route.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,global_route)
+	@grep -E "^Total .*/|^Antenna|^worst slack|^tns" $(FLOW)/global_route.log | tail -8
+
+$(FLOW)/detail_route.odb: $(call sums,$(FLOW)/global_route.odb flow/detail_route.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,detail_route)
+	@grep -E "Total number of violations|^Antenna" $(FLOW)/detail_route.log | tail -2
+
+$(FLOW)/eco.odb: $(call sums,$(FLOW)/detail_route.odb flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,eco)
+	@grep -E "^Routed setup|^ECO |^No violations|Total number of violations" $(FLOW)/eco.log | tail -3
+
+$(FLOW)/fill.odb: $(call sums,$(FLOW)/eco.odb flow/fill.tcl $(FLOW_COMMON))
+	$(call run_stage,fill)
+
+$(FLOW)/final.odb: $(call sums,$(FLOW)/fill.odb flow/final.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,final)
+	@grep -E "^Corner|^worst slack|^tns" $(FLOW)/final.log
+
+$(FLOW)/final.gds: $(call sums,$(FLOW)/final.odb flow/gds.py)
+	@echo "flow: gds"
+	@$(PYTHON_EXE) flow/gds.py > $(FLOW)/gds.log 2>&1 || { tail -20 $(FLOW)/gds.log; echo "flow: gds failed"; exit 1; }
+	@tail -1 $(FLOW)/gds.log
+
+.PHONY: flow-cts flow-route flow-final flow-gds signoff
+
+flow-cts: $(FLOW)/cts.odb
+flow-route: $(FLOW)/detail_route.odb
+flow-final: $(FLOW)/final.odb
+flow-gds: $(FLOW)/final.gds
+
+# Rebuild to GDS from a clean checkout, then sign off and run the reports
+signoff:
+	rm -rf $(FLOW)
+	$(MAKE) flow-report flow-gds
+	@status=0; \
+	signoff run signoff/cde.toml || status=1; \
+	$(MAKE) reports REPORT_DB=$(FLOW)/final.odb || status=1; \
+	exit $$status
+
 .PHONY: flow-synth flow-floorplan flow-place flow-detail flow-report flow-check flow-early flow-clean
 
 flow-synth: $(FLOW)/synth.v
