@@ -19,6 +19,9 @@ B01    2026-12-23   bench          --       --        --        --       --    -
 P03    2026-12-23   placement      +0.04    0.0       11.7      --       --    6,681    *placement-clones*
 P04    2026-12-23   placement      0.0      0.0       11.9      --       --    6,738    *placement-clones*
 S03    2026-12-23   synthesis      --       --        --        --       --    6,054    *placement-clones*
+C01    2026-12-23   clock tree     +1.44    --        +2.91     --       --    --       *route-first*
+G02    2026-12-23   global route   -32.6    --        +5.02     0        --    --       *route-first*
+R01    2026-12-23   detailed route -9.6     --        -18.5     --       0     --       *route-first*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -27,4 +30,5 @@ global route of P03 (same RTL as P02, with a second repair round). B01 is
 the testbench with mutants and coverage, whose figures are in its record.
 P04 is the CI script's flow on a fresh clone at commit d8e4816, after the
 clone split, and S03 the stage-balance report on its synthesized
-netlist in the floorplan database.
+netlist in the floorplan database. C01, G02 and R01 are the first clock
+tree and route, from the placed database of P03.

@@ -10,7 +10,8 @@ on a valid/ready port with an interrupt. Firmware drives it over APB3.
 
 The block `cde` is hardened flat on ASAP7 at 1.125 GHz with six SRAM macros.
 It is not signed off. The full-size design is placed at timing on its
-designed floorplan, and clock tree, routing and sign-off are the next work.
+designed floorplan and has had a first clock tree and detailed route; the
+ECO, GDS and the whole sign-off run are the next work.
 `signoff/pending` lists what is open.
 
 ![Placed cde](runs/placed.png)
@@ -22,7 +23,7 @@ uncertainty. Before clock tree synthesis the clocks are ideal.
 
 | target | specification | measured | run | commit | state |
 |---|---|---|---|---|---|
-| core clock at SS | 888.9 ps, WNS >= 0 | 0.0 ps placed (ideal clocks); -33.5 ps at a trial global route of P03 | P04, G01 | d8e4816, 956e742 | open: not routed |
+| core clock at SS | 888.9 ps, WNS >= 0 | 0.0 ps placed (ideal clocks); -9.6 ps after the first detailed route | P04, R01 | d8e4816, 5be5358 | open: ECO not working yet |
 | cells | about 52,000 | 47,331 synthesized, 49,238 placed (LANES 10) | P04 | d8e4816 | 5% under the plan; nothing padded |
 | outline | 3:2 at 54% starting utilization | core 161.6 x 107.7 um, 53.8% at floorplan, 57.3% placed | P04 | d8e4816 | met, not frozen |
 | SLVT share | at most 35% of cells | 17.1% | P04 | d8e4816 | met |
@@ -34,7 +35,8 @@ uncertainty. Before clock tree synthesis the clocks are ideal.
 | testbench | every run passes | 11 of 11; mutants 29/30 and 16/20; lines 99.2%, branches 97.9% | B01 | 23f0aa0 (mutants again in CI at d8e4816) | met |
 | static IR drop | 2% per rail | not measured | | | open |
 | idle power | at most 15% of full load | not measured | | | open |
-| hold at FF | no violation | not measured | | | open |
+| hold at FF | no violation | -18.5 ps after the first detailed route | R01 | 5be5358 | open |
+| routing | no violation | 0 router violations, 0 antenna violations on M2 to M7 | R01 | 5be5358 | met at first route; no DRC or LVS yet |
 
 ## Using the repository
 
