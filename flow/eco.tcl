@@ -28,12 +28,12 @@ foreach inst [$block getInsts] {
 # the slew limit at the far loads.
 global_route -start_incremental
 foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
-  set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
-  if {[string match TIELO* $master]} {
-    repair_tie_fanout -separation 1 $library/$master/L
-  } elseif {[string match TIEHI* $master]} {
-    repair_tie_fanout -separation 1 $library/$master/H
+  if {![string match TIE* $master]} {
+    continue
   }
+  set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
+  set port [expr {[string match TIELO* $master] ? "L" : "H"}]
+  repair_tie_fanout -separation 1 $library/$master/$port
 }
 
 # Repair the last violations

@@ -104,7 +104,11 @@ set layer_adjustments {M2 0.40 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
 # Fill
 # Fill goes in after routing, where decap cells can break spacing to the wires, so only
 # plain fillers are used.
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Each Vt has its own implant, so every row gap needs a filler of its neighbours' Vt.
+set fill_cells {}
+foreach tag {L R SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag
+}
 
 # Read the design into OpenROAD
 # The kit's SIMPLE libraries carry timing groups on output pins, which OpenSTA reports and skips.

@@ -31,3 +31,31 @@ What failed or was not checked:
 - Fill, the final database, SPEF, GDS and the whole ``signoff run`` were
   not reached, and the clone split of commit 35b0c70 is not in this
   database yet.
+
+Fill, final views and a partial sign-off run
+--------------------------------------------
+
+The ECO's reroute then climbed to 750,765 violations in its first iteration
+and crashed on a net it had not touched (``snap_q[14]``), probably because
+it extracted parasitics in the same session before rerouting. Its repair
+estimate had reached +2.0 ps setup and +5.0 ps hold. The final database and
+the GDS were therefore built from the detailed route without the ECO: 233,744
+fillers of all three Vts (the first fill failed with DPL-0050 for want of RVT
+fillers), setup -9.63 ps and hold -18.46 ps.
+
+A whole ``signoff run`` on that database was still running when the session
+ended. Reported so far:
+
+============ ================================================================
+verdict      checks
+============ ================================================================
+pass         lock, size (44,870 cells), design, placement, parasitics,
+             corners, grid, lvs, equiv, constrained, clocks, exceptions, sdc
+fail         structure (6 unread inputs, ``apb_penable`` among them);
+             electrical (18 flop inputs on one shared tie cell, 0.655 ns
+             slew against 0.32); slack (setup func SS -9.6 ps, hold func FF
+             -18.5 ps on ``read_addr`` to ``u_bank_b0``, hold shift -31.8 to
+             -45.0 ps on ``scan_in`` paths, which no stage repairs yet);
+             crossings (2,015 crossings without a ``[[crossing]]`` entry)
+not reached  drc, routing, power, ir, bench and gate simulation
+============ ================================================================
