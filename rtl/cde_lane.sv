@@ -290,15 +290,24 @@ module cde_lane (
   end
 
   // scoring stage 1: round and square
+  logic [37:0] real_square;
+  logic [37:0] imag_square;
   logic [18:0] real_sum_row;
-  logic [18:0] real_carry_row;
+  logic [17:0] real_carry_row;
   logic [18:0] imag_sum_row;
-  logic [18:0] imag_carry_row;
+  logic [17:0] imag_carry_row;
   logic        score_valid;
 
+  assign real_square = square_rows(round_magnitude(acc_real));
+  assign imag_square = square_rows(round_magnitude(acc_imag));
+
+  // Bit 17 of a square's carry row is always zero, so the carry registers
+  // leave it out and hold row bits 18 and 16 to 0.
   always_ff @(posedge gclk) begin
-    {real_carry_row, real_sum_row} <= square_rows(round_magnitude(acc_real));
-    {imag_carry_row, imag_sum_row} <= square_rows(round_magnitude(acc_imag));
+    real_sum_row <= real_square[18:0];
+    real_carry_row <= {real_square[37], real_square[35:19]};
+    imag_sum_row <= imag_square[18:0];
+    imag_carry_row <= {imag_square[37], imag_square[35:19]};
   end
 
   always_ff @(posedge gclk) begin
@@ -324,9 +333,9 @@ module cde_lane (
   logic        first_score;
 
   assign row_a = {1'b0, real_sum_row};
-  assign row_b = {1'b0, real_carry_row};
+  assign row_b = {1'b0, real_carry_row[17], 1'b0, real_carry_row[16:0]};
   assign row_c = {1'b0, imag_sum_row};
-  assign row_d = {1'b0, imag_carry_row};
+  assign row_d = {1'b0, imag_carry_row[17], 1'b0, imag_carry_row[16:0]};
   assign partial_sum = row_a ^ row_b ^ row_c;
   assign partial_carry = ((row_a & row_b) | (row_a & row_c) | (row_b & row_c)) << 1;
   assign power_sum_row = partial_sum ^ partial_carry ^ row_d;
