@@ -122,6 +122,86 @@ grid and IR drop* and *Idle power*), and the sign-off IR check and the
 idle-power script measure them. A later change to the architecture is
 reviewed in the same way and added to this table.
 
+Second reading
+--------------
+
+A second reading of the plan worked six more cases through it. Five held
+against the plan as it was then written, and one did not.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 13
+     - With a core reset of only its own synchronizer and two ``clk`` edges
+       (about 3.6 ns), ``rst_n`` could fall and rise between two ``pclk``
+       edges. The bridge kept an unacknowledged request open and the core
+       waited for it to fall, so ``apb_pready`` stayed low and
+       ``BRIDGE.CORE_RESET`` stayed clear.
+     - serious
+     - The minimum length counts the other domain too: 1 + 2 ``pclk``
+       edges, 15 ns for either reset. The bridge then always sees the reset,
+       ends the open access with ``apb_pslverr`` and drops the request.
+     - bench run ``reset_core`` (a 15 ns reset at ten offsets in the
+       ``pclk`` period of an open request, alone and with ``presetn``) and
+       ``reset_min``
+   * - 14
+     - An ``ARM`` while a completed capture waited left ``CAP_WAITING`` set,
+       so a ``NEW_BLOCK`` start during the new fill made the bank being
+       written the read bank.
+     - serious
+     - ``ARM`` discards the waiting block and clears ``CAP_WAITING``, which
+       rises again only on completion. ``NEW_BLOCK`` with nothing waiting
+       sets ``NO_BLOCK``.
+     - bench run ``recheck`` (``SEARCH`` and ``SWEEP`` with ``NEW_BLOCK``
+       during the fill, then the old read bank and the new block against
+       the model)
+   * - 15
+     - The 10-bit rounding was read as keeping the top ten bits of 23, which
+       would leave about 1.2 LSB rms at T = 16 with 20 rms samples.
+     - did not hold
+     - None needed. The plan drops 10 bits, which gives 9.9 LSB rms at
+       T = 16 and 19.8 at T = 64, and blocks near full scale saturate.
+     - the model's output-level check (9.95 and 19.52 LSB rms on Gaussian
+       samples) and the ``fullscale`` case
+   * - 16
+     - A start was refused only for N = 0 or T = 0, so a short capture over
+       a bank that held a longer block let the last outputs read the older
+       samples, and the delay-tap sums had no stated end.
+     - serious
+     - ``BAD_SHAPE`` refuses ``N + T - 1`` over the block's samples, judged
+       against the block that the run reads. The delay-tap sums pair only
+       samples inside the block.
+     - bench run ``recheck`` (case ``seam``, 32 beats over 128, at
+       ``N + T - 1 = L`` and ``L + 1``), ``errors`` and the model's
+       block-bounds check
+   * - 17
+     - An APB read of a table and a datapath write on the same single-port
+       macro in one cycle had no order, so either the score was lost or the
+       read returned the wrong word with OKAY.
+     - serious
+     - The datapath write goes first. The register block holds the read
+       unacknowledged until a cycle without a write and returns the entry as
+       stored then.
+     - bench run ``tables`` (back-to-back reads during a sweep and a search,
+       and no word that returns to its old value)
+   * - 18
+     - A search with ``NO_SIGNAL`` sent its drifted hypothesis with
+       ``res_valid``, and the loader cannot see the bit in the 16-bit word,
+       so a recheck during a loss of signal replaced a good filter setting.
+     - serious
+     - A search that ends with ``NO_SIGNAL`` presents no word. ``RESULT``
+       takes its hypothesis with bit 16 set, and ``STATUS.NO_SIGNAL`` and
+       ``INT_STATUS.RESULT`` are set. Behind a waiting word it stays busy
+       until that word is accepted.
+     - bench run ``zero`` (alone and behind a waiting word) and the model's
+       zero-sum check
+
 Status
 ------
 
@@ -143,5 +223,12 @@ finding      what the covering test or run has shown
 11           not yet run: needs hold at FF after the clock tree
 12           fanout report: 22 sinks at most (run P04); two clones lie just
              outside their lane's box
+13, 14, 16   runs ``reset_core`` and ``recheck`` pass; each new test failed
+             on a broken copy (record *bench*)
+15           model output levels 9.95 and 19.52 LSB rms at T = 16 and 64
+17           run ``tables`` passes, and fails when the read takes the port
+             from a write
+18           run ``zero`` passes after the fix, and failed on the old
+             result port
 ============ ==================================================================
 

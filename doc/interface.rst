@@ -77,6 +77,12 @@ next rising edge, so no result is lost or overwritten. ``RESULT``,
 word is presented on ``res_data``, so a held-back word changes none of them
 until then.
 
+A search that ends with ``NO_SIGNAL`` presents no word, and ``res_valid``
+stays low. It updates ``RESULT``, ``STATUS.NO_SIGNAL`` and
+``INT_STATUS.RESULT`` in the cycle in which its word would have been
+presented. Behind a waiting word it therefore stays busy until that word is
+accepted, and ``res_valid`` stays low after the acceptance.
+
 APB port
 --------
 
@@ -111,7 +117,7 @@ offset  name           access contents
                               [27:24] ``ROUNDS``; reset 0, 0 and 8
 0x020   ``CENTER``     RW     [15:0] first round's center hypothesis
 0x024   ``STEP``       RW     [15:0] first round's step
-0x028   ``RESULT``     RO     [15:0] last hypothesis sent,
+0x028   ``RESULT``     RO     [15:0] result of the last search that ended,
                               [16] ``NO_SIGNAL`` of that search
 0x02C   ``BLOCK``      RO     [9:0] read bank's block length in beats
                               (0: no block), [25:16] length of the waiting
@@ -150,7 +156,7 @@ bit     name             meaning
 4       ``SWEEP_BUSY``   a sweep runs
 5       ``SEARCH_BUSY``  a search runs, or its result is held back
 6       ``RES_PENDING``  ``res_valid`` is high
-7       ``NO_SIGNAL``    of the last search sent
+7       ``NO_SIGNAL``    of the last search that ended
 10:8    ``ROUND``        round in progress, or the last one run
 ======= ================ ====================================================
 
@@ -215,8 +221,14 @@ capture never writes the read bank. The read bank changes only when you give
 ``SWEEP`` or ``SEARCH`` with ``NEW_BLOCK`` while a completed capture waits.
 The waiting block then becomes the read bank with its length, and
 ``CAP_WAITING`` falls. An ``ARM`` while a capture waits discards the waiting
-block. You can arm and complete a capture while a sweep or search runs. It
-has no effect on that run.
+block, so ``CAP_WAITING`` falls at the ``ARM`` and rises again only when the
+new capture completes. A ``NEW_BLOCK`` given while that capture fills sets
+``NO_BLOCK``. You can arm and complete a capture while a sweep or search runs.
+It has no effect on that run.
+
+Sweeps and searches read only the ``L`` samples of the read bank's own block.
+A bank that held a longer block keeps its older words beyond the new one, and
+neither the delay-tap sums nor the trial filters use them.
 
 After reset, bank A is the read bank and neither bank holds a block, so the
 first sweep or search needs ``NEW_BLOCK``.
@@ -225,9 +237,10 @@ A sweep computes all 32 entries of the delay-tap table from the read bank and
 then sets ``SWEEP_DONE``. A search runs ``ROUNDS`` rounds of ``LANES``
 hypotheses, writes each lane's score to the score table, sends the winning
 hypothesis on the result port, copies it to ``RESULT`` and sets
-``INT_STATUS.RESULT``. A round of ``N`` outputs and ``T`` taps takes
-``N * T`` cycles plus an overhead of under 320 cycles. The overhead is
-derived in the plan (section *Round overhead*).
+``INT_STATUS.RESULT``. A search without signal sends nothing (see below). A
+round of ``N`` outputs and ``T`` taps takes ``N * T`` cycles plus an overhead
+of under 320 cycles. The overhead is derived in the plan (section *Round
+overhead*).
 
 A hypothesis h filters frequencies up to about ``h T / 2^16`` cycles per
 sample. Above ``h = 2^15 / T`` the chirp sweeps past the band, so keep the
@@ -235,7 +248,11 @@ first round's hypotheses below that value and choose ``STEP`` no wider than
 the dip of the score around the expected dispersion.
 
 When every lane of a round has zero summed power, ``NO_SIGNAL`` is set for
-that search and leaves in ``RESULT`` and ``STATUS`` with its word.
+that search. The search then ends without a word on the result port, so the
+loader keeps its last setting. ``RESULT`` takes the search's last winning
+hypothesis with bit 16 set, and ``STATUS.NO_SIGNAL`` and
+``INT_STATUS.RESULT`` are set, so that firmware can retry, for example with a
+new capture.
 
 Interrupt
 ---------

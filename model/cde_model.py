@@ -313,5 +313,12 @@ def result_word(result):
     return (result.no_signal << 16) | result.h
 
 
+def port_word(result):
+    # a search without signal updates RESULT but presents nothing
+    if result.no_signal:
+        return None
+    return result.h
+
+
 def score_table(result):
     return [result.entries.get(address, 0) for address in range(TABLE_ENTRIES)]

@@ -6,6 +6,7 @@ import functools
 import math
 import multiprocessing
 import os
+import random
 import sys
 
 sys.dont_write_bytecode = True
@@ -132,6 +133,31 @@ def check_rounding(report):
            [0, 0, 1, 0, -1, 1, 2, -1, -2, 2, -3], "rounded values")
 
 
+# Output levels
+
+def check_output_levels(report):
+    # Gaussian samples of 20 rms per component must give lane outputs of
+    # about 20 x 127 x sqrt(T) / 1024 rms after rounding.
+    rng = random.Random(3)
+    samples = 2048
+    xi = [max(-128, min(127, round(rng.gauss(0, 20)))) for _ in range(samples)]
+    xq = [max(-128, min(127, round(rng.gauss(0, 20)))) for _ in range(samples)]
+    input_rms = math.sqrt(sum(v * v for v in xi + xq) / (2 * samples))
+    for taps in (16, 64):
+        outputs = samples - taps + 1
+        cr, ci = model.lane_coefficients(0x0100, taps)
+        gain = math.sqrt(sum(a * a + b * b for a, b in zip(cr, ci)))
+        rounded = []
+        for yr, yi in model.lane_filter(xi, xq, 0x0100, outputs, taps):
+            rounded.extend((model.round_output(yr), model.round_output(yi)))
+        rms = math.sqrt(sum(v * v for v in rounded) / len(rounded))
+        expected = input_rms * gain / 1024
+        report(f"  T = {taps}: rounded output {rms:.2f} rms, expected {expected:.2f}"
+               f" from {input_rms:.1f} rms input")
+        if abs(rms - expected) > 0.1 * expected or rms < 8:
+            raise CheckError(f"T = {taps}: rounded output {rms:.2f} rms, expected {expected:.2f}")
+
+
 # Output saturation
 
 def check_output_saturation(report):
@@ -170,6 +196,7 @@ def check_zero_sum(report):
     result = model.search([0] * 4, [0] * 4, zero)
     expect(result.winners, [0, 0], "winners of an all-zero block")
     expect(model.result_word(result), 0x1FF80, "result word of an all-zero block")
+    expect(model.port_word(result), None, "port word of an all-zero block")
     expect(result.entries[16 + 3], 0x99FFE0FFFFFF, "entry of round 1, lane 3")
     if any(entry & 0xFFFFFF != 0xFFFFFF for entry in result.entries.values()):
         raise CheckError("an all-zero lane scored below all ones")
@@ -181,6 +208,33 @@ def check_zero_sum(report):
     expect(result.entries[1], 0x080000001000, "entry of round 0, lane 1")
     expect(result.winners, [1, 0], "winners of the mixed rounds")
     expect(model.result_word(result), 0x00000, "result word of the mixed rounds")
+    expect(model.port_word(result), 0x0000, "port word of the mixed rounds")
+
+
+# Block bounds
+
+def check_block_bounds(report):
+    case = cases_for(HAND_LANES)["seam"]
+    config = case.config
+    xi, xq = model.capture(case.words)
+    expect(config.outputs + config.taps - 1, len(xi), "seam case: N + T - 1 against L")
+    model.search(xi, xq, config)
+    longer = model.Config(config.length, config.outputs + 1, config.taps, config.rounds,
+                          config.center, config.step, config.lanes)
+    try:
+        model.search(xi, xq, longer)
+    except ValueError:
+        pass
+    else:
+        raise CheckError("a search with N + T - 1 = L + 1 was not refused")
+
+    # delay taps pair only samples that both lie in the block
+    spacing = model.SPACINGS
+    pairs = [(n, n + spacing) for n in range(len(xi)) if n + spacing < len(xi)]
+    ri = sum(xi[a] * xi[b] + xq[a] * xq[b] for a, b in pairs)
+    rq = sum(xq[a] * xi[b] - xi[a] * xq[b] for a, b in pairs)
+    expect(model.delay_tap_sums(xi, xq, spacing), (ri, rq), f"seam case: sums at k = {spacing}")
+    report(f"  seam: N + T - 1 = L = {len(xi)} accepted, L + 1 refused")
 
 
 # Score ties
@@ -269,9 +323,11 @@ def check_list(lanes, folder):
         ("hypotheses and step", check_hypotheses),
         ("one-tap lane", check_one_tap),
         ("rounding ties", check_rounding),
+        ("output levels", check_output_levels),
         ("output saturation", check_output_saturation),
         ("divider", check_divider),
         ("zero-sum lanes", check_zero_sum),
+        ("block bounds", check_block_bounds),
         ("score ties", check_ties),
         ("score entry layout", check_entry_layout),
         ("known dispersion", lambda report: check_known_dispersion(report, lanes)),
@@ -325,6 +381,11 @@ def faulty_no_signal_search(xi, xq, config):
     return result
 
 
+def unchecked_shape(config):
+    if config.outputs + config.taps - 1 <= model.SAMPLES_PER_BEAT * config.length:
+        ORIGINAL["check_config"](config)
+
+
 def uncentered_phases(h, taps):
     return [(h * t * t) & model.PHASE_MASK for t in range(taps)]
 
@@ -357,6 +418,11 @@ FAULTS = {
                       {"divide_score": lambda peak, total, n: 0 if total == 0
                        else ORIGINAL["divide_score"](peak, total, n)}),
     "no-signal-any-lane": ("zero-sum lanes", {"search": faulty_no_signal_search}),
+    "no-signal-sent": ("zero-sum lanes", {"port_word": lambda result: result.h}),
+    "round-top-ten": ("output levels",
+                      {"round_output": lambda y: max(-512, min(511, ((abs(y) + 4096) >> 13)
+                                                              * (1 if y >= 0 else -1)))}),
+    "shape-unchecked": ("block bounds", {"check_config": unchecked_shape}),
     "tie-upper": ("score ties",
                   {"lowest_score": lambda scores: max(
                       (lane for lane in range(len(scores)) if scores[lane] == min(scores)))}),

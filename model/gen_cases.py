@@ -166,6 +166,7 @@ def build_cases(lanes):
              model.Config(128, 100, 29, 4, 0x1357, 0x0600, lanes)),
         Case("random_b", random_block(8, 128),
              model.Config(128, 100, 29, 4, 0xC0DE, 0x2400, lanes)),
+        Case("seam", random_block(9, 32), model.Config(32, 65, 64, 2, 0x2468, 0x0800, lanes)),
     ]
 
 
@@ -218,7 +219,8 @@ def main():
         config = case.config
         print(f"gen_cases: {case.name:10s} LANES {config.lanes} len {config.length}"
               f" N {config.outputs} T {config.taps} rounds {config.rounds}:"
-              f" result 0x{result.h:04X} NO_SIGNAL {result.no_signal}", flush=True)
+              f" result 0x{result.h:04X} NO_SIGNAL {result.no_signal}"
+              f" {'no word sent' if model.port_word(result) is None else 'word sent'}", flush=True)
 
 
 if __name__ == "__main__":

@@ -435,6 +435,7 @@ module cde #(
     .core_reset_n (core_reset_n),
     .push         (res_push),
     .word         (res_word),
+    .no_signal    (res_no_signal),
     .res_data     (res_data),
     .res_valid    (res_valid),
     .res_ready    (res_ready)

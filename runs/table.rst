@@ -22,6 +22,7 @@ S03    2026-12-23   synthesis      --       --        --        --       --    6
 C01    2026-12-23   clock tree     +1.44    --        +2.91     --       --    --       *route-first*
 G02    2026-12-23   global route   -32.6    --        +5.02     0        --    --       *route-first*
 R01    2026-12-23   detailed route -9.6     --        -18.5     --       0     --       *route-first*
+B02    2026-12-23   bench          --       --        --        --       --    --       *bench*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -31,4 +32,5 @@ the testbench with mutants and coverage, whose figures are in its record.
 P04 is the CI script's flow on a fresh clone at commit d8e4816, after the
 clone split, and S03 the stage-balance report on its synthesized
 netlist in the floorplan database. C01, G02 and R01 are the first clock
-tree and route, from the placed database of P03.
+tree and route, from the placed database of P03. B02 is the testbench after
+the second reading of the plan, with the no-signal result fix.

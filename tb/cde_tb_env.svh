@@ -526,13 +526,29 @@ class cde_tb_env;
   endfunction
 
   // wait for the word on the result port; returns the cycles from start
+  // A search with NO_SIGNAL presents no word, so its end is taken from
+  // INT_STATUS.RESULT and the port must stay quiet.
   task automatic search_wait(input int slot, input int rounds, input longint start_cycle, output longint cycles);
     logic [15:0] word;
     logic [16:0] expected;
+    logic [31:0] flags;
     logic        found;
     longint      at_cycle;
+    int          rises;
 
     expected_result(slot, rounds, expected);
+    if (expected[16]) begin
+      rises = sink.rise_count;
+      wait_int(IntResult, search_timeout(slot, rounds), $sformatf("search of %s without signal", case_name[slot]),
+               flags);
+      cycles = vif.clk_cycles - start_cycle;
+      wait_clk(8);
+      if (sink.rise_count != rises || sink.pending() != 0 || vif.res_valid)
+        fail($sformatf("search of %s without signal: a word was presented on the result port", case_name[slot]));
+      say($sformatf("search of %s, %0d rounds: NO_SIGNAL, no word presented, INT_STATUS.RESULT after %0d clk cycles",
+                    case_name[slot], rounds, cycles));
+      return;
+    end
     sink.take(search_timeout(slot, rounds), word, found, at_cycle);
     if (!found) fail($sformatf("search of %s: no result within %0d clk cycles", case_name[slot],
                                search_timeout(slot, rounds)));

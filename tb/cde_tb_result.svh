@@ -10,6 +10,7 @@ class cde_tb_result;
   longint           accept_cycles [$];
   longint           valid_rise_cycle;
   int               accepted_count;
+  int               rise_count;
   int               reset_edges;
   int unsigned      random_state;
   logic             last_valid;
@@ -23,6 +24,7 @@ class cde_tb_result;
     discard = 0;
     valid_rise_cycle = 0;
     accepted_count = 0;
+    rise_count = 0;
     reset_edges = 3;
     last_valid = 0;
     last_accepted = 0;
@@ -84,7 +86,10 @@ class cde_tb_result;
           bench_fail("result port: res_valid did not fall after the accepted word");
         if (last_valid && !last_accepted && !vif.res_valid)
           bench_fail("result port: res_valid fell before the word was accepted");
-        if (vif.res_valid && (!last_valid || last_accepted)) valid_rise_cycle = vif.clk_cycles;
+        if (vif.res_valid && (!last_valid || last_accepted)) begin
+          valid_rise_cycle = vif.clk_cycles;
+          rise_count++;
+        end
         accept = vif.res_valid && vif.res_ready;
         if (accept) begin
           accepted_count++;

@@ -163,7 +163,14 @@
 
   task automatic run_zero();
     longint      cycles;
+    longint      start_cycle;
+    longint      at_cycle;
     logic [31:0] status;
+    logic [16:0] zero_word;
+    logic [16:0] signal_word;
+    logic [15:0] word;
+    logic        found;
+    int          rises;
 
     load_case(0, "zero");
     load_case(1, "tap1");
@@ -171,6 +178,9 @@
     if (!cfg_flags[0][0]) fail("case zero is not flagged all zero");
     for (int w = 0; w < cfg_len[0]; w++)
       if (block_words[0][w][63:0] != 0) fail("case zero has a sample that is not zero");
+    expected_result(0, cfg_rounds[0], zero_word);
+    expected_result(1, cfg_rounds[1], signal_word);
+    if (!zero_word[16] || signal_word[16]) fail("bench: NO_SIGNAL of the zero and tap1 cases");
 
     // junk before snap_start must not reach the bank
     capture_arm(0);
@@ -190,27 +200,65 @@
     write_reg(AddrError, ErrBadShape);
     expect_reg(AddrStatus, 0, StSearchBusy, "STATUS after refused searches");
 
-    // every lane scores all ones and lane 0 wins
-    search(0, 1'b0, cfg_rounds[0], cycles);
+    // every lane scores all ones, lane 0 wins and no word is presented
+    write_reg(AddrIntEnable, IntResult);
+    search_start(0, 1'b0, cfg_rounds[0], start_cycle);
+    search_wait(0, cfg_rounds[0], start_cycle, cycles);
+    check_irq("RESULT of a search without signal");
+    search_check(0, cfg_rounds[0]);
     for (int r = 0; r < cfg_rounds[0]; r++)
       for (int i = 0; i < lanes; i++)
         if (score_words[0][16 * r + i][23:0] != 24'hFF_FFFF || !score_words[0][16 * r + i][47])
           fail($sformatf("case zero: entry %0d is not an all-ones zero-power score", 16 * r + i));
-    if (result_word[0][15:0] != score_words[0][16 * (cfg_rounds[0] - 1)][39:24] || !result_word[0][16])
-      fail("case zero: result is not lane 0 of the last round with NO_SIGNAL");
-    expect_reg(AddrResult, 32'h1_0000, 32'h1_0000, "RESULT.NO_SIGNAL after the zero block");
+    if (zero_word[15:0] != score_words[0][16 * (cfg_rounds[0] - 1)][39:24])
+      fail("case zero: result is not lane 0 of the last round");
+    expect_reg(AddrResult, 32'(zero_word), 32'hFFFF_FFFF, "RESULT with NO_SIGNAL after the zero block");
     expect_reg(AddrStatus, StNoSignal, StNoSignal, "STATUS.NO_SIGNAL after the zero block");
 
-    // a block with signal clears NO_SIGNAL
+    // a block with signal clears NO_SIGNAL, and its word waits on the port
+    say("search without signal behind a waiting word");
+    sink.set_mode(ReadyLow, 0);
+    capture(1);
+    search_start(1, 1'b1, cfg_rounds[1], start_cycle);
+    for (longint k = 0; !vif.res_valid; k++) begin
+      if (k > search_timeout(1, cfg_rounds[1])) fail("tap1 search gave no word");
+      @(negedge vif.clk);
+    end
+    if (vif.res_data != signal_word[15:0])
+      fail($sformatf("tap1 word expected %04h got %04h", signal_word[15:0], vif.res_data));
+    expect_reg(AddrStatus, StResPending, StResPending | StSearchBusy | StNoSignal, "STATUS with the tap1 word waiting");
+    expect_reg(AddrResult, 32'(signal_word), 32'hFFFF_FFFF, "RESULT with the tap1 word waiting");
+    write_reg(AddrIntStatus, IntResult);
+
+    // the search without signal waits for the word and presents nothing
+    capture(0);
+    search_start(0, 1'b1, cfg_rounds[0], start_cycle);
+    rises = sink.rise_count;
+    wait_clk(cfg_rounds[0] * (cfg_n[0] * cfg_t[0] + RoundBudget) + 2000);
+    expect_reg(AddrStatus, StSearchBusy | StResPending, StSearchBusy | StResPending | StNoSignal,
+               "STATUS while the search without signal waits behind the word");
+    expect_reg(AddrResult, 32'(signal_word), 32'hFFFF_FFFF, "RESULT while the search without signal waits");
+    expect_reg(AddrIntStatus, 0, IntResult, "INT_STATUS.RESULT while the search without signal waits");
+    if (!vif.res_valid || vif.res_data != signal_word[15:0]) fail("tap1 word not held on the port");
+    sink.set_mode(ReadyAlways, 0);
+    sink.take(100, word, found, at_cycle);
+    if (!found || word != signal_word[15:0]) fail($sformatf("tap1 word released as %04h", word));
+    wait_clk(16);
+    if (sink.rise_count != rises || sink.pending() != 0 || vif.res_valid)
+      fail("the search without signal presented a word after the tap1 word was accepted");
+    search_check(0, cfg_rounds[0]);
+
+    // a block with signal again
     capture(1);
     search(1, 1'b1, cfg_rounds[1], cycles);
     read_reg(AddrStatus, status);
-    if (status[7] != result_word[1][16]) fail($sformatf("STATUS %08h: NO_SIGNAL of the tap1 search", status));
+    if (status[7]) fail($sformatf("STATUS %08h: NO_SIGNAL after the tap1 search", status));
   endtask
 
   // recheck
 
   task automatic run_recheck();
+    logic [31:0] shape;
     longint      start_cycle;
     longint      cycles;
     longint      round_cycles;
@@ -259,6 +307,44 @@
     sweep_finish(0);
     search(0, 1'b0, cfg_rounds[0], cycles);
     check_banks("after the third estimate");
+
+    // ARM over a waiting block discards it, and NEW_BLOCK finds nothing
+    // waiting while the new capture fills
+    say("ARM over a waiting block, then NEW_BLOCK during the fill");
+    capture(0);
+    capture_arm(1);
+    check_banks("after ARM over the waiting block");
+    fork
+      capture_send(1, 0, 90, 0);
+      begin
+        wait_status(StCapBusy, StCapBusy, 2000, "fill start", status);
+        command_error(CmdSearch | CmdNewBlock, ErrNoBlock, "SEARCH with NEW_BLOCK during the fill");
+        command_error(CmdSweep | CmdNewBlock, ErrNoBlock, "SWEEP with NEW_BLOCK during the fill");
+        check_banks("after NEW_BLOCK during the fill");
+        if (!snap.busy) fail("bench: the capture ended before the NEW_BLOCK starts");
+      end
+    join
+    capture_finish(1);
+
+    // the read bank kept its block, and the new one arrived whole
+    sweep_start(1'b0);
+    sweep_finish(0);
+    search(1, 1'b1, cfg_rounds[1], cycles);
+
+    // a short block over the longer one, at N + T - 1 = L and L + 1
+    say("short block over a longer one");
+    load_case(0, "seam");
+    if (cfg_n[0] + cfg_t[0] - 1 != 4 * cfg_len[0]) fail("bench: case seam is not at N + T - 1 = L");
+    capture(0);
+    shape = 32'(cfg_n[0] + 1) | (32'(cfg_t[0]) << 16) | (32'(cfg_rounds[0]) << 24);
+    write_reg(AddrShape, shape);
+    command_error(CmdSearch | CmdNewBlock, ErrBadShape, "SEARCH at N + T - 1 = L + 1 on the waiting block");
+    sweep_start(1'b1);
+    sweep_finish(0);
+    write_reg(AddrShape, shape);
+    command_error(CmdSearch, ErrBadShape, "SEARCH at N + T - 1 = L + 1 on the read bank");
+    search(0, 1'b0, cfg_rounds[0], cycles);
+    check_banks("after the short block");
   endtask
 
   // tables
@@ -276,6 +362,7 @@
     int          news;
     int          reads;
     int          round;
+    bit          seen_new [256];
 
     load_case(0, "random_a");
     load_case(1, "random_b");
@@ -284,6 +371,11 @@
 
     estimate(0, cycles);
     capture(1);
+
+    // Back-to-back reads drift against the 26-cycle spacing of the score
+    // writes, so some of them meet a write cycle. Each entry is written once,
+    // so a word that went back to its old value was lost or misplaced.
+    foreach (seen_new[k]) seen_new[k] = 0;
 
     // delay-tap reads while the sweep writes
     olds = 0;
@@ -300,8 +392,14 @@
       if (data != old_word && data != new_word)
         fail($sformatf("DTAP %0d.%0d during the sweep: %08h is neither old %08h nor new %08h",
                        entry, half, data, old_word, new_word));
-      if (data == new_word) news++;
-      else olds++;
+      if (data == new_word) begin
+        news++;
+        seen_new[2 * entry + half] = 1;
+      end else begin
+        olds++;
+        if (seen_new[2 * entry + half])
+          fail($sformatf("DTAP %0d.%0d during the sweep went back to its old value %08h", entry, half, data));
+      end
       reads++;
       if (reads % 4 == 0) begin
         read_reg(AddrIntStatus, flags);
@@ -314,6 +412,7 @@
     check_dtap(1);
 
     // score reads while the search writes
+    foreach (seen_new[k]) seen_new[k] = 0;
     olds = 0;
     news = 0;
     reads = 0;
@@ -328,8 +427,14 @@
       if (round < cfg_rounds[0] && data != old_word && data != new_word)
         fail($sformatf("SCORES %0d.%0d during the search: %08h is neither old %08h nor new %08h",
                        entry, half, data, old_word, new_word));
-      if (data == new_word) news++;
-      else olds++;
+      if (data == new_word) begin
+        news++;
+        seen_new[2 * (entry % 128) + half] = 1;
+      end else begin
+        olds++;
+        if (seen_new[2 * (entry % 128) + half] && round < cfg_rounds[0])
+          fail($sformatf("SCORES %0d.%0d during the search went back to its old value %08h", entry, half, data));
+      end
       reads++;
       if (vif.clk_cycles - start_cycle > search_timeout(1, cfg_rounds[1])) fail("search never ended");
     end
@@ -793,6 +898,8 @@
   endtask
 
   task automatic run_reset_core();
+    logic        write_access;
+    int          refused;
     logic [31:0] rdata;
     logic [31:0] bridge;
     logic        error;
@@ -903,6 +1010,42 @@
       wait_core_ready("reset during a transfer");
       expect_reg(AddrCenter, 0, 32'hFFFF_FFFF, "CENTER after a reset during a transfer");
       expect_reg(AddrStatus, 0, 32'hFFFF_FFFF, "STATUS after a reset during a transfer");
+    end
+
+    // An open request meets a reset of the minimum length, which falls at
+    // ten offsets across the pclk period in which the request rose.
+    for (int kind = 0; kind < 2; kind++) begin
+      say($sformatf("%s for 15 ns at ten offsets in the pclk period of an open request",
+                    reset_name(kind == 0 ? ResetCore : ResetBoth)));
+      refused = 0;
+      for (int k = 0; k < 10; k++) begin
+        write_access = k % 2;
+        token = 16'hA000 | 16'(k);
+        write_reg(AddrCenter, 32'(token));
+        fork
+          apb.transfer(1'b1, write_access, AddrCenter, 32'h0000_3333, rdata, error, aborted, waits);
+          begin
+            @(posedge vif.pclk);
+            @(posedge vif.pclk);
+            #(0.1 + 0.5 * k);
+            if (kind == 0) core_reset_pulse(ResetMinNs);
+            else both_reset_pulse(ResetMinNs);
+          end
+        join
+        if (kind == 0 && aborted) fail("bench: a transfer aborted without presetn");
+        if (!aborted && error) refused++;
+        if (!aborted && !error && !write_access && rdata != 32'(token))
+          fail($sformatf("read at offset %0d ended OKAY with %08h, expected %08h", k, rdata, 32'(token)));
+        wait_core_ready("reset at an offset of an open request");
+        if (kind == 0)
+          expect_reg(AddrBridge, BridgeCoreReset, 32'hFFFF_FFFF, "BRIDGE after a reset of an open request");
+        write_reg(AddrBridge, BridgeCoreReset);
+        write_reg(AddrStep, 32'(token));
+        expect_reg(AddrStep, 32'(token), 32'hFFFF_FFFF, "STEP written after a reset of an open request");
+        expect_reg(AddrCenter, 0, 32'hFFFF_FFFF, "CENTER after a reset of an open request");
+      end
+      say($sformatf("%0d of 10 open requests ended with pslverr", refused));
+      if (kind == 0 && refused == 0) fail("bench: no reset met an unacknowledged request");
     end
 
     // accesses while rst_n is low end at once with pslverr
