@@ -5,21 +5,50 @@ set stage detail_place
 if {[info exists ::env(STAGE)]} {
   set stage $::env(STAGE)
 }
+set synth_stat $out/synth_stat.txt
+set database $out/$stage.odb
+if {[info exists ::env(DATABASE)]} {
+  set database $::env(DATABASE)
+}
+if {![file exists $database]} {
+  error "no database $database"
+}
+
+# Keep a report and the mended library copies beside it when asked, so that the flow's folder is only read
+set report ""
+if {[info exists ::env(REPORT)]} {
+  set report $::env(REPORT)
+  set out [file dirname $report]
+  file mkdir $out
+}
 read_views
-read_db $out/$stage.odb
+read_db $database
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
-set failures 0
+if {$report ne ""} {
+  utl::teeFileBegin $report
+}
 
+# Record each failure under its group, and each group's figure
+set failures 0
+set groups {}
+set group outline
 proc fail {message} {
-  global failures
+  global failures groups group
   puts "FAIL $message"
+  dict lappend groups $group $message
   incr failures
 }
 
 proc pass {message} {
   puts "pass $message"
 }
+
+proc figure {text} {
+  global figures group
+  dict set figures $group $text
+}
+set figures {}
 
 proc um {value} {
   return [ord::dbu_to_microns $value]
@@ -31,7 +60,7 @@ proc area {box} {
 
 set core [$block getCoreArea]
 set die [$block getDieArea]
-puts "Checking $out/$stage.odb"
+puts "Checking $database"
 
 # Outline and starting utilization
 if {$core_utilization != 0.54 || $core_aspect != 1.5} {
@@ -43,7 +72,12 @@ if {abs($aspect - 1.5) > 0.01} {
 } else {
   pass [format "core %.3f x %.3f um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
 }
-set stat [open $out/synth_stat.txt]
+set die_text [format "die %.3f x %.3f um, %.1f um2" [um [$die dx]] [um [$die dy]] [area $die]]
+pass $die_text
+figure [format "core %.3f x %.3f um (%.3f:1), %s" [um [$core dx]] [um [$core dy]] $aspect $die_text]
+
+set group starting_utilization
+set stat [open $synth_stat]
 regexp {Chip area for module '\\cde': ([0-9.]+)} [read $stat] -> synth_area
 close $stat
 set starting [expr {100 * $synth_area / [area $core]}]
@@ -54,20 +88,30 @@ if {[llength $core_size] == 2} {
 } else {
   pass [format "starting utilization %.1f%% of synthesized cells and macros" $starting]
 }
+figure [format "%.1f%% of synthesized cells and macros" $starting]
 
 # Placed utilization
+# Fill and decap cells are left out, so that a filled database reads like a placed one.
+set group utilization
 set used 0.0
+set fill 0
 foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} {
+    incr fill
+    continue
+  }
   set used [expr {$used + [area [$inst getBBox]]}]
 }
 set placed [expr {100 * $used / [area $core]}]
 if {$placed > $max_utilization} {
   fail [format "placed utilization %.1f%% over %d%%" $placed $max_utilization]
 } else {
-  pass [format "placed utilization %.1f%%" $placed]
+  pass [format "placed utilization %.1f%% (%d fill cells left out)" $placed $fill]
 }
+figure [format "%.1f%% of the core, cells, taps and macros" $placed]
 
 # Macros: place, grid, orientation and pins facing the logic
+set group macros
 set expected {
   u_bank_a0 {fakeram_256x64 MY} u_bank_a1 {fakeram_256x64 R0}
   u_bank_b0 {fakeram_256x64 R180} u_bank_b1 {fakeram_256x64 MX}
@@ -129,8 +173,10 @@ foreach inst $macros {
   }
   pass [format "%s %s at %.3f %.3f, pins facing %s" $name [$inst getOrient] [um [$box xMin]] [um [$box yMin]] $facing]
 }
+figure "[llength $macros] macros placed as planned"
 
 # Keep-outs: no row, and once legalized no cell, within the halo of a macro
+set group keep_outs
 set halo [ord::microns_to_dbu $macro_halo]
 proc near {box macros halo} {
   foreach macro $macros {
@@ -163,8 +209,10 @@ if {$intruders > 5} {
 } elseif {$intruders == 0} {
   pass "no row[expr {$legal ? " and no cell" : ""}] within $macro_halo um of a macro[expr {$legal ? "" : " (cells not legalized yet)"}]"
 }
+figure "no row[expr {$legal ? " or cell" : ""}] within $macro_halo um of a macro"
 
 # Pin sides
+set group pin_sides
 set sides {
   west {snap_*}
   east {res_*}
@@ -172,6 +220,7 @@ set sides {
   south {clk rst_n test_mode scan_*}
 }
 set misplaced 0
+set signal_pins 0
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {[$bterm getSigType] in {POWER GROUND}} {
@@ -185,6 +234,7 @@ foreach bterm [$block getBTerms] {
       }
     }
   }
+  incr signal_pins
   set pins [$bterm getBPins]
   if {[llength $pins] == 0} {
     fail "$name has no pin"
@@ -205,8 +255,11 @@ foreach bterm [$block getBTerms] {
 if {$misplaced == 0} {
   pass "every signal pin on its edge, within [join $signal_layers -]"
 }
+figure "$signal_pins signal pins on their edges within [join $signal_layers -]"
 
 # Routing layers and supply pins
+set group routing_layers
+figure "signals on [join $signal_layers -], supply pins on M9"
 if {$signal_layers ne {M2 M7}} {
   fail "signal layers are [join $signal_layers -], not M2-M7"
 }
@@ -277,6 +330,7 @@ proc scan_loads {net} {
   return $found
 }
 
+set group scan_chains
 set chained [dict create]
 set chains [expr {$core_chains + $apb_chains}]
 for {set index 0} {$index < $chains} {incr index} {
@@ -341,9 +395,34 @@ if {$unscanned > 5} {
 if {$unscanned == 0} {
   pass "[dict size $chained] scan flops in $chains chains, reset synchronizers aside"
 }
+figure "[dict size $chained] scan flops in $chains chains"
 
+# Sum up by group
+puts ""
 if {$failures} {
   puts "FLOORPLAN CHECK FAILED: $failures"
+} else {
+  puts "FLOORPLAN CHECK PASSED"
+}
+puts "Results"
+set names [dict keys $figures]
+foreach name [dict keys $groups] {
+  if {$name ni $names} {
+    lappend names $name
+  }
+}
+foreach name $names {
+  if {[dict exists $groups $name]} {
+    set messages [dict get $groups $name]
+    set more [expr {[llength $messages] > 1 ? " and [expr {[llength $messages] - 1}] more" : ""}]
+    puts "FAIL $name [lindex $messages 0]$more"
+  } else {
+    puts "PASS $name [dict get $figures $name]"
+  }
+}
+if {$report ne ""} {
+  utl::teeFileEnd
+}
+if {$failures} {
   exit 1
 }
-puts "FLOORPLAN CHECK PASSED"

@@ -32,10 +32,13 @@ if {!$found} {
 }
 
 set failures {}
+set groups {}
+set group lane_fanout
 proc fail {message} {
-  global failures
+  global failures groups group
   puts "FAIL $message"
   lappend failures $message
+  dict lappend groups $group $message
 }
 
 # Read the database
@@ -278,7 +281,9 @@ set clone_rows {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   puts "Counting the sinks of lane $lane's clones"
   if {![dict exists $lane_sums $lane]} {
+    set group clone_placement
     fail "lane $lane has no accumulator registers to place its clones against"
+    set group lane_fanout
   }
   dict for {clone root} $clone_roots {
     set found {}
@@ -326,7 +331,9 @@ for {set lane 0} {$lane < $lane_count} {incr lane} {
     set result pass
     if {$x < $x0 || $x > $x1 || $y < $y0 || $y > $y1} {
       set result "FAIL outside its lane"
+      set group clone_placement
       fail [format "lane %d %s at (%.1f, %.1f) lies outside its lane's box (%.1f, %.1f) to (%.1f, %.1f)" $lane $clone $x $y $x0 $y0 $x1 $y1]
+      set group lane_fanout
     }
     lappend clone_rows [list $lane $clone $x $y [distance $point $centroid] $to_sinks $result]
   }
@@ -363,13 +370,29 @@ foreach lane [lsort -integer [dict keys $lane_boxes]] {
   puts [format "%4d %30s %16s" $lane [format "%.1f %.1f to %.1f %.1f" $x0 $y0 $x1 $y1] $centroid]
 }
 puts ""
-if {[llength $failures] > 0} {
-  puts "[llength $failures] checks failed:"
-  foreach message $failures {
-    puts "FAIL $message"
+puts "Results"
+set most 0
+foreach row $rows {
+  set count [lindex $row 2]
+  if {[string is integer -strict $count] && $count > $most} {
+    set most $count
   }
-} else {
-  puts "Every fanout and clone check passed."
+}
+set farthest 0.0
+foreach row $clone_rows {
+  set farthest [expr {max($farthest, [lindex $row 4])}]
+}
+set figures [dict create \
+  lane_fanout "[llength $rows] roots and clones, $most sinks at most (limit $max_sinks)" \
+  clone_placement [format "%d clones inside their lanes, %.1f um at most from the accumulator centroid" [llength $clone_rows] $farthest]]
+dict for {name text} $figures {
+  if {[dict exists $groups $name]} {
+    set messages [dict get $groups $name]
+    set more [expr {[llength $messages] > 1 ? " and [expr {[llength $messages] - 1}] more" : ""}]
+    puts "FAIL $name [lindex $messages 0]$more"
+  } else {
+    puts "PASS $name $text"
+  }
 }
 utl::teeFileEnd
 puts "Wrote $report"

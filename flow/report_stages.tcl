@@ -35,27 +35,79 @@ if {!$found} {
   error "no LANES parameter in rtl/cde.sv"
 }
 
-set failures {}
-proc fail {message} {
-  global failures
-  puts "FAIL $message"
-  lappend failures $message
+set spef ""
+if {[info exists ::env(SPEF)]} {
+  set spef $::env(SPEF)
 }
 
-# Read the database as the placement report does
+set failures {}
+set groups {}
+set group stage_use
+proc fail {message} {
+  global failures groups group
+  puts "FAIL $message"
+  lappend failures $message
+  dict lappend groups $group $message
+}
+
+# Read the database
 # The mended library copies go beside the report, so that the flow's folder is only read.
 if {![file exists $database]} {
   error "no database $database"
+}
+if {$spef ne "" && ![file exists $spef]} {
+  error "no SPEF $spef"
 }
 set out [file dirname $report]
 file mkdir $out
 puts "Reading $database"
 read_views
 read_db $database
-read_constraints func
-set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
-estimate_parasitics -placement
 set block [ord::get_db_block]
+
+# Tell a routed database and a built clock tree
+# A routed database is timed only with its extracted parasitics, never with estimates.
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
+}
+set tree 1
+foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
+  if {[$iterm getIoType] eq "INPUT" && ![regexp {^(BUF|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
+    set tree 0
+  }
+}
+if {$routed && $spef eq ""} {
+  error "$database is routed, so it needs its SPEF (SPEF=...)"
+}
+
+# Read the parasitics, then the constraints on the built tree
+if {$spef ne ""} {
+  source flow/read_parasitics.tcl
+  read_parasitics $spef
+  set parasitics "parasitics from $spef"
+} else {
+  source $platform/setRC.tcl
+  set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+  estimate_parasitics -placement
+  set parasitics "parasitics estimated from placement"
+}
+if {$tree} {
+  set ::clock_tree_built 1
+}
+read_constraints func
+if {$tree} {
+  set_propagated_clock [all_clocks]
+  set clocks "propagated clocks"
+} else {
+  set clocks "ideal clocks"
+}
+if {$spef eq ""} {
+  estimate_parasitics -placement
+}
 
 # Find the registers by name
 # Flat names keep the hierarchy with escaped brackets, so they are matched without the escapes.
@@ -123,19 +175,42 @@ set stages {
 }
 
 # Time the longest path into a set of pins
-# A path is its arrival less the launching clock's arrival, with the capturing setup
-# added. Path ends are read at once, because the next timing query frees them.
+# A path is its arrival less the launching clock's arrival at its register, with the
+# capturing setup added. Path ends are read at once, because the next timing query frees
+# them, and the launching clock pins are timed after that.
 set period [expr {1e12 * [[get_clocks clk] period]}]
 set launch_edge [expr {1e12 * [lindex [[get_clocks clk] waveform] 0]}]
 set uncertainty ""
+# Ideal clocks launch at the edge, while OpenSTA still reports the net delay to the clock pin.
+array set launch_arrivals {}
+proc launch_arrival {start} {
+  global launch_arrivals tree
+  if {!$tree} {
+    return 0.0
+  }
+  set inst [file dirname $start]
+  if {![info exists launch_arrivals($inst)]} {
+    set pattern [string map {[ \\[ ] \\]} $inst]
+    set pins [concat [get_pins -quiet $pattern/CLK] [get_pins -quiet $pattern/clk]]
+    if {[llength $pins] != 1} {
+      error "no clock pin on the launching register $inst"
+    }
+    set value [get_property [lindex $pins 0] arrival_max_rise]
+    if {![string is double -strict $value] || abs($value) > 1e5} {
+      error "no clock arrival at the launching register $inst"
+    }
+    set launch_arrivals($inst) $value
+  }
+  return $launch_arrivals($inst)
+}
+
 proc longest {from to} {
   global period launch_edge uncertainty
   set options [list -to $to -path_delay max -group_path_count [llength $to] -endpoint_path_count 1]
   if {[llength $from] > 0} {
     lappend options -from $from
   }
-  set worst {}
-  set timed {}
+  set records {}
   foreach end [find_timing_paths {*}$options] {
     if {![$end is_check]} {
       continue
@@ -144,22 +219,27 @@ proc longest {from to} {
     set required [expr {1e12 * [$end data_required_time]}]
     set setup [expr {1e12 * [$end margin]}]
     set slack [expr {1e12 * [$end slack]}]
-    set source [expr {1e12 * [$end source_clk_latency]}]
     set target [expr {1e12 * [$end target_clk_delay]}]
     set endpoint [get_full_name [get_property $end endpoint]]
-    foreach value [list $arrival $required $setup $slack $source $target] {
+    foreach value [list $arrival $required $setup $slack $target] {
       if {![string is double -strict $value] || abs($value) > 1e6} {
         error "unparsed timing of the path to $endpoint"
       }
     }
+    lappend records [list $arrival $required $setup $slack $target [get_full_name [get_property $end startpoint]] $endpoint]
+  }
+  set worst {}
+  set timed {}
+  foreach record $records {
+    lassign $record arrival required setup slack target start endpoint
     lappend timed $endpoint
-    set path [expr {$arrival - $launch_edge - $source + $setup}]
+    set path [expr {$arrival - $launch_edge - [launch_arrival $start] + $setup}]
     set applied [expr {$launch_edge + $period + $target - $setup - $required}]
     if {$uncertainty eq "" || $applied > $uncertainty} {
       set uncertainty $applied
     }
     if {$worst eq "" || $path > [lindex $worst 0]} {
-      set worst [list $path $arrival $slack [get_full_name [get_property $end startpoint]] $endpoint]
+      set worst [list $path $arrival $slack $start $endpoint]
     }
   }
   return [list $timed $worst]
@@ -242,8 +322,8 @@ foreach lane $lanes {
       set result exempt
     } elseif {$path < $min_use * $period} {
       set result [format "FAIL under %.1f ps" [expr {$min_use * $period}]]
-    } elseif {$path > $period - $uncertainty || $slack < 0} {
-      set result [format "FAIL over %.1f ps" [expr {$period - $uncertainty}]]
+    } elseif {$slack < 0 || (!$tree && $path > $period - $uncertainty)} {
+      set result [expr {$tree ? "FAIL setup" : [format "FAIL over %.1f ps" [expr {$period - $uncertainty}]]}]
     }
     if {[string match FAIL* $result]} {
       fail [format "lane %d %s path %.1f ps (%s), slack %.1f ps" $lane $stage $path [string range $result 5 end] $slack]
@@ -347,9 +427,10 @@ foreach lane $lanes {
 }
 
 # Check the latencies
-foreach {pipeline names limit planned} [list \
-  "read address to accumulator" {acc_real acc_imag} $read_latency_limit $read_latency_planned \
-  "accumulator to score registers" {peak sum} $score_latency_limit $score_latency_planned] {
+set latency_figures {}
+foreach {group pipeline names limit planned} [list \
+  read_latency "read address to accumulator" {acc_real acc_imag} $read_latency_limit $read_latency_planned \
+  score_latency "accumulator to score registers" {peak sum} $score_latency_limit $score_latency_planned] {
   set seen {}
   foreach lane $lanes {
     foreach name $names {
@@ -365,14 +446,37 @@ foreach {pipeline names limit planned} [list \
   if {[llength [lsort -unique $seen]] > 1} {
     fail "$pipeline differs between lanes ([join [lsort -unique $seen] {, }] edges)"
   }
+  dict set latency_figures $group "[join [lsort -unique $seen] { or }] edges in every lane (at most $limit)"
+}
+
+# Find the range of use over the checked stages
+set lowest ""
+set highest ""
+foreach row $rows {
+  lassign $row edge stage lane ends tied worst result
+  if {$result eq "exempt" || [llength $worst] == 0} {
+    continue
+  }
+  set use [expr {100 * [lindex $worst 0] / $period}]
+  if {$lowest eq "" || $use < $lowest} {
+    set lowest $use
+  }
+  if {$highest eq "" || $use > $highest} {
+    set highest $use
+  }
 }
 
 # Write the report
 utl::teeFileBegin $report
 puts "Stage balance and latency of $database"
-puts [format "Slow corner (SS), functional constraints, period %.1f ps, setup uncertainty %.1f ps" $period $uncertainty]
-puts [format "A stage's path is the arrival of its longest path less the launching clock's arrival, plus the capturing setup. It must lie between %.1f ps (%.0f%%) and %.1f ps." \
-  [expr {$min_use * $period}] [expr {100 * $min_use}] [expr {$period - $uncertainty}]]
+puts [format "Slow corner (SS), functional constraints, %s, %s, period %.1f ps, setup uncertainty %.1f ps" $clocks $parasitics $period $uncertainty]
+puts "A stage's path is the arrival of its longest path less the launching clock's arrival at its register, plus the capturing setup."
+if {$tree} {
+  puts [format "It must be at least %.1f ps (%.0f%%) and meet setup, since the capturing clock's own arrival counts on the built tree." \
+    [expr {$min_use * $period}] [expr {100 * $min_use}]]
+} else {
+  puts [format "It must lie between %.1f ps (%.0f%%) and %.1f ps." [expr {$min_use * $period}] [expr {100 * $min_use}] [expr {$period - $uncertainty}]]
+}
 puts "Registers held by a tie cell have no path and are listed as tied."
 puts ""
 set layout "%-5s %-20s %4s %5s %4s %8s %7s %7s %7s  %-52s %s"
@@ -396,13 +500,20 @@ foreach lane $lanes {
 puts "The specification allows $read_latency_limit edges from read address to accumulator, equal in every lane, and $score_latency_limit from accumulator to score registers."
 puts "The plan has $read_latency_planned and $score_latency_planned."
 puts ""
-if {[llength $failures] > 0} {
-  puts "[llength $failures] checks failed:"
-  foreach message $failures {
-    puts "FAIL $message"
+puts "Results"
+set figures [dict create stage_use "no checked stage timed"]
+if {$lowest ne ""} {
+  dict set figures stage_use [format "%.1f%% to %.1f%% of the period (%.0f%% to 100%%)" $lowest $highest [expr {100 * $min_use}]]
+}
+set figures [dict merge $figures $latency_figures]
+dict for {name text} $figures {
+  if {[dict exists $groups $name]} {
+    set messages [dict get $groups $name]
+    set more [expr {[llength $messages] > 1 ? " and [expr {[llength $messages] - 1}] more" : ""}]
+    puts "FAIL $name [lindex $messages 0]$more"
+  } else {
+    puts "PASS $name $text"
   }
-} else {
-  puts "Every stage and latency check passed."
 }
 utl::teeFileEnd
 puts "Wrote $report"

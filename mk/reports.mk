@@ -1,30 +1,57 @@
-# Stage balance, latency and lane control reports
+# Layout reports
 
 REPORTS := $(BUILD)/reports
-REPORT_DB ?= $(BUILD)/flow/detail_place.odb
+REPORT_DB ?= $(BUILD)/flow/final.odb
 REPORT_THREADS := 4
 REPORT_OPENROAD := openroad -exit -no_init -threads $(REPORT_THREADS)
-REPORT_INPUTS := $(REPORT_DB) flow/settings.tcl constraints/func.sdc rtl/cde.sv
+REPORT_INPUTS := $(REPORT_DB) flow/settings.tcl flow/read_parasitics.tcl constraints/func.sdc rtl/cde.sv
 
-# Run one report script and show its failures
+# Parasitics of the final database
+# The stage report times the final database on its SS extraction and a placed one on
+# estimated wires. The clock report needs the extraction of each corner.
+REPORT_SPEF_SS := $(basename $(REPORT_DB))_SS.spef
+REPORT_SPEF_FF := $(basename $(REPORT_DB))_FF.spef
+REPORT_SPEF ?= $(if $(filter final.odb,$(notdir $(REPORT_DB))),$(REPORT_SPEF_SS))
+
+# Run one report script and show its results
 # The targets are phony, so that a report left by an earlier or a direct run is never
 # taken for a pass.
 define run_report
 	@echo "reports: $(2) of $(REPORT_DB)"
 	@mkdir -p $(REPORTS)
 	@rm -f $(REPORTS)/$(3)
-	@DATABASE=$(REPORT_DB) REPORT=$(REPORTS)/$(3) THREADS=$(REPORT_THREADS) $(REPORT_OPENROAD) flow/$(1).tcl > $(REPORTS)/$(1).log 2>&1 || { \
-	  if [ -f $(REPORTS)/$(3) ]; then sed -n '/checks failed/,$$p' $(REPORTS)/$(3); else tail -20 $(REPORTS)/$(1).log; fi; \
+	@DATABASE=$(REPORT_DB) REPORT=$(REPORTS)/$(3) THREADS=$(REPORT_THREADS) $(4) $(REPORT_OPENROAD) flow/$(1).tcl > $(REPORTS)/$(basename $(3)).log 2>&1 || { \
+	  if [ -f $(REPORTS)/$(3) ]; then sed -n '/^Results$$/,$$p' $(REPORTS)/$(3); else tail -20 $(REPORTS)/$(basename $(3)).log; fi; \
 	  echo "reports: $(2) failed"; exit 1; }
-	@tail -1 $(REPORTS)/$(3)
+	@sed -n '/^Results$$/,$$p' $(REPORTS)/$(3) | grep -E "^(PASS|FAIL) " || { echo "reports: $(2) left no results"; exit 1; }
 endef
 
-.PHONY: reports report-stages report-fanout
+REPORT_TARGETS := report-stages report-fanout report-cells report-floorplan report-clocks-ss report-clocks-ff
+
+.PHONY: reports $(REPORT_TARGETS)
 
 report-stages: flow/report_stages.tcl $(REPORT_INPUTS)
-	$(call run_report,report_stages,stage balance and latency,stages.txt)
+	$(call run_report,report_stages,stage balance and latency,stages.txt,SPEF=$(REPORT_SPEF))
 
 report-fanout: flow/report_fanout.tcl $(REPORT_INPUTS)
 	$(call run_report,report_fanout,fanout and clone placement,fanout.txt)
 
-reports: report-stages report-fanout
+report-cells: flow/report_cells.tcl $(REPORT_DB)
+	$(call run_report,report_cells,SLVT share,cells.txt)
+
+report-floorplan: flow/check_floorplan.tcl $(REPORT_DB) flow/settings.tcl
+	$(call run_report,check_floorplan,outline utilization and pin sides,floorplan.txt)
+
+report-clocks-ss: flow/report_clocks.tcl $(REPORT_INPUTS)
+	$(call run_report,report_clocks,clock insertion and skew at SS,clocks_SS.txt,CORNER=SS SPEF=$(REPORT_SPEF_SS))
+
+report-clocks-ff: flow/report_clocks.tcl $(REPORT_INPUTS)
+	$(call run_report,report_clocks,clock insertion and skew at FF,clocks_FF.txt,CORNER=FF SPEF=$(REPORT_SPEF_FF))
+
+# Run every report, one session at a time, and fail at the end if any failed
+reports:
+	@status=0; \
+	for target in $(REPORT_TARGETS); do \
+	  $(MAKE) --no-print-directory $$target || status=1; \
+	done; \
+	exit $$status
