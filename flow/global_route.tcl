@@ -1,7 +1,7 @@
 # Willet-CDE global route
 
 source flow/settings.tcl
-load_stage cts {slow fast} propagated
+load_stage shift_hold {slow fast} propagated
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer

@@ -11,10 +11,10 @@ ci: ci-model ci-bench ci-flow
 ci-model: model
 	@git diff --quiet --exit-code -- tests/cases || { git diff --stat -- tests/cases; echo "ci: the committed cases differ from the model's"; exit 1; }
 
-# Lock, design, bench and mutants
+# Lock, design, bench, coverage and mutants
 ci-bench:
 	@mkdir -p $(CI_OUT)
-	signoff run signoff/cde.toml --only lock,design,bench,mutants -j $(THREADS) --out $(CI_OUT)/signoff
+	signoff run signoff/cde.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(CI_OUT)/signoff
 
 # Flow through placement, floorplan check and early sign-off
 ci-flow: flow-report

@@ -89,7 +89,11 @@ $(FLOW)/cts.odb: $(call sums,$(FLOW)/detail_place.odb flow/cts.tcl $(FLOW_COMMON
 	$(call run_stage,cts)
 	@grep -E "^Root gates|^SRAM |^worst slack|^tns" $(FLOW)/cts.log | tail -9
 
-$(FLOW)/global_route.odb: $(call sums,$(FLOW)/cts.odb flow/global_route.tcl $(FLOW_COMMON) constraints/func.sdc)
+$(FLOW)/shift_hold.odb: $(call sums,$(FLOW)/cts.odb flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc)
+	$(call run_stage,shift_hold)
+	@grep -E "^worst slack|^tns" $(FLOW)/shift_hold.log | tail -3
+
+$(FLOW)/global_route.odb: $(call sums,$(FLOW)/shift_hold.odb flow/global_route.tcl $(FLOW_COMMON) constraints/func.sdc)
 	$(call run_stage,global_route)
 	@grep -E "^Total .*/|^Antenna|^worst slack|^tns" $(FLOW)/global_route.log | tail -8
 
@@ -97,7 +101,11 @@ $(FLOW)/detail_route.odb: $(call sums,$(FLOW)/global_route.odb flow/detail_route
 	$(call run_stage,detail_route)
 	@grep -E "Total number of violations|^Antenna" $(FLOW)/detail_route.log | tail -2
 
-$(FLOW)/eco.odb: $(call sums,$(FLOW)/detail_route.odb flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc)
+$(FLOW)/detail_route.spef: $(call sums,$(FLOW)/detail_route.odb flow/extract.tcl $(FLOW_COMMON))
+	@echo "flow: extract detail_route"
+	@STAGE=detail_route $(OPENROAD) flow/extract.tcl > $(FLOW)/extract_detail_route.log 2>&1 || { tail -30 $(FLOW)/extract_detail_route.log; echo "flow: extraction failed"; exit 1; }
+
+$(FLOW)/eco.odb: $(call sums,$(FLOW)/detail_route.odb $(FLOW)/detail_route.spef flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc)
 	$(call run_stage,eco)
 	@grep -E "^Routed setup|^ECO |^No violations|Total number of violations" $(FLOW)/eco.log | tail -3
 
@@ -120,13 +128,16 @@ flow-route: $(FLOW)/detail_route.odb
 flow-final: $(FLOW)/final.odb
 flow-gds: $(FLOW)/final.gds
 
-# Rebuild to GDS from a clean checkout, then sign off and run the reports
+# Rebuild to GDS from a clean checkout, then sign off, run the own checks and reports,
+# and write the hand-off views
 signoff:
 	rm -rf $(FLOW)
 	$(MAKE) flow-report flow-gds
 	@status=0; \
-	signoff run signoff/cde.toml || status=1; \
+	signoff run signoff/cde.toml -j $(THREADS) || status=1; \
 	$(MAKE) reports REPORT_DB=$(FLOW)/final.odb || status=1; \
+	$(MAKE) checks || status=1; \
+	$(MAKE) handoff || status=1; \
 	exit $$status
 
 .PHONY: flow-synth flow-floorplan flow-place flow-detail flow-report flow-check flow-early flow-clean
