@@ -7,11 +7,8 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # Time the routed design on extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/eco_routed.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco_routed.spef
+  read_spef -corner $corner $out/detail_route.spef
 }
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
@@ -23,32 +20,36 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Give every tie load a tie cell of its own
-# Synthesis shares one tie cell across the lanes and the score table, and its net breaks
-# the slew limit at the far loads.
+# Repair the last violations under incremental routing
+# Setup is repaired by sizing, Vt and pin swaps alone. Rebuffering builds its trees from
+# global routes, which the routed database holds only in part, and stopped with RSZ-0074.
 global_route -start_incremental
-foreach master [lsort -unique [lmap inst [$block getInsts] {[$inst getMaster] getName}]] {
-  if {![string match TIE* $master]} {
-    continue
-  }
-  set library [get_name [get_property [lindex [get_lib_cells */$master] 0] library]]
-  set port [expr {[string match TIELO* $master] ? "L" : "H"}]
-  repair_tie_fanout -separation 1 $library/$master/$port
-}
-
-# Repair the last violations
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization
+repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
 # Legalize the new and resized cells alone
-# Every other cell is locked, so the routed wiring around it stays valid.
+# A swap to another Vt keeps the cell's footprint and pins, so such a cell stays where it
+# is with its wiring, and only new cells and cells of another size move. Every other cell
+# is locked, so the routed wiring around it stays valid.
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
 set changed {}
 set locked {}
+set swapped 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+  set master [[$inst getMaster] getName]
+  if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint $master]} {
     lappend changed $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] ne $master} {
+    incr swapped
+  }
+  if {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -59,15 +60,16 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Destroy the wires of every net that a changed or moved cell touches
+# Count the nets that a new, resized or moved cell touches
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+  if {[dict exists $before $name] && [lrange [dict get $before $name] 1 2] ne [$inst getLocation]} {
     lappend changed $inst
   }
 }
+set changed [lsort -unique $changed]
 set nets {}
-foreach inst [lsort -unique $changed] {
+foreach inst $changed {
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial]} {
@@ -75,17 +77,26 @@ foreach inst [lsort -unique $changed] {
     }
   }
 }
-dict for {name net} $nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-  }
-}
-puts "ECO cells changed: [llength [lsort -unique $changed]], nets rerouted: [dict size $nets]"
+puts "ECO cells new, resized or moved: [llength $changed], Vt swaps in place: $swapped, nets touched: [dict size $nets]"
 global_connect
 global_route -end_incremental
 
-# Route the changed nets
+# Route every net again on its guides
+# Routing only the touched nets stopped three times with DRT-1231 on a flop's D pin that
+# no edit had reached, so every wire is destroyed and the router starts afresh from the
+# guides, as the first detailed route did.
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "Wires destroyed: $destroyed"
 detailed_route -output_drc $out/eco_drc.rpt -save_guide_updates -verbose 1
 if {![design_is_routed]} {
   error "the ECO left unrouted nets"

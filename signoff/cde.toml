@@ -32,3 +32,48 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop but the reset synchronizers for a scan flop after the floorplan and stitches the chains by location after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+# Clock-domain crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.request", "u_apb_reset.stage2"]
+reason = "the APB request and the APB domain's reset state enter the clk domain through the two-stage cde_sync synchronizers u_request_sync and u_apb_reset_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.ack", "u_core_reset.stage2", "irq_core"]
+reason = "the acknowledge, the core domain's reset state and the registered interrupt enter the pclk domain through the two-stage cde_sync synchronizers u_ack_sync, u_core_reset_sync and u_irq_sync"
+
+[[crossing]]
+scheme = "qualified"
+from = ["bus_write", "bus_addr", "bus_wdata", "u_regs.new_block"]
+reason = "the access (the bridge's hold registers, which drive bus_write, bus_addr and bus_wdata, and the NEW_BLOCK bit decoded from them) is held in pclk from the cycle the request rises until the acknowledge returns, and the clk domain reads it only once the synchronized request has risen"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.read_hold", "u_apb_bridge.error_hold"]
+reason = "the read data and error are written in clk before the acknowledge rises and stay until the request falls, and the pclk domain takes them only once the synchronized acknowledge has risen"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset is asserted asynchronously and released through cde_reset_sync, two stages in its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "presetn"]
+modes = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so that the tester drives the resets to the registers directly and holds them steady while it shifts"
+
+# Inputs that the logic does not read
+[[allow]]
+what = "unread_input"
+names = ["apb_penable"]
+reason = "the slave starts an access in the setup phase and holds apb_pready low until it completes, so the access phase that apb_penable marks carries nothing that it needs"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[23]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register of the map has a writable bit 23 or bits 28 to 31, and bits not listed are ignored on writes"
