@@ -22,10 +22,11 @@ foreach inst [$block getInsts] {
 # A swap to another Vt keeps the cell's footprint and pins, so the wires stay valid and
 # no reroute follows. Any other move would need one.
 # The global router must be live while cells are swapped, because it follows every
-# changed instance and crashed in its callback when it was not.
+# changed instance and crashed in its callback when it was not. Its incremental run is
+# never ended, because ending it cut the detailed wires of 82 nets around the swapped
+# cells.
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
-global_route -end_incremental
 
 # Hold every cell to its footprint
 set swapped 0

@@ -166,3 +166,12 @@ flow-early: $(FLOW)/detail_place.odb
 
 flow-clean:
 	rm -rf $(FLOW)
+
+# Picture of the routed layout, for the README
+$(FLOW)/routed.png: $(call sums,$(FLOW)/final.gds flow/routed_picture.py)
+	@echo "flow: routed picture"
+	@klayout -zz -r flow/routed_picture.py -rd gds_file=$(FLOW)/final.gds \
+	  -rd layer_file=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp -rd png_file=$@ -rd width=900 > $(FLOW)/routed_picture.log 2>&1 || { tail -5 $(FLOW)/routed_picture.log; exit 1; }
+
+.PHONY: flow-picture
+flow-picture: $(FLOW)/routed.png
