@@ -22,9 +22,12 @@ proc read_parasitics {spef} {
   }
   set loaded {}
   foreach name $names {
-    set escaped [string map {[ \\[ ] \\]} $name]
-    if {[regexp {^(.*)/([^/]+)$} $escaped -> inst pin]} {
+    if {[regexp {^(.*)/([^/]+)$} $name -> inst pin]} {
+      # OpenSTA lists some names with their brackets escaped and some without
       set found [$block findInst $inst]
+      if {$found eq "NULL"} {
+        set found [$block findInst [string map {[ \\[ ] \\]} $inst]]
+      }
       set iterm [expr {$found eq "NULL" ? "NULL" : [$found findITerm $pin]}]
       if {$iterm eq "NULL"} {
         error "unannotated driver $name is not in the database"
