@@ -211,18 +211,24 @@ finding      what the covering test or run has shown
 1            results 1 and 3 from the true dispersion, final steps 4 and 8
              (runs ``workload`` and ``dispersed``, record *bench*)
 2, 3         run ``recheck`` passes
-4            runs ``reset_core`` and ``reset_min`` pass; the four-state reset
-             simulation is not written yet
+4            runs ``reset_core`` and ``reset_min`` pass, and the four-state
+             reset simulation (``make checks``) finds no unknown control
+             output after reset
 5            runs ``zero`` and ``errors`` pass
 6            runs ``reset_core`` and ``reset_min`` pass, with a reset in every
              clk cycle of a register read, a register write and a table read
 7, 9, 10     stage-balance report: 88.8 to 94.2% at synthesis (run S03) and
-             93.9 to 97.0% after placement (run P04), latencies 3 and 2
-8            floorplan check passes in CI; the banks' read-path slack is to be
-             read from the routed timing report
-11           not yet run: needs hold at FF after the clock tree
-12           fanout report: 22 sinks at most (run P04); two clones lie just
-             outside their lane's box
+             93.9 to 97.0% after placement (run P04), latencies 3 and 2; on
+             the routed database of run F01 the latencies are still 3 and 2,
+             and the multiply-accumulate stage misses setup by 3.9 ps
+8            floorplan check passes in CI and on the routed database of run
+             F01; no bank path is among the setup or hold misses of sign-off
+             run SO1
+11           hold at FF passes in sign-off run SO1 (worst +4.2 ps in the
+             flow's final reading), with no buffer on the read-data pins
+12           fanout report: 23 sinks at most on the routed database of run
+             F01; lane 6's ``enable_clone`` lies 0.3 um outside its lane's
+             box
 13, 14, 16   runs ``reset_core`` and ``recheck`` pass; each new test failed
              on a broken copy (record *bench*)
 15           model output levels 9.95 and 19.52 LSB rms at T = 16 and 64

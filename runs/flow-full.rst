@@ -77,3 +77,55 @@ step          setup WNS    hold WNS     setup misses
 routed        -22.4 ps     +1.2 ps      31 endpoints, lane MAC paths
 ECO, reroute  -3.9 ps      +4.2 ps      13 endpoints, lane MAC paths
 ============= ============ ============ ===================================
+
+Sign-off run SO1
+----------------
+
+``signoff run signoff/cde.toml -j 11 --record`` on the final database of F01,
+in both modes at SS and FF:
+
+============ ================================================================
+verdict      checks
+============ ================================================================
+pass         lock, size, placement, structure (six unread APB inputs listed),
+             design, grid, equiv, coverage, crossings (after the
+             ``[[crossing]]`` entries were named by their nets), parasitics,
+             electrical, corners, bench, macros, lvs, exceptions,
+             constrained, sdc, routing, gatesim, mutants, power
+fail         slack (setup func SS -3.9 ps, 5 endpoints), clocks (clock-pin
+             slew at TT 86.9 ps on ``dtap_waddr[4]``, both modes), drc
+             (M6.W.2 at 49 places and V7.M7.EN.1 at 13, on the grid's via
+             stacks)
+N/A          rebuilt, frozen, antenna (the kit has no antenna rules)
+============ ================================================================
+
+The worst paths of each mode and corner are in ``runs/excerpts`` (files
+``so1_*``). Every hold item passes, in the shift mode too, so the
+``shift_hold`` stage holds through routing.
+
+The clock-slew miss is a flop of the delay-tap unit that the tree builder
+left on a level-4 branch net of the unit's gated clock, 60 um from the
+branch's buffer. The DRC markers sit on the via stacks from the M5 straps
+to the M8 mesh at the bank columns (x 13.6 and 24.4 um) and at x 89.2 um;
+the cause in the grid script is not yet found.
+
+The project's own scripts on F01:
+
+=========================== ==================================================
+script                      result
+=========================== ==================================================
+scan shift                  PASS, 16 chains, 4,799 flops, longest 337
+four-state reset            PASS, 2,091 samples of 5 control outputs
+idle power                  PASS, 2.289 of 20.256 mW, 11.3% of full load
+stage use and latency       FAIL on lane 0's MAC stage (3.2 ps over the
+                            period); latencies 3 and 2 in every lane
+fanout and clones           23 sinks at most; lane 6's ``enable_clone`` 0.3
+                            um outside its lane's box
+SLVT share                  PASS, 16.7% of 53,557 cells
+outline and pins            PASS, core 161.190 x 107.460 um, 54.0% at the
+                            floorplan, 60.4% routed, all pins on their edges
+=========================== ==================================================
+
+What is not yet done: a single ``make signoff`` from a clean checkout (F01
+was built stage by stage while the ECO was mended), and the fixes for the
+three failing checks.

@@ -23,6 +23,8 @@ C01    2026-12-23   clock tree     +1.44    --        +2.91     --       --    -
 G02    2026-12-23   global route   -32.6    --        +5.02     0        --    --       *route-first*
 R01    2026-12-23   detailed route -9.6     --        -18.5     --       0     --       *route-first*
 B02    2026-12-23   bench          --       --        --        --       --    --       *bench*
+F01    2026-12-24   GDS            -3.9     -12.3     +4.2      0        0     --       *flow-full*
+SO1    2026-12-24   sign-off       -3.9     -12.3     +4.2      --       62    --       *flow-full*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -33,4 +35,8 @@ P04 is the CI script's flow on a fresh clone at commit d8e4816, after the
 clone split, and S03 the stage-balance report on its synthesized
 netlist in the floorplan database. C01, G02 and R01 are the first clock
 tree and route, from the placed database of P03. B02 is the testbench after
-the second reading of the plan, with the no-signal result fix.
+the second reading of the plan, with the no-signal result fix. F01 is the
+first run of the whole flow to GDS at the frozen RTL (commit f584d9a), and
+SO1 the whole sign-off run on its final database, whose figures are in
+``runs/signoff.csv``. Its DRC column counts the markers of the two rules
+that stock blocks do not break.
