@@ -91,12 +91,16 @@ pass         lock, size, placement, structure (six unread APB inputs listed),
              design, grid, equiv, coverage, crossings (after the
              ``[[crossing]]`` entries were named by their nets), parasitics,
              electrical, corners, bench, macros, lvs, exceptions,
-             constrained, sdc, routing, gatesim, mutants, power
+             constrained, sdc, routing, gatesim, mutants, power, goals (round
+             overhead 291 cycles)
 fail         slack (setup func SS -3.9 ps, 5 endpoints), clocks (clock-pin
              slew at TT 86.9 ps on ``dtap_waddr[4]``, both modes), drc
              (M6.W.2 at 49 places and V7.M7.EN.1 at 13, on the grid's via
-             stacks)
-N/A          rebuilt, frozen, antenna (the kit has no antenna rules)
+             stacks), ir (4.20% on VDD and 3.61% on VSS, limit 2%), rtl (86
+             delay-tap registers differ from the RTL in random runs)
+N/A          rebuilt, frozen, antenna (the kit has no antenna rules),
+             levels, faults, record (the figures were written to
+             ``runs/signoff.csv`` for the first time)
 ============ ================================================================
 
 The worst paths of each mode and corner are in ``runs/excerpts`` (files
@@ -107,7 +111,15 @@ The clock-slew miss is a flop of the delay-tap unit that the tree builder
 left on a level-4 branch net of the unit's gated clock, 60 um from the
 branch's buffer. The DRC markers sit on the via stacks from the M5 straps
 to the M8 mesh at the bank columns (x 13.6 and 24.4 um) and at x 89.2 um;
-the cause in the grid script is not yet found.
+the cause in the grid script is not yet found. The IR map was not read yet.
+The ``rtl`` check's differing registers are all in the first pair of the
+delay-tap unit's carry-save products and its totals; ``equiv`` proves the
+final netlist equal to the synthesized one and the bench passes on both
+netlists, so the difference lies between the RTL and synthesis, and its
+cause is not yet found.
+
+The run ended ``SIGNOFF FAIL cde (not signed off): 23 passed; failed: rtl,
+ir, drc, slack, clocks``.
 
 The project's own scripts on F01:
 

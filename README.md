@@ -10,11 +10,13 @@ on a valid/ready port with an interrupt. Firmware drives it over APB3.
 
 The block `cde` is hardened flat on ASAP7 at 1.125 GHz with six SRAM macros.
 It is not signed off. The full-size design runs through the whole flow to
-GDS, and the whole sign-off run (SO1) on it passes every check but four:
-setup at SS misses by 3.9 ps on five lane multiply-accumulate endpoints, one
-flop's clock pin has 86.9 ps of slew against 60, the power grid breaks two
-metal rules at 49 and 13 places, and static IR drop (see the table).
-`signoff/pending` lists each with its cause.
+GDS, and the whole sign-off run (SO1) on it passes 23 checks and fails
+five: setup at SS misses by 3.9 ps on five lane multiply-accumulate
+endpoints, one flop's clock pin has 86.9 ps of slew against 60, the power
+grid breaks two metal rules at 49 and 13 places, static IR drop is 4.2% on
+VDD and 3.6% on VSS against 2%, and 86 delay-tap registers differ from the
+RTL in the `rtl` check's random runs, though the bench passes on both
+netlists. `signoff/pending` lists each with its cause.
 
 RTL freeze is declared at commit f584d9a. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
@@ -37,7 +39,7 @@ at the frozen RTL of commit f584d9a and the flow of commit 8d66287.
 | outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2); 54.0% at floorplan, 60.4% routed | F01 | met, frozen in the plan |
 | SLVT share | at most 35% of cells | 16.7% | F01 (`make reports`) | met |
 | idle power | at most 15% of full load | 11.3% (2.289 of 20.256 mW standard-cell power) | F01 (`make checks`) | met |
-| static IR drop | 2% per rail | see SO1's `ir` item | SO1 | see `signoff/pending` |
+| static IR drop | 2% per rail | 4.20% VDD, 3.61% VSS | SO1 | open |
 | round overhead | under 320 cycles | 291 cycles | SO1 (bench) | met |
 | read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F01 (`make reports`) | met |
 | last tap to score registers | at most 6 cycles | 2 in every lane | F01 (`make reports`) | met |
@@ -46,6 +48,7 @@ at the frozen RTL of commit f584d9a and the flow of commit 8d66287.
 | clocks | clock-pin slew at TT at most 60 ps | 86.9 ps at one flop (`dtap_waddr[4]`), all others met | SO1 | open |
 | DRC | no error class beyond a stock block's | M6.W.2 (49) and V7.M7.EN.1 (13) on the power grid's via stacks | SO1 | open |
 | LVS, routing, antenna, grid | clean | clean (the kit states no antenna rules) | SO1 | met |
+| netlist against RTL | equal | final equal to synthesized (`equiv`); 86 delay-tap registers differ from the RTL (`rtl`) | SO1 | open |
 | testbench | every run passes, 90% coverage | 11 of 11 on RTL and netlists; lines 99.2%, branches 97.9%; mutants 29/30 and 16/20 | SO1, B02 | met |
 | scan | every chain shifts | 16 chains of 4,799 flops, longest 337 | F01 (`make checks`) | met |
 | four-state reset | no unknown control output after reset | none in 2,091 samples | F01 (`make checks`) | met |
