@@ -136,6 +136,9 @@ fanout and clones           23 sinks at most; lane 6's ``enable_clone`` 0.3
 SLVT share                  PASS, 16.7% of 53,557 cells
 outline and pins            PASS, core 161.190 x 107.460 um, 54.0% at the
                             floorplan, 60.4% routed, all pins on their edges
+clock insertion and skew    clk at SS 271.0 to 397.3 ps (skew 126.3 ps over
+                            4,715 pins, 9.7 ps over the port registers); FF
+                            148.3 to 238.1 ps; pclk skew under 5 ps
 =========================== ==================================================
 
 What is not yet done: a single ``make signoff`` from a clean checkout (F01

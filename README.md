@@ -45,6 +45,7 @@ at the frozen RTL of commit f584d9a and the flow of commit 8d66287.
 | last tap to score registers | at most 6 cycles | 2 in every lane | F01 (`make reports`) | met |
 | stage use | at least 60% of the period | every stage over 60%; lane 0's MAC stage 3.2 ps over the period | F01 (`make reports`) | open with setup |
 | lane-control fanout | at most 24 sinks | 23 at most | F01 (`make reports`) | met; lane 6's enable clone lies 0.3 um outside its lane's box |
+| clock insertion and skew | reported (no target) | clk at SS 271 to 397 ps, skew 126 ps over 4,715 pins, 9.7 ps over the port registers; pclk skew 4.9 ps | F01 (`make reports`) | reported |
 | clocks | clock-pin slew at TT at most 60 ps | 86.9 ps at one flop (`dtap_waddr[4]`), all others met | SO1 | open |
 | DRC | no error class beyond a stock block's | M6.W.2 (49) and V7.M7.EN.1 (13) on the power grid's via stacks | SO1 | open |
 | LVS, routing, antenna, grid | clean | clean (the kit states no antenna rules) | SO1 | met |
