@@ -5,14 +5,20 @@ Willet-CDE is delivered as one hard block, ``cde``, for ASAP7. It runs on the
 core clock at 1.125 GHz and the APB clock at 200 MHz, takes its samples from
 the front end at the west edge and sends its result east. The ports and
 registers are specified in the interface document (*Willet-CDE interface*),
-and everything inside in the plan (*Willet-CDE plan*). Figures marked as
-coming from the final run records are not known yet and will be filled in
-from the sign-off run of the frozen design.
+and everything inside in the plan (*Willet-CDE plan*). The block is not
+signed off yet, and the open sign-off items are listed in the README's
+targets table.
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout and the installed tools.
+The Makefile builds every view from a clean checkout and the installed tools,
+with ``make handoff`` after the flow, into ``build/handoff``. Each Liberty
+model is written in an OpenROAD session of its own corner, from the
+functional SDC without its driving cell, so the fast model carries the fast
+corner's clock-to-output. The SDCs are written with the clock tree's
+reference pins resolved, so they stand without the sign-off command's
+helper script.
 
 =========== ================================================================
 view        contents
@@ -33,8 +39,8 @@ over it.
 Outline and pins
 ----------------
 
-The block is a 3:2 rectangle. The estimate from the planned cell area is a die
-of about 168 x 112 um. The frozen outline comes from the final run records.
+The block is a 3:2 rectangle. The frozen outline (run F01) is a die of
+163.350 x 109.620 um (17,906.4 um2) around a core of 161.190 x 107.460 um.
 
 =========== ============================================================ =====
 edge        pins                                                         layer
@@ -64,7 +70,8 @@ ports is given in the interface document, section *Resets*.
 
 ``test_mode`` and ``scan_en`` must be held low in operation. For scan, set both
 high and run both clocks at 5 ns. Chains 0 to 13 shift on ``clk`` and chains
-14 and 15 on ``pclk``, and the final run records give their lengths.
+14 and 15 on ``pclk``. In run F01 chains 0 to 13 hold 336 or 337 flops and
+chains 14 and 15 hold 43 each, 4,799 in all.
 
 Port budgets
 ------------
@@ -88,8 +95,9 @@ every port                          shift  both  input and output 2.0 ns
 Each budget counts from the mean clock arrival at the block's registers on
 that port's paths, not from the clock pin. Balance your clock tree so that the
 registers on your side of each port see the clock at that mean arrival. The
-block's clock insertion delay and the spread of its port registers come from
-the final run records. ``rst_n``, ``presetn`` and ``test_mode`` are
+block's clock insertion delay at its port registers in run F01 is 310.7 to
+320.4 ps on ``clk`` and 76.4 to 81.3 ps on ``pclk`` at SS, and 174.5 to 182.8
+ps and 43.1 to 47.8 ps at FF. ``rst_n``, ``presetn`` and ``test_mode`` are
 asynchronous or static and carry no budget.
 
 IR drop
@@ -100,8 +108,9 @@ The block holds its static drop within 2% of the supply on each rail at SS,
 ``fakeram_256x64`` and 2 mW in each of the other two macros. That is the
 block's own share. The drop of the chip's grid down to those pins adds to it,
 so your grid must keep its share within the rest of the chip's IR budget. The
-block's current is estimated at about 51 mA a rail at full load. Its measured
-power and drop come from the final run records.
+block's current is estimated at about 51 mA a rail at full load. In
+sign-off run SO1 the block's own drop is 4.20% on VDD and 3.61% on VSS, over
+its 2% share, and this is open.
 
 Estimates
 ---------
