@@ -54,7 +54,8 @@ south       ``clk``, ``rst_n`` at the middle, ``test_mode``,             M5
 =========== ============================================================ =====
 
 The supply pins are the block's vertical M9 straps, VDD and VSS alternating,
-a pair every 21.6 um. Connect every strap to the chip's grid.
+1.6 um wide, each net every 20 um in run F01. Connect every strap to the
+chip's grid.
 
 Clocks and resets
 -----------------
