@@ -18,6 +18,14 @@ close $source
 read_slang --top $design {*}$rtl_files
 hierarchy -check -top $design
 
+# Map the register arrays to flops first
+# Left to synth, the memory passes drop constant bits of an array, join its words and name
+# the flops by their place in the joined word, so real_pair[0][19] held the RTL's bit 20.
+yosys proc
+memory_collect
+memory_map
+opt_clean
+
 # Keep the clone registers
 # Flat synthesis merges equal registers, and a keep on the variable holds only its wire.
 setattr -set keep 1 w:* a:keep %i %ci1 c:* %i
