@@ -67,9 +67,16 @@ set row_height 0.27
 set site_width 0.054
 
 # Power grid
-set m5_pitch 10.8
-set sram_m5_pitch 4.32
-set mesh_pitch 20.0
+set m5_pitch 5.4
+set m6_pitch 5.4
+set m7_pitch 10.8
+set m8_pitch 10.8
+set m8_offset 3.35
+set m9_pitch 21.6
+set m9_offset 2.4
+set sram_m5_pitch 2.7
+set dtap_m5_pitch 1.35
+set dtap_strap_pitch 2.7
 
 # Scan
 set core_chains 14
@@ -97,6 +104,11 @@ set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sram_buffer BUFx8_ASAP7_75t_L
 set hold_margin 5
 set setup_margin 2
+
+# Routed ECO
+# The whole-block reroute after the ECO moved setup by up to 6 ps in run F01, so the ECO
+# repairs to a wider margin.
+set eco_setup_margin 12
 
 # Global route
 set layer_adjustments {M2 0.40 M3 0.30 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
