@@ -63,6 +63,76 @@ proc clock_source {net} {
   }
 }
 
+# Move registers off branch nets
+# The tree builder can leave a register on a net that feeds several buffers, at the end of
+# a long branch wire (dtap_waddr[4], 56 um out, had 87 ps of clock slew in run F01). Each
+# such register joins the nearest leaf net of its own subtree.
+proc clock_loads {net} {
+  set buffers 0
+  set registers {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match BUF* [$master getName]]} {
+      incr buffers
+    } elseif {[$master findMTerm CLK] ne "NULL" && [$master findMTerm GCLK] eq "NULL" && ![$master isBlock]} {
+      lappend registers $iterm
+    }
+  }
+  return [list $buffers $registers]
+}
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+set leaf_nets {}
+set branch_registers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq ""} {
+    continue
+  }
+  lassign [clock_loads $net] buffers registers
+  if {[llength $registers] == 0} {
+    continue
+  }
+  if {$buffers >= 2} {
+    foreach iterm $registers {
+      lappend branch_registers [list $net $iterm]
+    }
+  } elseif {$buffers == 0} {
+    lappend leaf_nets [list $net [clock_source $net] {*}[[net_driver $net] getLocation]]
+  }
+}
+foreach entry $branch_registers {
+  lassign $entry branch iterm
+  set source [clock_source $branch]
+  lassign [[$iterm getInst] getLocation] x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaf_nets {
+    lassign $leaf net leaf_source leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$leaf_source eq $source && $distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    puts "Register [[$iterm getInst] getName] stays on branch [$branch getName]: no leaf in its subtree"
+    continue
+  }
+  $iterm disconnect
+  $iterm connect $best
+  puts [format "Register %s moved from branch %s to leaf %s (%.1f um away)" [[$iterm getInst] getName] [$branch getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+}
+puts "Registers moved off branch nets: [llength $branch_registers]"
+
 # Hang each SRAM clock pin on the register tree
 # Each macro gets a buffer of its own at its clock pin, fed from the net that drives the
 # nearest ungated leaf buffer. The macro then sees the clock with its read address and
