@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
 # Setup is repaired by sizing, Vt and pin swaps alone. Rebuffering builds its trees from
 # global routes, which the routed database holds only in part, and stopped with RSZ-0074.
 global_route -start_incremental
-repair_timing -setup -setup_margin $setup_margin -max_utilization $max_utilization \
+repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
