@@ -63,11 +63,16 @@ proc clock_source {net} {
   }
 }
 
-# Move registers off branch nets
+# Buffer registers on branch nets
 # The tree builder can leave a register on a net that feeds several buffers, at the end of
-# a long branch wire (dtap_waddr[4], 56 um out, had 87 ps of clock slew in run F01). Each
-# such register joins the nearest leaf net of its own subtree.
-proc clock_loads {net} {
+# a long branch wire (dtap_waddr[4], 56 um out, had 87 ps of clock slew in run F01). The
+# nearest leaf of the same subtree can be as far, so each such register gets a buffer of
+# its own beside it, which also puts it one level deeper, as deep as the leaves.
+set branch_registers {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
   set buffers 0
   set registers {}
   foreach iterm [$net getITerms] {
@@ -81,57 +86,30 @@ proc clock_loads {net} {
       lappend registers $iterm
     }
   }
-  return [list $buffers $registers]
-}
-proc net_driver {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-set leaf_nets {}
-set branch_registers {}
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK" || [net_driver $net] eq ""} {
-    continue
-  }
-  lassign [clock_loads $net] buffers registers
-  if {[llength $registers] == 0} {
-    continue
-  }
   if {$buffers >= 2} {
     foreach iterm $registers {
       lappend branch_registers [list $net $iterm]
     }
-  } elseif {$buffers == 0} {
-    lappend leaf_nets [list $net [clock_source $net] {*}[[net_driver $net] getLocation]]
   }
 }
+set branch_buffer [[ord::get_db] findMaster $clock_branch_buffer]
+set count 0
 foreach entry $branch_registers {
   lassign $entry branch iterm
-  set source [clock_source $branch]
-  lassign [[$iterm getInst] getLocation] x y
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaf_nets {
-    lassign $leaf net leaf_source leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$leaf_source eq $source && $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
-  if {$best eq ""} {
-    puts "Register [[$iterm getInst] getName] stays on branch [$branch getName]: no leaf in its subtree"
-    continue
-  }
+  set register [$iterm getInst]
+  set buffer [odb::dbInst_create $block $branch_buffer clkbuf_branch_$count]
+  set net [odb::dbNet_create $block clknet_branch_$count]
+  $net setSigType CLOCK
+  $buffer setLocation {*}[$register getLocation]
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $branch
+  [$buffer findITerm Y] connect $net
   $iterm disconnect
-  $iterm connect $best
-  puts [format "Register %s moved from branch %s to leaf %s (%.1f um away)" [[$iterm getInst] getName] [$branch getName] [$best getName] [ord::dbu_to_microns $best_distance]]
+  $iterm connect $net
+  puts "Register [$register getName] on branch [$branch getName] buffered by [$buffer getName]"
+  incr count
 }
-puts "Registers moved off branch nets: [llength $branch_registers]"
+puts "Registers buffered off branch nets: $count"
 
 # Hang each SRAM clock pin on the register tree
 # Each macro gets a buffer of its own at its clock pin, fed from the net that drives the
