@@ -25,6 +25,8 @@ R01    2026-12-23   detailed route -9.6     --        -18.5     --       0     -
 B02    2026-12-23   bench          --       --        --        --       --    --       *bench*
 F01    2026-12-24   GDS            -3.9     -12.3     +4.2      0        0     --       *flow-full*
 SO1    2026-12-24   sign-off       -3.9     -12.3     +4.2      --       62    --       *flow-full*
+X01    2026-12-24   IR trial       --       --        --        --       --    --       *grid*
+S04    2026-12-24   synthesis      --       --        --        --       --    6,025    *rtl-names*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -39,4 +41,6 @@ the second reading of the plan, with the no-signal result fix. F01 is the
 first run of the whole flow to GDS at the frozen RTL (commit f584d9a), and
 SO1 the whole sign-off run on its final database, whose figures are in
 ``runs/signoff.csv``. Its DRC column counts the markers of the two rules
-that stock blocks do not break.
+that stock blocks do not break. X01 is the set of power grid trials drawn over
+the placement of F01 and solved with SO1's instance powers, and S04 the
+synthesis that keeps the RTL's register names.
