@@ -109,7 +109,15 @@ $(FLOW)/eco.odb: $(call sums,$(FLOW)/detail_route.odb $(FLOW)/detail_route.spef 
 	$(call run_stage,eco)
 	@grep -E "^Routed setup|^ECO |^No violations|Total number of violations" $(FLOW)/eco.log | tail -3
 
-$(FLOW)/fill.odb: $(call sums,$(FLOW)/eco.odb flow/fill.tcl $(FLOW_COMMON))
+$(FLOW)/eco.spef: $(call sums,$(FLOW)/eco.odb flow/extract.tcl $(FLOW_COMMON))
+	@echo "flow: extract eco"
+	@STAGE=eco $(OPENROAD) flow/extract.tcl > $(FLOW)/extract_eco.log 2>&1 || { tail -30 $(FLOW)/extract_eco.log; echo "flow: extraction failed"; exit 1; }
+
+$(FLOW)/eco_vt.odb: $(call sums,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/eco_vt.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,eco_vt)
+	@grep -E "^Rerouted setup|^Vt swaps|^Swapped setup" $(FLOW)/eco_vt.log
+
+$(FLOW)/fill.odb: $(call sums,$(FLOW)/eco_vt.odb flow/fill.tcl $(FLOW_COMMON))
 	$(call run_stage,fill)
 
 $(FLOW)/final.odb: $(call sums,$(FLOW)/fill.odb flow/final.tcl $(FLOW_COMMON) constraints/func.sdc)
