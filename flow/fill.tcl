@@ -1,7 +1,7 @@
 # Willet-CDE fill
 
 source flow/settings.tcl
-load_stage eco_vt
+load_stage eco_shift
 
 # Fill every row
 filler_placement $fill_cells

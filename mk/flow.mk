@@ -117,7 +117,11 @@ $(FLOW)/eco_vt.odb: $(call sums,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/eco_vt.tcl
 	$(call run_stage,eco_vt)
 	@grep -E "^Rerouted setup|^Vt swaps|^Swapped setup" $(FLOW)/eco_vt.log
 
-$(FLOW)/fill.odb: $(call sums,$(FLOW)/eco_vt.odb flow/fill.tcl $(FLOW_COMMON))
+$(FLOW)/eco_shift.odb: $(call sums,$(FLOW)/eco_vt.odb $(FLOW)/eco.spef flow/eco_shift.tcl $(FLOW_COMMON) constraints/shift.sdc)
+	$(call run_stage,eco_shift)
+	@grep -E "^Shift hold|^Vt swaps|^Swapped shift" $(FLOW)/eco_shift.log
+
+$(FLOW)/fill.odb: $(call sums,$(FLOW)/eco_shift.odb flow/fill.tcl $(FLOW_COMMON))
 	$(call run_stage,fill)
 
 $(FLOW)/final.odb: $(call sums,$(FLOW)/fill.odb flow/final.tcl $(FLOW_COMMON) constraints/func.sdc)

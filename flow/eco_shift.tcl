@@ -1,0 +1,99 @@
+# Willet-CDE shift-mode hold ECO on the rerouted database
+
+source flow/settings.tcl
+read_views {slow fast}
+read_db $out/eco_vt.odb
+set ::clock_tree_built 1
+read_constraints shift
+set_propagated_clock [all_clocks]
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/eco.spef
+}
+set block [ord::get_db_block]
+puts [format "Shift hold %.1f ps, setup %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
+
+# Find the slower twin of a cell
+# The rerouted ECO repairs hold in the functional mode only, and the reroute moved a
+# scan input's hold path below zero in shift mode (scan_in[9], -3.6 ps in run F03).
+# Cells that drive only scan inputs take a slower Vt, with the same outline and pins,
+# so the wires stay as they are.
+proc slower_master {master} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} {
+    return ""
+  }
+  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
+  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+    return ""
+  }
+  foreach mterm [$master getMTerms] {
+    set other [$twin findMTerm [$mterm getName]]
+    if {$other eq "NULL"} {
+      return ""
+    }
+    set box [$mterm getBBox]
+    set other_box [$other getBBox]
+    foreach side {xMin yMin xMax yMax} {
+      if {[$box $side] != [$other_box $side]} {
+        return ""
+      }
+    }
+  }
+  return $twin
+}
+
+# Tell whether a net reaches nothing but scan inputs
+proc scan_only {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      continue
+    }
+    if {[string match BUF* [[$inst getMaster] getName]] && [scan_only [[$inst findITerm Y] getNet]]} {
+      continue
+    }
+    return 0
+  }
+  return 1
+}
+
+# Slow the scan-only cells of the failing hold paths
+set target [expr {$hold_margin * 1e-12 / 2}]
+set swapped {}
+for {set round 1} {$round <= 4} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $target -sort_by_slack]
+  if {[llength $paths] == 0} {
+    break
+  }
+  set chosen {}
+  foreach path $paths {
+    foreach pin [[$path path] pins] {
+      if {[get_property $pin direction] ne "output" || [$pin is_top_level_port]} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] findMTerm CLK] eq "NULL" && [slower_master [$inst getMaster]] ne "" && [scan_only [$iterm getNet]]} {
+        dict set chosen [$inst getName] $inst
+      }
+    }
+  }
+  if {[dict size $chosen] == 0} {
+    break
+  }
+  dict for {name inst} $chosen {
+    set old [[$inst getMaster] getName]
+    $inst swapMaster [slower_master [$inst getMaster]]
+    lappend swapped [list $name $old [[$inst getMaster] getName]]
+  }
+  puts [format "Round %d: %d paths under %.1f ps, %d cells swapped, hold %.1f ps" $round [llength $paths] [expr {1e12 * $target}] [dict size $chosen] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+}
+puts "Vt swaps: [llength $swapped]"
+foreach entry $swapped {
+  puts "  [join $entry {  }]"
+}
+puts [format "Swapped shift hold %.1f ps, setup %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
+
+save_stage eco_shift
