@@ -12,33 +12,38 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 puts [format "Shift hold %.1f ps, setup %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
 
-# Find the slower twin of a cell
+# Find a cell's twin in another Vt
 # The rerouted ECO repairs hold in the functional mode only, and the reroute moved a
 # scan input's hold path below zero in shift mode (scan_in[9], -3.6 ps in run F03).
-# Cells that drive only scan inputs take a slower Vt, with the same outline and pins,
-# so the wires stay as they are.
-proc slower_master {master} {
-  if {![regexp {^(.*)_ASAP7_75t_(SL|L)$} [$master getName] -> base vt]} {
+# Cells take another Vt with the same outline and pins, so the wires stay as they are.
+proc twin {master vt} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base old]} {
     return ""
   }
-  set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_[expr {$vt eq "SL" ? "L" : "R"}]]
-  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+  set other [[ord::get_db] findMaster ${base}_ASAP7_75t_$vt]
+  if {$other eq "NULL" || $vt eq $old || [$other getWidth] != [$master getWidth] || [$other getHeight] != [$master getHeight]} {
     return ""
   }
   foreach mterm [$master getMTerms] {
-    set other [$twin findMTerm [$mterm getName]]
-    if {$other eq "NULL"} {
+    set found [$other findMTerm [$mterm getName]]
+    if {$found eq "NULL"} {
       return ""
     }
     set box [$mterm getBBox]
-    set other_box [$other getBBox]
+    set found_box [$found getBBox]
     foreach side {xMin yMin xMax yMax} {
-      if {[$box $side] != [$other_box $side]} {
+      if {[$box $side] != [$found_box $side]} {
         return ""
       }
     }
   }
-  return $twin
+  return $other
+}
+proc slower_master {master} {
+  if {[string match *_SL [$master getName]]} {
+    return [twin $master L]
+  }
+  return [twin $master R]
 }
 
 # Tell whether a net reaches nothing but scan inputs
@@ -90,6 +95,44 @@ for {set round 1} {$round <= 4} {incr round} {
   }
   puts [format "Round %d: %d paths under %.1f ps, %d cells swapped, hold %.1f ps" $round [llength $paths] [expr {1e12 * $target}] [dict size $chosen] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 }
+# Speed up the leaf clock of the registers that still fail
+# Where no scan-only cell is left to slow, the capture register's leaf buffer takes
+# SLVT, so the register is clocked a little earlier. That takes the same time from the
+# setup of every register on the leaf, so the buffer must have 10 ps of functional setup
+# slack on all of them, as the Vt-swap ECO found.
+set room {}
+set file [open $out/eco_vt_leaves.txt]
+while {[gets $file line] >= 0} {
+  dict set room [lindex $line 0] [lindex $line 1]
+}
+close $file
+set paths [find_timing_paths -path_delay min -group_path_count 100 -endpoint_path_count 1 -slack_max $target -sort_by_slack]
+set leaves {}
+foreach path $paths {
+  set endpoint [sta::sta_to_db_pin [$path pin]]
+  if {$endpoint eq "NULL" || $endpoint eq ""} {
+    continue
+  }
+  set clock [[$endpoint getInst] findITerm CLK]
+  if {$clock eq "NULL"} {
+    continue
+  }
+  foreach iterm [[$clock getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set leaf [$iterm getInst]
+      if {[dict exists $room [$leaf getName]] && [dict get $room [$leaf getName]] >= 10.0 && [twin [$leaf getMaster] SL] ne ""} {
+        dict set leaves [$leaf getName] $leaf
+      }
+    }
+  }
+}
+dict for {name leaf} $leaves {
+  set old [[$leaf getMaster] getName]
+  $leaf swapMaster [twin [$leaf getMaster] SL]
+  lappend swapped [list $name $old [[$leaf getMaster] getName]]
+}
+puts [format "Leaf buffers sped up: %d, hold %.1f ps" [dict size $leaves] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+
 puts "Vt swaps: [llength $swapped]"
 foreach entry $swapped {
   puts "  [join $entry {  }]"

@@ -97,4 +97,35 @@ foreach entry $swapped {
 puts [format "Swapped setup %.1f ps, hold %.1f ps" [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 report_tns
 
+# Note each leaf clock buffer's setup room
+# The shift-mode hold ECO may speed up a leaf buffer, which takes setup from every
+# register that it clocks, so it reads the functional setup slack of those registers here.
+set file [open $out/eco_vt_leaves.txt w]
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_* [$inst getName]]} {
+    continue
+  }
+  set worst 1e9
+  set registers 0
+  foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$iterm isOutputSignal] || [$master findMTerm CLK] eq "NULL" || [$master isBlock]} {
+      continue
+    }
+    incr registers
+    foreach pin [get_pins -quiet "[string map {\\ {}} [[$iterm getInst] getName]]/*"] {
+      if {[get_property $pin direction] eq "input" && [get_property $pin name] ne "CLK"} {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+          set worst $slack
+        }
+      }
+    }
+  }
+  if {$registers > 0} {
+    puts $file [list [$inst getName] $worst]
+  }
+}
+close $file
+
 save_stage eco_vt
