@@ -27,6 +27,14 @@ F01    2026-12-24   GDS            -3.9     -12.3     +4.2      0        0     -
 SO1    2026-12-24   sign-off       -3.9     -12.3     +4.2      --       62    --       *flow-full*
 X01    2026-12-24   IR trial       --       --        --        --       --    --       *grid*
 S04    2026-12-24   synthesis      --       --        --        --       --    6,025    *rtl-names*
+F02    2026-12-24   GDS            -3.2     -7.3      +4.7      0        0     --       *flow-rebuild*
+SO2    2026-12-24   sign-off       -3.2     -7.2      +4.7      --       0     --       *flow-rebuild*
+F03    2026-12-24   GDS            -2.2     -4.5      +4.0      0        0     --       *flow-rebuild*
+SO3    2026-12-24   sign-off       -2.2     -4.5      -3.7      --       0     --       *flow-rebuild*
+F04    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     --       *flow-rebuild*
+SO4    2026-12-24   timing         +1.0     0.0       -3.7      --       --    --       *flow-rebuild*
+F05    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     --       *flow-rebuild*
+SO5    2026-12-24   sign-off       +1.0     0.0       -0.1      --       0     --       *flow-rebuild*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -43,4 +51,9 @@ SO1 the whole sign-off run on its final database, whose figures are in
 ``runs/signoff.csv``. Its DRC column counts the markers of the two rules
 that stock blocks do not break. X01 is the set of power grid trials drawn over
 the placement of F01 and solved with SO1's instance powers, and S04 the
-synthesis that keeps the RTL's register names.
+synthesis that keeps the RTL's register names. F02 and F03 are each one
+``make signoff`` from a fresh clone, and F04 to F06 continue F03's build
+folder with the ECO stages that followed; SO2 to SO6 are the sign-off runs on
+them. SO4 was stopped once its timing was read. The hold column of a sign-off
+run from SO2 on is the worst of both modes at every corner, and that of a flow
+run is the flow's own functional reading at the end of the run.
