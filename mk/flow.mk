@@ -141,12 +141,12 @@ flow-final: $(FLOW)/final.odb
 flow-gds: $(FLOW)/final.gds
 
 # Rebuild to GDS from a clean checkout, then sign off, run the own checks and reports,
-# and write the hand-off views
+# and write the hand-off views; the sign-off run writes its figures to runs/signoff.csv
 signoff:
 	rm -rf $(FLOW)
 	$(MAKE) flow-report flow-gds
 	@status=0; \
-	signoff run signoff/cde.toml -j $(THREADS) || status=1; \
+	signoff run signoff/cde.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) reports REPORT_DB=$(FLOW)/final.odb || status=1; \
 	$(MAKE) checks || status=1; \
 	$(MAKE) handoff || status=1; \
