@@ -219,16 +219,21 @@ finding      what the covering test or run has shown
              clk cycle of a register read, a register write and a table read
 7, 9, 10     stage-balance report: 88.8 to 94.2% at synthesis (run S03) and
              93.9 to 97.0% after placement (run P04), latencies 3 and 2; on
-             the routed database of run F01 the latencies are still 3 and 2,
-             and the multiply-accumulate stage misses setup by 3.9 ps
+             the routed database of run F07, 93.6 to 96.3% of the period,
+             latencies 3 and 2 edges in every lane, and setup at SS +1.0 ps
+             in sign-off run SO7 (lane 9 multiply-accumulate)
 8            floorplan check passes in CI and on the routed database of run
-             F01; no bank path is among the setup or hold misses of sign-off
-             run SO1
-11           hold at FF passes in sign-off run SO1 (worst +4.2 ps in the
-             flow's final reading), with no buffer on the read-data pins
-12           fanout report: 23 sinks at most on the routed database of run
-             F01; lane 6's ``enable_clone`` lies 0.3 um outside its lane's
-             box
+             F07; the bank read-path report (``make reports``) on F07 reads
+             42.9 to 177.3 ps of setup slack at SS over the four banks
+             (``u_bank_b0`` worst, ``u_bank_b1`` best) and 278.0 to 350.1 ps
+             at FF, so every bank meets setup but the banks still differ in
+             read timing by up to 134.3 ps at SS
+11           hold at FF passes in sign-off run SO7 in both modes (func +4.0
+             ps, on a capture write address into ``u_bank_b0``, a macro input
+             launched from an ungated register; shift +2.1 ps), with no
+             buffer on the read-data pins
+12           fanout report: 22 sinks at most and 80 clones inside their
+             lanes on the routed database of run F07
 13, 14, 16   runs ``reset_core`` and ``recheck`` pass; each new test failed
              on a broken copy (record *bench*)
 15           model output levels 9.95 and 19.52 LSB rms at T = 16 and 64

@@ -39,7 +39,7 @@ over it.
 Outline and pins
 ----------------
 
-The block is a 3:2 rectangle. The frozen outline (run F01) is a die of
+The block is a 3:2 rectangle. The frozen outline (runs F01 to F07) is a die of
 163.350 x 109.620 um (17,906.4 um2) around a core of 161.190 x 107.460 um.
 
 =========== ============================================================ =====
@@ -54,8 +54,8 @@ south       ``clk``, ``rst_n`` at the middle, ``test_mode``,             M5
 =========== ============================================================ =====
 
 The supply pins are the block's vertical M9 straps, VDD and VSS alternating,
-1.6 um wide, each net every 20 um in run F01. Connect every strap to the
-chip's grid.
+1.6 um wide, eight a net, each net every 21.6 um, in run F07: VSS from
+x = 2.68 um and VDD from x = 5.88 um. Connect every strap to the chip's grid.
 
 Clocks and resets
 -----------------
@@ -71,7 +71,7 @@ ports is given in the interface document, section *Resets*.
 
 ``test_mode`` and ``scan_en`` must be held low in operation. For scan, set both
 high and run both clocks at 5 ns. Chains 0 to 13 shift on ``clk`` and chains
-14 and 15 on ``pclk``. In run F01 chains 0 to 13 hold 336 or 337 flops and
+14 and 15 on ``pclk``. In run F07 chains 0 to 13 hold 336 or 337 flops and
 chains 14 and 15 hold 43 each, 4,799 in all.
 
 Port budgets
@@ -96,9 +96,9 @@ every port                          shift  both  input and output 2.0 ns
 Each budget counts from the mean clock arrival at the block's registers on
 that port's paths, not from the clock pin. Balance your clock tree so that the
 registers on your side of each port see the clock at that mean arrival. The
-block's clock insertion delay at its port registers in run F01 is 310.7 to
-320.4 ps on ``clk`` and 76.4 to 81.3 ps on ``pclk`` at SS, and 174.5 to 182.8
-ps and 43.1 to 47.8 ps at FF. ``rst_n``, ``presetn`` and ``test_mode`` are
+block's clock insertion delay at its port registers in run F07 is 309.6 to
+329.7 ps (mean 317.6) on ``clk`` and 76.0 to 78.9 ps on ``pclk`` at SS, and
+173.9 to 189.7 ps (mean 180.3) and 43.1 to 45.9 ps at FF. ``rst_n``, ``presetn`` and ``test_mode`` are
 asynchronous or static and carry no budget.
 
 IR drop
@@ -110,8 +110,8 @@ The block holds its static drop within 2% of the supply on each rail at SS,
 block's own share. The drop of the chip's grid down to those pins adds to it,
 so your grid must keep its share within the rest of the chip's IR budget. The
 block's current is estimated at about 51 mA a rail at full load. In
-sign-off run SO1 the block's own drop is 4.20% on VDD and 3.61% on VSS, over
-its 2% share, and this is open.
+sign-off run SO7 the block's own drop is 1.11% on VDD and 1.05% on VSS, worst
+at ``u_score_table``, within its 2% share.
 
 Estimates
 ---------

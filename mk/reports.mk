@@ -26,7 +26,8 @@ define run_report
 	@sed -n '/^Results$$/,$$p' $(REPORTS)/$(3) | grep -E "^(PASS|FAIL) " || { echo "reports: $(2) left no results"; exit 1; }
 endef
 
-REPORT_TARGETS := report-stages report-fanout report-cells report-floorplan report-clocks-ss report-clocks-ff
+REPORT_TARGETS := report-stages report-fanout report-cells report-floorplan report-clocks-ss report-clocks-ff \
+	report-banks-ss report-banks-ff
 
 .PHONY: reports $(REPORT_TARGETS)
 
@@ -48,6 +49,12 @@ report-clocks-ss: flow/report_clocks.tcl $(REPORT_INPUTS)
 report-clocks-ff: flow/report_clocks.tcl $(REPORT_INPUTS)
 	$(call run_report,report_clocks,clock insertion and skew at FF,clocks_FF.txt,CORNER=FF SPEF=$(REPORT_SPEF_FF))
 
+report-banks-ss: flow/report_banks.tcl $(REPORT_INPUTS)
+	$(call run_report,report_banks,bank read-path slack at SS,banks_SS.txt,CORNER=SS SPEF=$(REPORT_SPEF_SS))
+
+report-banks-ff: flow/report_banks.tcl $(REPORT_INPUTS)
+	$(call run_report,report_banks,bank read-path slack at FF,banks_FF.txt,CORNER=FF SPEF=$(REPORT_SPEF_FF))
+
 # Run every report, one session at a time, and fail at the end if any failed
 reports:
 	@status=0; \
@@ -55,3 +62,15 @@ reports:
 	  $(MAKE) --no-print-directory $$target || status=1; \
 	done; \
 	exit $$status
+
+# Short excerpts of the worst sign-off paths for runs/excerpts, named by run:
+# make excerpts RUN=so7
+EXCERPT_TIMING := $(BUILD)/signoff/cde/timing
+.PHONY: excerpts
+excerpts:
+	@test -n "$(RUN)" || { echo "excerpts: give RUN=name"; exit 1; }
+	@set -e; for item in func:SS:setup func:FF:hold shift:SS:setup shift:FF:hold; do \
+	  IFS=: read mode corner kind <<< "$$item"; \
+	  $(PYTHON) scripts/timing_excerpt.py $(EXCERPT_TIMING)/$$mode/$$corner/$$kind.rpt \
+	    $$(echo $(RUN) | tr a-z A-Z) $$mode $$corner $$kind runs/excerpts/$(RUN)_$${mode}_$${corner}_$${kind}.txt; \
+	done

@@ -1,4 +1,4 @@
-Rebuilt flow from a clean checkout (runs F02 to F06)
+Rebuilt flow from a clean checkout (runs F02 to F07)
 ===================================================
 
 Sign-off run SO1 on F01 failed five checks (slack, clocks, drc, ir, rtl). The
@@ -25,6 +25,9 @@ F05, SO5     29cba5e    shift-mode hold ECO by Vt (``eco_shift``)
 F06, SO6     ea60096    ``eco_shift`` also speeds up the leaf clock of a
                         failing scan register, and the pending rows that
                         SO3 to SO5 pass are gone
+F07, SO7     1d2f2df    no design or flow change: one ``make signoff`` from
+                        a fresh clone, which now records the sign-off run's
+                        figures
 ============ ========== =====================================================
 
 Power grid, register names and clock slew
@@ -99,7 +102,7 @@ With no scan-only cell left on that path, ``eco_shift`` now also swaps the
 capture register's leaf buffer to SLVT, so that its nine registers are clocked
 a little earlier, when each of them has 10 ps of functional setup slack
 (``eco_vt`` notes that slack for every leaf). Timing of F05's database one
-corner at a time, with that swap made in memory:
+corner at a time, with that swap made in memory (a trial, before F06):
 
 ============================== ========== ==========
 worst slack (ps)               before     after
@@ -115,6 +118,65 @@ func hold FF, design           +4.0       +4.0
 The flow's own reading of shift hold, with both corners loaded in one
 session, is about 7 ps worse than sign-off's (-10.7 against -3.6 ps before the
 swaps), so the stage stops when no cell is left to change, not at its margin.
+
+F06 and SO6
+-----------
+
+F06 ran ``eco_shift`` with the leaf swap on F03's build folder. SO6 had passed
+its first checks (slack 42 of 42, equiv, lvs, crossings) when the machine was
+shut down, and its verdict and the rest of its reports were lost with the
+build folder.
+
+F07 and SO7: the clean rebuild
+------------------------------
+
+F07 is one ``make signoff`` of commit 1d2f2df from a fresh clone with an empty
+build folder, at eight threads: synthesis to GDS, the whole sign-off run SO7
+with ``--record``, ``make reports``, ``make checks`` and ``make handoff``. It
+took 3 hours 3 minutes (09:15 to 12:18 by the files' times), of which the
+flow to the GDS took 2 hours 9 minutes (detailed routing done at 10:27, the
+ECO's reroute at 11:17) and SO7 about 21 minutes. The flow, stamped by content, made the same
+choices as F03 to F06: ``eco_vt`` made its seven swaps and ``eco_shift`` its
+two (the input buffer of ``scan_in[9]`` to RVT and the leaf buffer
+``clkbuf_leaf_5_g_lane[9].u_lane.gclk`` to SLVT).
+
+::
+
+    Shift hold -10.7 ps, setup 101.0 ps                (flow, eco_shift, both corners in one session)
+    Swapped shift hold -4.8 ps, setup 101.0 ps
+    worst slack max 0.97                               (flow, final)
+    worst slack min 4.00
+    SIGNOFF PASS cde: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+========================== ========== ======================================
+item (SO7)                 figure     where
+========================== ========== ======================================
+setup func SS              +1.0 ps    lane 9 ``x_imag[2]`` to ``acc_real[22]``
+hold func FF               +4.0 ps    ``cap_wr_addr[6]`` to ``u_bank_b0`` address
+setup shift SS             +101.0 ps  ``bus_addr[4]`` to ``read_bank`` (max delay)
+hold shift FF              +2.1 ps    ``scan_in[9]`` to lane 9 ``real_carry_row[12]``
+hold shift TT              +8.2 ps    same path
+clock slew TT              34.7 ps    ``cap_wr_addr[6]`` (at most 60)
+IR drop                    1.11% VDD, 1.05% VSS, at ``u_score_table``
+drc, lvs, routing          clean      22,508 stock-rule markers, 38 of 187 windows
+rtl                        4,576 of 5,053 registers proved, 0 differences in 64 random runs
+coverage                   99.2% lines, 97.9% branches
+mutants                    29 of 30, control 16 of 20
+========================== ========== ======================================
+
+The sign-off figures of shift hold match the single-corner trial on F05's
+database (+2.1, +8.2 and +14.4 ps at FF, TT and SS). The worst paths are in
+``runs/excerpts/so7_*``, written by ``make excerpts RUN=so7`` from SO7's
+timing reports, and the verdict lines in ``runs/excerpts/so7_verdict.txt``.
+The own scripts all pass (``runs/excerpts/f07_*``): stage use 93.6 to 96.3%
+of the period, latencies 3 and 2 edges in every lane, 22 sinks at most, 80
+clones inside their lanes, SLVT 17.9% of 53,445 cells, starting utilization
+53.5%, 16 chains of 4,799 flops shifted, no unknown control output after
+reset in 2,091 samples, idle power 11.6% (2.3908 of 20.5339 mW).
+The bank read-path report joined ``make reports`` after F07 and ran on F07's
+final database by ``make report-banks-ss report-banks-ff``: the worst read
+path of each bank meets setup with 42.9 to 177.3 ps at SS and 278.0 to 350.1
+ps at FF (``runs/excerpts/f07_banks_*``).
 
 What is open
 ------------

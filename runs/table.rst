@@ -35,6 +35,10 @@ F04    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     -
 SO4    2026-12-24   timing         +1.0     0.0       -3.7      --       --    --       *flow-rebuild*
 F05    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     --       *flow-rebuild*
 SO5    2026-12-24   sign-off       +1.0     0.0       -0.1      --       0     --       *flow-rebuild*
+F06    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     --       *flow-rebuild*
+SO6    2026-12-24   sign-off (cut) --       --        --        --       --    --       *flow-rebuild*
+F07    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     7,152    *flow-rebuild*
+SO7    2026-12-24   sign-off       +1.0     0.0       +2.1      --       0     7,152    *flow-rebuild*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -47,13 +51,15 @@ netlist in the floorplan database. C01, G02 and R01 are the first clock
 tree and route, from the placed database of P03. B02 is the testbench after
 the second reading of the plan, with the no-signal result fix. F01 is the
 first run of the whole flow to GDS at the frozen RTL (commit f584d9a), and
-SO1 the whole sign-off run on its final database, whose figures are in
-``runs/signoff.csv``. Its DRC column counts the markers of the two rules
+SO1 the whole sign-off run on its final database. ``runs/signoff.csv`` now
+holds the figures of SO7. Its DRC column counts the markers of the two rules
 that stock blocks do not break. X01 is the set of power grid trials drawn over
 the placement of F01 and solved with SO1's instance powers, and S04 the
 synthesis that keeps the RTL's register names. F02 and F03 are each one
 ``make signoff`` from a fresh clone, and F04 to F06 continue F03's build
 folder with the ECO stages that followed; SO2 to SO6 are the sign-off runs on
-them. SO4 was stopped once its timing was read. The hold column of a sign-off
+them. SO4 was stopped once its timing was read, and SO6 was cut off by a machine
+shutdown before its verdict. F07 is one ``make signoff`` of commit 1d2f2df
+from a fresh clone, and SO7, on it, is the first SIGNOFF PASS. The hold column of a sign-off
 run from SO2 on is the worst of both modes at every corner, and that of a flow
 run is the flow's own functional reading at the end of the run.

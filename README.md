@@ -9,50 +9,79 @@ the next on the lowest score at half the step. The winning hypothesis leaves
 on a valid/ready port with an interrupt. Firmware drives it over APB3.
 
 The block `cde` is hardened flat on ASAP7 at 1.125 GHz with six SRAM macros.
-It is not signed off. The full-size design runs through the whole flow to
-GDS, and the whole sign-off run (SO1) on it passes 23 checks and fails
-five: setup at SS misses by 3.9 ps on five lane multiply-accumulate
-endpoints, one flop's clock pin has 86.9 ps of slew against 60, the power
-grid breaks two metal rules at 49 and 13 places, static IR drop is 4.2% on
-VDD and 3.6% on VSS against 2%, and 86 delay-tap registers differ from the
-RTL in the `rtl` check's random runs, though the bench passes on both
-netlists. `signoff/pending` lists each with its cause.
+It is signed off: one `make signoff` of commit 1d2f2df from a fresh clone
+(flow run F07) rebuilt it from the RTL to GDS, and the whole sign-off run on
+it (SO7) ends in SIGNOFF PASS, with 28 checks passed in both modes (`func`
+and `shift`) at SS, TT and FF, and the six that have nothing to judge listed
+as not applicable with their reasons. The project's own reports, checks and
+hand-off views ran in the same `make signoff` and all pass. `signoff/pending`
+has no rows. The margins are thin: setup at SS is +1.0 ps and shift-mode hold
+at FF +2.1 ps (see *What is open* below).
 
 RTL freeze is declared at commit f584d9a. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
-runs the coverage check as well as the mutants.
+runs the coverage check as well as the mutants. No RTL change was made after
+the freeze.
 
 ![Routed cde](runs/routed.png)
 
 ## Targets
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and the specification's clock
-uncertainty, from the final database of run F01 (flow) and sign-off run SO1,
-at the frozen RTL of commit f584d9a and the flow of commit 8d66287.
+uncertainty unless a corner is named, from flow run F07 and sign-off run SO7,
+both of commit 1d2f2df at the frozen RTL of commit f584d9a. Run records are in
+`runs/` (F07 and SO7 in the record *flow-rebuild*).
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 888.9 ps, setup slack >= 0 | -3.9 ps, 5 of 10,007 endpoints (lane MAC) | SO1 | open |
-| hold at FF, both modes | no violation | +4.2 ps func and shift | SO1 | met |
-| shift mode at 200 MHz | setup and hold met | met at SS and FF | SO1 | met |
-| cells | about 52,000 | 47,223 synthesized, 53,557 routed (with taps, the clock tree, the scan enable tree and repair buffers) | F01 | met; nothing padded |
-| outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2); 54.0% at floorplan, 60.4% routed | F01 | met, frozen in the plan |
-| SLVT share | at most 35% of cells | 16.7% | F01 (`make reports`) | met |
-| idle power | at most 15% of full load | 11.3% (2.289 of 20.256 mW standard-cell power) | F01 (`make checks`) | met |
-| static IR drop | 2% per rail | 4.20% VDD, 3.61% VSS | SO1 | open |
-| round overhead | under 320 cycles | 291 cycles | SO1 (bench) | met |
-| read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F01 (`make reports`) | met |
-| last tap to score registers | at most 6 cycles | 2 in every lane | F01 (`make reports`) | met |
-| stage use | at least 60% of the period | every stage over 60%; lane 0's MAC stage 3.2 ps over the period | F01 (`make reports`) | open with setup |
-| lane-control fanout | at most 24 sinks | 23 at most | F01 (`make reports`) | met; lane 6's enable clone lies 0.3 um outside its lane's box |
-| clock insertion and skew | reported (no target) | clk at SS 271 to 397 ps, skew 126 ps over 4,715 pins, 9.7 ps over the port registers; pclk skew 4.9 ps | F01 (`make reports`) | reported |
-| clocks | clock-pin slew at TT at most 60 ps | 86.9 ps at one flop (`dtap_waddr[4]`), all others met | SO1 | open |
-| DRC | no error class beyond a stock block's | M6.W.2 (49) and V7.M7.EN.1 (13) on the power grid's via stacks | SO1 | open |
-| LVS, routing, antenna, grid | clean | clean (the kit states no antenna rules) | SO1 | met |
-| netlist against RTL | equal | final equal to synthesized (`equiv`); 86 delay-tap registers differ from the RTL (`rtl`) | SO1 | open |
-| testbench | every run passes, 90% coverage | 11 of 11 on RTL and netlists; lines 99.2%, branches 97.9%; mutants 29/30 and 16/20 | SO1, B02 | met |
-| scan | every chain shifts | 16 chains of 4,799 flops, longest 337 | F01 (`make checks`) | met |
-| four-state reset | no unknown control output after reset | none in 2,091 samples | F01 (`make checks`) | met |
+| core clock at SS | 888.9 ps, setup slack >= 0 | +1.0 ps worst (lane 9 multiply-accumulate), 0 of 20,155 timed endpoints failing | SO7 | met |
+| hold, both modes | no violation at any corner | worst +4.0 ps func at FF, +2.1 ps shift at FF (`scan_in[9]`) | SO7 | met |
+| shift mode at 200 MHz | setup and hold met | setup +101.0 ps at SS, hold +2.1 ps at FF | SO7 | met |
+| cells | about 52,000 | 47,112 synthesized, 53,445 routed (with taps, the clock tree, the scan enable tree and repair buffers) | SO7, F07 (`make reports`) | met; nothing padded |
+| outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2); 53.5% starting, 60.4% routed | F07 (`make reports`) | met, frozen in the plan |
+| SLVT share | at most 35% of cells | 17.9% of 53,445 | F07 (`make reports`) | met |
+| idle power | at most 15% of full load | 11.6% (2.3908 of 20.5339 mW standard-cell power) | F07 (`make checks`) | met |
+| static IR drop | 2% per rail | 1.11% VDD, 1.05% VSS (7.0 mV at `u_score_table`) | SO7 | met |
+| round overhead | under 320 cycles | 291 cycles | SO7 (bench) | met |
+| read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F07 (`make reports`) | met |
+| last tap to score registers | at most 6 cycles | 2 in every lane | F07 (`make reports`) | met |
+| stage use | at least 60% of the period | 93.6% to 96.3% | F07 (`make reports`) | met |
+| bank read timing | reported (design review, finding 8) | setup slack of the four banks' read paths 42.9 to 177.3 ps at SS, 278.0 to 350.1 ps at FF | F07 (`make reports`, run after `make signoff`) | met; the banks still differ by up to 134.3 ps |
+| lane-control fanout | at most 24 sinks | 22 at most; 80 clones inside their lanes | F07 (`make reports`) | met |
+| clock insertion and skew | reported (no target) | clk at SS 271.1 to 379.5 ps, skew 108.4 ps over 4,715 pins, 20.0 ps over the 83 port registers; pclk skew 2.9 ps; clk at FF 149.5 to 230.0 ps | F07 (`make reports`) | reported |
+| clocks | clock-pin slew at TT at most 60 ps, port skew | 34.7 ps worst; port skew 15.4 ps on clk against 44.4 | SO7 | met |
+| DRC | no error class beyond a stock block's | none; 22,508 markers in 15 rules that stock blocks also break, not judged; the deck ran on 38 of 187 windows | SO7 | met |
+| LVS, routing, grid | clean | clean; antenna not applicable (the kit states no antenna rules) | SO7 | met |
+| netlist against RTL | equal | final equal to synthesized (`equiv`); 4,576 of 5,053 registers proved equal to the RTL, 0 differences in 64 random runs of 20,000 cycles (`rtl`) | SO7 | met |
+| testbench | every run passes, 90% coverage | 11 of 11 runs on the synthesized and final netlists; lines 99.2%, branches 97.9%; mutants 29 of 30 and 16 of 20 (control) | SO7 | met |
+| scan | every chain shifts | 16 chains of 4,799 flops, longest 337, on the final netlist | F07 (`make checks`) | met |
+| four-state reset | no unknown control output after reset | none in 2,091 samples | F07 (`make checks`) | met |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC | 10 views in `build/handoff` | F07 (`make handoff`) | met |
+
+### What is open
+
+Nothing fails, and these weaknesses remain:
+
+- Setup at SS (+1.0 ps) and shift-mode hold at FF (+2.1 ps) pass by small
+  margins. Both rest on Vt swaps made after the ECO's reroute (stages
+  `eco_vt` and `eco_shift`), because the reroute moved setup by 14 to 15 ps
+  and took the shift stage's 10 ps of hold margin.
+- The ECO's hold repair works in functional mode only, and the flow's own
+  reading of shift hold, with both corners in one session, is about 7 ps worse
+  than sign-off's.
+- About 2,100 hold buffers go in after the clock tree, because the root gates'
+  subtrees are balanced only coarsely (108.4 ps of skew over the registers at
+  SS).
+- The `rtl` check proves 4,576 of 5,053 registers; the other 477 compare
+  points rest on random simulation. The mutant check passes with five
+  survivors (12, 90, 96, 106, 107) that no test yet kills.
+- The SRAM macros have typical views only, timed with a 10% derate, so every
+  figure through them is an estimate, and their power is the specification's
+  figure.
+- The four bank macros differ in read-path setup slack by up to 134.3 ps
+  at SS (42.9 ps at `u_bank_b0`), though each meets setup.
+- Sign-off run SO6 on F06 was cut off by a machine shutdown; F07 repeats the
+  same design and flow from a clean checkout.
 
 ## Using the repository
 
@@ -81,10 +110,11 @@ Other targets:
 | `make sim` | builds the testbench with Verilator and runs every run |
 | `make flow-report` | synthesis through detailed placement, reports and the floorplan check |
 | `make flow-gds` | the whole flow to the final database, views and GDS |
-| `make reports` | stage balance and latency, fanout and clone placement, SLVT share, outline, utilization and pin sides, and clock insertion and skew at SS and FF, on the final database |
+| `make reports` | stage balance and latency, fanout and clone placement, SLVT share, outline, utilization and pin sides, clock insertion and skew, and the bank macros' read-path slack at SS and FF, on the final database |
 | `make checks` | scan shift through every chain, four-state reset simulation and idle power |
 | `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlists, SPEFs and SDCs in `build/handoff` |
-| `make signoff` | all of the above from a clean build folder, and the whole sign-off run |
+| `make signoff` | all of the above from a clean build folder, and the whole sign-off run, which records its figures in `runs/signoff.csv` |
+| `make excerpts RUN=name` | short excerpts of the worst setup and hold paths of both modes from the last sign-off run, in `runs/excerpts/` |
 
 ## Layout of the repository
 
