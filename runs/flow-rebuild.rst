@@ -173,6 +173,13 @@ of the period, latencies 3 and 2 edges in every lane, 22 sinks at most, 80
 clones inside their lanes, SLVT 17.9% of 53,445 cells, starting utilization
 53.5%, 16 chains of 4,799 flops shifted, no unknown control output after
 reset in 2,091 samples, idle power 11.6% (2.3908 of 20.5339 mW).
+SO8 is ``signoff run signoff/cde.toml --release -j 8`` on F07's checkout
+(commit 1d2f2df, clean) and build folder, with its own ``--out``. It applies
+the release bars, under which an open item fails, and ends in ``SIGNOFF PASS
+cde: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults``,
+its ``record`` check passing 20 of 20 items against that commit's
+``runs/signoff.csv``.
+
 The bank read-path report joined ``make reports`` after F07 and ran on F07's
 final database by ``make report-banks-ss report-banks-ff``: the worst read
 path of each bank meets setup with 42.9 to 177.3 ps at SS and 278.0 to 350.1

@@ -39,6 +39,7 @@ F06    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     -
 SO6    2026-12-24   sign-off (cut) --       --        --        --       --    --       *flow-rebuild*
 F07    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     7,152    *flow-rebuild*
 SO7    2026-12-24   sign-off       +1.0     0.0       +2.1      --       0     7,152    *flow-rebuild*
+SO8    2026-12-24   release bars   +1.0     0.0       +2.1      --       0     7,152    *flow-rebuild*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -60,6 +61,7 @@ synthesis that keeps the RTL's register names. F02 and F03 are each one
 folder with the ECO stages that followed; SO2 to SO6 are the sign-off runs on
 them. SO4 was stopped once its timing was read, and SO6 was cut off by a machine
 shutdown before its verdict. F07 is one ``make signoff`` of commit 1d2f2df
-from a fresh clone, and SO7, on it, is the first SIGNOFF PASS. The hold column of a sign-off
+from a fresh clone, and SO7, on it, is the first SIGNOFF PASS. SO8 is
+``signoff run --release`` on the same checkout and build folder. The hold column of a sign-off
 run from SO2 on is the worst of both modes at every corner, and that of a flow
 run is the flow's own functional reading at the end of the run.

@@ -14,7 +14,8 @@ It is signed off: one `make signoff` of commit 1d2f2df from a fresh clone
 it (SO7) ends in SIGNOFF PASS, with 28 checks passed in both modes (`func`
 and `shift`) at SS, TT and FF, and the six that have nothing to judge listed
 as not applicable with their reasons. The project's own reports, checks and
-hand-off views ran in the same `make signoff` and all pass. `signoff/pending`
+hand-off views ran in the same `make signoff` and all pass. The same
+checkout and build folder also pass `signoff run --release` (run SO8). `signoff/pending`
 has no rows. The margins are thin: setup at SS is +1.0 ps and shift-mode hold
 at FF +2.1 ps (see *What is open* below).
 
