@@ -74,3 +74,26 @@ excerpts:
 	  $(PYTHON) scripts/timing_excerpt.py $(EXCERPT_TIMING)/$$mode/$$corner/$$kind.rpt \
 	    $$(echo $(RUN) | tr a-z A-Z) $$mode $$corner $$kind runs/excerpts/$(RUN)_$${mode}_$${corner}_$${kind}.txt; \
 	done
+
+# Layout picture of the final database for the README, named by run:
+# make layout-picture RUN=f07
+LAYOUT_PICTURE ?= runs/layout.png
+.PHONY: layout-picture
+layout-picture:
+	@test -n "$(RUN)" || { echo "layout-picture: give RUN=name"; exit 1; }
+	@mkdir -p $(REPORTS)
+	@DATABASE=$(REPORT_DB) PICTURE=$(LAYOUT_PICTURE) WIDTH=1000 \
+	  TITLE="cde, flow run $$(echo $(RUN) | tr a-z A-Z), $(REPORT_DB)" \
+	  openroad -python -exit -threads 2 flow/layout_picture.py > $(REPORTS)/layout_picture.log 2>&1 || { \
+	  grep "^layout_picture:" $(REPORTS)/layout_picture.log || tail -20 $(REPORTS)/layout_picture.log; echo "layout-picture: failed"; exit 1; }
+	@grep "^layout_picture:" $(REPORTS)/layout_picture.log
+
+# Excerpts of the stage-balance and idle-power reports for runs/excerpts, named by flow run:
+# make report-excerpts RUN=f07
+.PHONY: report-excerpts
+report-excerpts:
+	@test -n "$(RUN)" || { echo "report-excerpts: give RUN=name"; exit 1; }
+	@$(PYTHON) scripts/report_excerpt.py stages $(REPORTS)/stages.txt $(RUN) $(BUILD)/flow/synth_source.txt \
+	  runs/excerpts/$(RUN)_stages.txt
+	@$(PYTHON) scripts/report_excerpt.py idle_power $(BUILD)/checks/idle_power/report.txt $(RUN) \
+	  $(BUILD)/flow/synth_source.txt runs/excerpts/$(RUN)_idle_power.txt

@@ -2,12 +2,17 @@
 # Idle power check
 
 import argparse
+import collections
 import hashlib
 import json
 import os
 import re
 import subprocess
 import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from cell_units import NAMES, NO_UNIT, assign_units, driven_wires, named_unit  # noqa: E402
+from netlist import Netlist, buffer_kind  # noqa: E402
 
 NAME = "idle_power"
 LIMIT = 0.15
@@ -17,11 +22,26 @@ GROUPS = ("Sequential", "Combinational", "Clock", "Macro", "Pad", "Total")
 COLUMNS = ("internal", "switching", "leakage", "total")
 VERILATOR = ["verilator", "--binary", "--timing", "-j", "3", "--timescale", "1ns/1ps",
              "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Itb"]
+CLASSES = ("gated", "ungated", "logic")
+REPORT = []
+REPORT_PATH = None
+
+
+def say(line=""):
+    print(line)
+    REPORT.append(line)
 
 
 def fail(reason):
-    print(f"FAIL {NAME} {reason}")
+    say(f"FAIL {NAME} {reason}")
+    save_report()
     sys.exit(1)
+
+
+def save_report():
+    if REPORT_PATH:
+        with open(REPORT_PATH, "w") as file:
+            file.write("\n".join(REPORT) + "\n")
 
 
 def run_logged(command, log_path, what):
@@ -143,7 +163,96 @@ def annotated_share(path):
 
 
 def print_table(label, cells):
-    print(f"{label:6s} " + " ".join(f"{cells[column] * 1e3:10.4f}" for column in COLUMNS))
+    say(f"{label:6s} " + " ".join(f"{cells[column] * 1e3:10.4f}" for column in COLUMNS))
+
+
+def read_instances(path):
+    """Return {instance: watts} from a report_power -instances listing."""
+    if not os.path.exists(path):
+        fail(f"no instance power report {path}")
+    power = {}
+    for line in open(path):
+        fields = line.split()
+        if len(fields) == 5 and re.fullmatch(r"-?\d\.\d+e[-+]\d+", fields[3]):
+            power[fields[4].replace("\\", "")] = float(fields[3])
+    if not power:
+        fail(f"{path} lists no instance")
+    return power
+
+
+def clocking(netlist):
+    """Mark registers and clock tree cells behind a clock gate as gated, with
+    their gate, and those on the free-running clocks, the gates included, as
+    ungated."""
+    kinds = {}
+
+    def walk(net, kind, gate):
+        stack = [net]
+        while stack:
+            for cell, pin in netlist.loads.get(stack.pop(), []):
+                if cell in kinds:
+                    continue
+                if buffer_kind(netlist.masters[cell]):
+                    kinds[cell] = (kind, gate)
+                    stack.extend(net for pin, net in netlist.pins[cell].items() if pin == "Y")
+                elif pin.upper() == "CLK":
+                    kinds[cell] = (kind, gate)
+
+    for port in ("clk", "pclk"):
+        walk(port, "ungated", None)
+    gates = [name for name, master in netlist.masters.items() if master.startswith("ICG")]
+    for gate in gates:
+        walk(netlist.pins[gate].get("GCLK"), "gated", gate)
+    return kinds, len(gates)
+
+
+def unit_split(netlist_path, reports, cells_total):
+    """Split each window's standard-cell power by unit and by clocking."""
+    print(f"{NAME}: reading units and clocking from {netlist_path}")
+    netlist = Netlist(netlist_path)
+    cells = [name for name, master in netlist.masters.items()
+             if master != "assign" and not re.match(r"(FILLER|TAPCELL|DECAP|fakeram)", master)]
+    nets = [[cell for cell, _ in ([netlist.drivers[net]] if net in netlist.drivers else []) + netlist.loads.get(net, [])]
+            for net in set(netlist.drivers) | set(netlist.loads) if not net.startswith("clknet")]
+    wires = driven_wires()
+    units, _, _, spread, unnamed = assign_units(cells, nets, wires)
+    kinds, gates = clocking(netlist)
+
+    # count a gated clock tree with the unit of its gate
+    for name, (kind, gate) in kinds.items():
+        if kind == "gated":
+            units[name] = named_unit(gate, wires) or NO_UNIT
+    counts = collections.Counter(units.get(name, NO_UNIT) for name in cells)
+    say(f"{NAME}: {len(cells)} cells, {spread} of {unnamed} logic cells given the unit of their neighbours, "
+        f"{sum(kind == 'gated' for kind, _ in kinds.values())} cells behind {gates} clock gates")
+    known = set(cells)
+    splits = []
+    for window, path in zip(("busy", "idle"), reports):
+        power = read_instances(path.replace(".power.txt", ".instances.txt"))
+        split = collections.defaultdict(float)
+        for name, watts in power.items():
+            if name in known:
+                split[(units.get(name, NO_UNIT), kinds.get(name, ("logic", None))[0])] += watts
+            elif watts > 0 and name not in netlist.masters:
+                fail(f"{name} has power in the {window} window but is not in {netlist_path}")
+        listed = sum(split.values())
+        if abs(listed - cells_total[window]) > 1e-3 * cells_total[window]:
+            fail(f"the {window} window's cells add up to {listed * 1e3:.4f} mW, the report gives {cells_total[window] * 1e3:.4f} mW")
+        splits.append(split)
+    for window, split in zip(("busy", "idle"), splits):
+        say()
+        say(f"{window} window, standard-cell power by unit at SS, mW")
+        say(f"{'unit':26s} {'cells':>6s} {'gated':>9s} {'ungated':>9s} {'logic':>9s} {'total':>9s}")
+        for unit in NAMES + [NO_UNIT]:
+            row = [split[(unit, kind)] for kind in CLASSES]
+            say(f"{unit:26s} {counts[unit]:6d} " + " ".join(f"{value * 1e3:9.4f}" for value in row + [sum(row)]))
+        row = [sum(split[(unit, kind)] for unit in NAMES + [NO_UNIT]) for kind in CLASSES]
+        say(f"{'all':26s} {len(cells):6d} " + " ".join(f"{value * 1e3:9.4f}" for value in row + [sum(row)]))
+    say()
+    say("gated    registers and clock tree behind a unit's clock gate")
+    say("ungated  registers, clock gates and clock tree on clk and pclk")
+    say("logic    every other cell, repair and hold buffers included")
+    say("Units are those of the layout picture, except that a cell behind a unit's clock gate counts in that unit.")
 
 
 def main():
@@ -158,24 +267,48 @@ def main():
     args = parser.parse_args()
     out = os.path.abspath(os.path.join(args.out, NAME))
     os.makedirs(out, exist_ok=True)
+    global REPORT_PATH
+    REPORT_PATH = os.path.join(out, "report.txt")
+    if os.path.exists(REPORT_PATH):
+        os.remove(REPORT_PATH)
 
     if not args.reports:
         args.reports = simulate_and_report(args, out)
 
+    # name the activity of both windows
+    record = os.path.join(os.path.dirname(os.path.abspath(args.reports[0])), "windows.json")
+    if not os.path.exists(record):
+        fail(f"no record of the activity windows {record}")
+    windows = json.load(open(record))
+    say(f"Idle power of {args.database} at SS (0.63 V, 100 C), parasitics from {args.spef}")
+    say(f"Activity from the testbench's workload run ({windows['run']}) on {windows['netlist']}, "
+        f"clk at {windows['period_ns']} ns and pclk at 5 ns:")
+    say(f"  busy  {windows['busy'][0]} to {windows['busy'][1]} ns ({windows['busy'][1] - windows['busy'][0]} ns), "
+        "a full search with a second capture armed and completed while it runs")
+    say(f"  idle  {windows['idle'][0]} to {windows['idle'][1]} ns ({windows['idle'][1] - windows['idle'][0]} ns), "
+        "both clocks running and nothing armed, after the searches")
+    say()
+
     # judge the two reports
     busy = standard_cells(read_power(args.reports[0]), args.reports[0])
     idle = standard_cells(read_power(args.reports[1]), args.reports[1])
-    print(f"{NAME}: standard-cell power at SS, mW")
-    print("window   internal  switching    leakage      total")
+    say(f"{NAME}: standard-cell power at SS, mW")
+    say("window   internal  switching    leakage      total")
     print_table("busy", busy)
     print_table("idle", idle)
     if busy["total"] <= 0:
         fail("the busy window has no power")
+
+    # split both windows by unit
+    say()
+    unit_split(windows["netlist"], args.reports, {"busy": busy["total"], "idle": idle["total"]})
+    say()
     ratio = idle["total"] / busy["total"]
     line = f"{NAME} idle {idle['total'] * 1e3:.4f} mW, busy {busy['total'] * 1e3:.4f} mW, {100 * ratio:.1f}% of full load"
     if ratio > LIMIT:
         fail(f"{line.split(' ', 1)[1]}, over {100 * LIMIT:.0f}%")
-    print(f"PASS {line}")
+    say(f"PASS {line}")
+    save_report()
 
 
 def simulate_and_report(args, out):
@@ -269,6 +402,9 @@ def simulate_and_report(args, out):
         if annotated < ANNOTATED * total:
             fail(f"only {annotated} of {total} pins are annotated from the {window} SAIF")
         reports.append(os.path.join(out, f"{window}.power.txt"))
+    with open(os.path.join(out, "windows.json"), "w") as file:
+        json.dump({"run": " ".join(plusargs), "netlist": args.netlist, "period_ns": PERIOD_NS,
+                   "busy": windows["busy"][1:], "idle": windows["idle"][1:]}, file)
     return reports
 
 

@@ -30,4 +30,7 @@ puts "idle_power: $window window from $::env(SAIF)"
 read_saif -scope $::env(SCOPE) $::env(SAIF)
 report_activity_annotation > $::env(OUT)/$window.annotation.txt
 report_power -digits 6 > $::env(OUT)/$window.power.txt
+
+# List every cell's power for the split by unit
+report_power -instances [get_cells *] -digits 6 > $::env(OUT)/$window.instances.txt
 puts "idle_power: wrote $::env(OUT)/$window.power.txt"

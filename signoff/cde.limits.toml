@@ -83,3 +83,9 @@ macro_mw.fakeram7_128x64 = 2.0
 [[goal]]
 figure = "bench_round_overhead_cycles"
 max = 319
+
+# frozen outline: die 163.350 x 109.620 um (core 161.190 x 107.460 um), 3:2 at 54% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 17906
+max = 17907

@@ -24,7 +24,15 @@ reason from a report, a review or a failing test, named in its commit, and CI
 runs the coverage check as well as the mutants. No RTL change was made after
 the freeze.
 
-![Routed cde](runs/routed.png)
+![Layout of cde in flow run F07, shaded by unit](runs/layout.png)
+
+The picture shows the final database of flow run F07 (`make layout-picture
+RUN=f07`). A cell takes its unit from the RTL instance in its name
+(`u_capture` and `u_bank_read`, `u_delay_tap`, `g_lane[i]`, `u_sequencer` and
+`u_divider`, `u_result`, `u_apb_bridge` and `u_regs`), or from the top-level
+wire that its register drives. Logic cells, which flat synthesis numbers, take
+the unit of most of their neighbours. Clock tree, repair and hold buffers and
+the reset synchronizers are grey.
 
 ## Targets
 
@@ -116,6 +124,8 @@ Other targets:
 | `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlists, SPEFs and SDCs in `build/handoff` |
 | `make signoff` | all of the above from a clean build folder, and the whole sign-off run, which records its figures in `runs/signoff.csv` |
 | `make excerpts RUN=name` | short excerpts of the worst setup and hold paths of both modes from the last sign-off run, in `runs/excerpts/` |
+| `make report-excerpts RUN=name` | short excerpts of the stage-balance and idle-power reports of the last flow run, in `runs/excerpts/` |
+| `make layout-picture RUN=name` | `runs/layout.png`, the final database's cells shaded by unit with the macros, pins and M8 and M9 straps |
 
 ## Layout of the repository
 
