@@ -72,6 +72,18 @@ if {abs($aspect - 1.5) > 0.01} {
 } else {
   pass [format "core %.3f x %.3f um, %.3f:1" [um [$core dx]] [um [$core dy]] $aspect]
 }
+if {[llength $core_size] == 2} {
+  lassign $core_size frozen_width frozen_height
+  set frozen_die_width [expr {$frozen_width + 2 * $core_margin}]
+  set frozen_die_height [expr {$frozen_height + 2 * $core_margin}]
+  if {abs([um [$core dx]] - $frozen_width) > 0.0005 || abs([um [$core dy]] - $frozen_height) > 0.0005} {
+    fail [format "core %.3f x %.3f um, not the frozen %.3f x %.3f um" [um [$core dx]] [um [$core dy]] $frozen_width $frozen_height]
+  } elseif {abs([um [$die dx]] - $frozen_die_width) > 0.0005 || abs([um [$die dy]] - $frozen_die_height) > 0.0005} {
+    fail [format "die %.3f x %.3f um, not the frozen %.3f x %.3f um" [um [$die dx]] [um [$die dy]] $frozen_die_width $frozen_die_height]
+  } else {
+    pass [format "outline equals the frozen core %.3f x %.3f um" $frozen_width $frozen_height]
+  }
+}
 set die_text [format "die %.3f x %.3f um, %.1f um2" [um [$die dx]] [um [$die dy]] [area $die]]
 pass $die_text
 figure [format "core %.3f x %.3f um (%.3f:1), %s" [um [$core dx]] [um [$core dy]] $aspect $die_text]

@@ -7,22 +7,15 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_wire_rc -clock -layer $clock_wire_layer
 set block [ord::get_db_block]
 
-# Find the trunks and the root gates
-# Each root clock gate starts the subtree of its unit, so the tree is built on the two
-# port nets and on the output net of every gate.
-set trunks {}
-foreach port {clk pclk} {
-  lappend trunks [[[$block findBTerm $port] getNet] getName]
-}
-set subtrees {}
+# List the root gates
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {
     set net [[$inst findITerm GCLK] getNet]
-    lappend subtrees [$net getName]
+    lappend root_gates [$inst getName]
     puts [format "Root gate %-40s %5d registers" [$inst getName] [expr {[llength [$net getITerms]] - 1}]]
   }
 }
-puts "Root gates: [llength $subtrees]"
+puts "Root gates: [llength $root_gates]"
 
 # Disconnect the SRAM clock pins
 # The tree builder would put the macros on a tree of their own, clocked well before
@@ -38,10 +31,10 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins held out: [llength $macro_pins]"
 
 # Build the trees
-# The names go over as one plain string, because braces around an escaped name would
-# become part of the name that the tree builder looks up.
-clock_tree_synthesis -clk_nets [join [concat $trunks $subtrees] " "] \
-  -root_buf $clock_root_buffer -buf_list $clock_buffers \
+# The tree builder traces through the root gates, builds a tree behind each, and balances
+# them against the ungated registers with delay buffers. Given the nets as a list, it
+# built each tree alone and left 108 ps of skew between them in run F07.
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets
 
 # Trace a clock net up to its port, or to the gate that it comes from
@@ -63,11 +56,55 @@ proc clock_source {net} {
   }
 }
 
-# Buffer registers on branch nets
+# Find the leaf nets of the ungated registers
+# A leaf net is one that a tree buffer drives and that clocks registers only.
+proc leaf_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+set leaves {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![string match SDF* $master] && ![string match DFF* $master]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[clock_source $net] eq "clk" && [leaf_net $net]} {
+    lappend leaves [list $net {*}[$inst getLocation]]
+  }
+}
+
+proc nearest_leaf {x y} {
+  global leaves
+  set best ""
+  set best_distance 1e18
+  foreach leaf $leaves {
+    lassign $leaf net leaf_x leaf_y
+    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+    if {$distance < $best_distance} {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  return [list $best $best_distance]
+}
+
+# Move registers off branch nets
 # The tree builder can leave a register on a net that feeds several buffers, at the end of
-# a long branch wire (dtap_waddr[4], 56 um out, had 87 ps of clock slew in run F01). The
-# nearest leaf of the same subtree can be as far, so each such register gets a buffer of
-# its own beside it, which also puts it one level deeper, as deep as the leaves.
+# a long branch wire (dtap_waddr[4], 56 um out, had 87 ps of clock slew in run F01). Such a
+# register goes to the nearest ungated leaf net, whose arrival it then shares. Where no
+# leaf lies within the reach of a leaf buffer, it gets a buffer of its own beside it, which
+# puts it one level deeper (in run F07 that made u_bank_read.select_sample[1] the latest
+# register, 44 ps after the leaves).
+set branch_reach [ord::microns_to_dbu $clock_leaf_reach]
 set branch_registers {}
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
@@ -93,10 +130,20 @@ foreach net [$block getNets] {
   }
 }
 set branch_buffer [[ord::get_db] findMaster $clock_branch_buffer]
+set moved 0
 set count 0
 foreach entry $branch_registers {
   lassign $entry branch iterm
   set register [$iterm getInst]
+  lassign [nearest_leaf {*}[$register getLocation]] leaf distance
+  if {[clock_source $branch] eq "clk" && $leaf ne "" && $distance <= $branch_reach} {
+    $iterm disconnect
+    $iterm connect $leaf
+    puts [format "Register %s on branch %s moved to leaf %s %.1f um away" [$register getName] [$branch getName] [$leaf getName] [ord::dbu_to_microns $distance]]
+    incr moved
+    continue
+  }
+  puts [format "Register %s on branch %s: nearest leaf %.1f um away" [$register getName] [$branch getName] [ord::dbu_to_microns $distance]]
   set buffer [odb::dbInst_create $block $branch_buffer clkbuf_branch_$count]
   set net [odb::dbNet_create $block clknet_branch_$count]
   $net setSigType CLOCK
@@ -109,39 +156,19 @@ foreach entry $branch_registers {
   puts "Register [$register getName] on branch [$branch getName] buffered by [$buffer getName]"
   incr count
 }
-puts "Registers buffered off branch nets: $count"
+puts "Registers moved off branch nets: $moved to leaves, $count buffered"
 
 # Hang each SRAM clock pin on the register tree
 # Each macro gets a buffer of its own at its clock pin, fed from the net that drives the
 # nearest ungated leaf buffer. The macro then sees the clock with its read address and
 # control registers, and its 25 fF pin and long wire stay off the leaf nets.
-set leaves {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![string match SDF* $master] && ![string match DFF* $master]} {
-    continue
-  }
-  set net [[$inst findITerm CLK] getNet]
-  if {[clock_source $net] eq "clk"} {
-    lappend leaves [list $net {*}[$inst getLocation]]
-  }
-}
 set sram_buffer [[ord::get_db] findMaster $clock_sram_buffer]
 set count 0
 foreach entry $macro_pins {
   lassign $entry inst old_net
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
-  set best ""
-  set best_distance 1e18
-  foreach leaf $leaves {
-    lassign $leaf net leaf_x leaf_y
-    set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
-    if {$distance < $best_distance} {
-      set best $net
-      set best_distance $distance
-    }
-  }
+  lassign [nearest_leaf $x $y] best best_distance
   if {$best eq ""} {
     error "no ungated register leaf for [$inst getName]"
   }
@@ -165,10 +192,18 @@ foreach entry $macro_pins {
 global_connect
 detailed_placement
 
+# Report the subtrees as built
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+source $platform/setRC.tcl
+set_wire_rc -clock -layer $clock_wire_layer
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/clock_balance.tcl
+balance_report "Clock tree as built"
+
 # Read the SDC again on the built tree
 # The port budgets now refer to the register nearest the mean arrival.
-estimate_parasitics -placement
-set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 source $platform/setRC.tcl
 set_wire_rc -clock -layer $clock_wire_layer
@@ -201,10 +236,12 @@ foreach net $read_data_nets {
   $net setDoNotTouch 1
 }
 puts "Read data nets kept from hold repair: [llength $read_data_nets]"
+set cells_before_hold [llength [$block getInsts]]
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 foreach net $read_data_nets {
   $net setDoNotTouch 0
 }
+puts "Hold buffers after the clock tree: [expr {[llength [$block getInsts]] - $cells_before_hold}]"
 
 # Legalize and check
 detailed_placement

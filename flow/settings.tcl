@@ -56,8 +56,8 @@ set abc_delay_target 700
 
 # Floorplan
 set core_utilization 0.54
-# A frozen outline is given as width and height in um, else it is derived from synthesis
-set core_size {}
+# The outline is frozen at the core that run F07 derived from synthesis at 54%
+set core_size {161.190 107.460}
 set core_aspect 1.5
 set core_margin 1.08
 set bank_channel 12.0
@@ -103,8 +103,12 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sram_buffer BUFx8_ASAP7_75t_L
 set clock_branch_buffer BUFx4_ASAP7_75t_L
+set clock_leaf_reach 80.0
 set hold_margin 5
-set setup_margin 2
+# Setup read 12 ps worse after detailed route than after the tree in run F07, and a repair on
+# global-route parasitics had not finished one pass in 8 minutes, so the tree stage repairs
+# setup to a wider margin.
+set setup_margin 15
 
 # Routed ECO
 # The whole-block reroute after the ECO moved setup by up to 6 ps in run F01, so the ECO

@@ -87,7 +87,7 @@ $(eval $(call check_floorplan,detail_place))
 # Clock tree, routing and views
 $(FLOW)/cts.odb: $(call sums,$(FLOW)/detail_place.odb flow/cts.tcl $(FLOW_COMMON) constraints/func.sdc)
 	$(call run_stage,cts)
-	@grep -E "^Root gates|^SRAM |^worst slack|^tns" $(FLOW)/cts.log | tail -9
+	@grep -E "^Root gates|^SRAM |^Clock tree .*: clk|^Hold buffers|^worst slack|^tns" $(FLOW)/cts.log | tail -14
 
 $(FLOW)/shift_hold.odb: $(call sums,$(FLOW)/cts.odb flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc)
 	$(call run_stage,shift_hold)
