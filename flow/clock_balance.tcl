@@ -95,3 +95,8 @@ proc balance_report {title} {
   lassign [balance_range $all] low high
   puts [format "%s: clk registers %d, insertion %.1f to %.1f ps, skew %.1f ps" $title [llength $all] $low $high [expr {$high - $low}]]
 }
+
+# Read the late arrival at one clock pin, in ps
+proc balance_arrival {iterm} {
+  return [get_property [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+}

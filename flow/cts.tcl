@@ -158,35 +158,44 @@ foreach entry $branch_registers {
 }
 puts "Registers moved off branch nets: $moved to leaves, $count buffered"
 
-# Hang each SRAM clock pin on the register tree
-# Each macro gets a buffer of its own at its clock pin, fed from the net that drives the
-# nearest ungated leaf buffer. The macro then sees the clock with its read address and
-# control registers, and its 25 fF pin and long wire stay off the leaf nets.
+# Hang the SRAM clock pins on a trunk of their own
+# Each macro gets a buffer at its clock pin, and the buffers share a trunk from the clk
+# port whose delay is matched to the ungated registers below. Hung on a branch of the
+# register tree in run F07, the macros' long wires made that branch late, and the macros
+# saw the clock 50 to 100 ps after their write-data registers, whose bits then took up
+# to 13 hold buffers each.
 set sram_buffer [[ord::get_db] findMaster $clock_sram_buffer]
+set sum_x 0
+set sum_y 0
+foreach entry $macro_pins {
+  lassign [[[lindex $entry 0] findITerm clk] getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+}
+set clock_net [[$block findBTerm clk] getNet]
+set trunk [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_sram_trunk]
+set trunk_net [odb::dbNet_create $block clknet_sram_trunk]
+$trunk_net setSigType CLOCK
+$trunk setLocation [expr {$sum_x / [llength $macro_pins]}] [expr {$sum_y / [llength $macro_pins]}]
+$trunk setPlacementStatus PLACED
+[$trunk findITerm A] connect $clock_net
+[$trunk findITerm Y] connect $trunk_net
+set sram_pins {}
 set count 0
 foreach entry $macro_pins {
   lassign $entry inst old_net
   set pin [$inst findITerm clk]
   lassign [$pin getAvgXY] found x y
-  lassign [nearest_leaf $x $y] best best_distance
-  if {$best eq ""} {
-    error "no ungated register leaf for [$inst getName]"
-  }
-  set feed $best
-  foreach iterm [$best getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
   set buffer [odb::dbInst_create $block $sram_buffer clkbuf_sram_$count]
   set net [odb::dbNet_create $block clknet_sram_$count]
   $net setSigType CLOCK
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect $trunk_net
   [$buffer findITerm Y] connect $net
   $pin connect $net
-  puts [format "SRAM %-22s clock from %s by %s (nearest leaf %.1f um away)" [$inst getName] [$feed getName] [$buffer getName] [ord::dbu_to_microns $best_distance]]
+  lappend sram_pins $pin
+  puts [format "SRAM %-22s clock from %s by %s" [$inst getName] [$trunk_net getName] [$buffer getName]]
   incr count
 }
 global_connect
@@ -201,6 +210,67 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 source flow/clock_balance.tcl
 balance_report "Clock tree as built"
+
+# Delay the SRAM trunk to the ungated registers
+# Buffers go in at the clk port, ahead of the trunk, until the macros' mean arrival lies
+# within half a buffer of the ungated registers' mean.
+lassign [balance_groups] groups ungated
+set port_box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set delay_buffer [[ord::get_db] findMaster $clock_delay_buffer]
+set head [$trunk findITerm A]
+set step 25.0
+set delays 0
+for {set round 1} {$round <= 8} {incr round} {
+  set target [balance_mean $ungated]
+  set late [expr {[balance_mean $sram_pins] - $target}]
+  set add [expr {int(floor(-$late / $step + 0.5))}]
+  puts [format "SRAM trunk round %d: macros %+.1f ps against the ungated registers' %.1f ps, %d buffers to add" $round $late $target $add]
+  if {$add == 0} {
+    break
+  }
+  if {$add < 0} {
+    # Take back the buffers next to the port, which the moving target overshot
+    for {set index 0} {$index < -$add && $delays > 0} {incr index} {
+      set buffer [$head getInst]
+      set net [[$buffer findITerm Y] getNet]
+      set next [lindex [lsearch -all -inline -not [$net getITerms] [$buffer findITerm Y]] 0]
+      $next disconnect
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      $next connect $clock_net
+      set head $next
+      incr delays -1
+    }
+    estimate_parasitics -placement
+    continue
+  }
+  for {set index 0} {$index < $add} {incr index} {
+    set buffer [odb::dbInst_create $block $delay_buffer clkbuf_sram_delay_$delays]
+    set net [odb::dbNet_create $block clknet_sram_delay_$delays]
+    $net setSigType CLOCK
+    $buffer setLocation $port_x $port_y
+    $buffer setPlacementStatus PLACED
+    $head disconnect
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $net
+    $head connect $net
+    set head [$buffer findITerm A]
+    incr delays
+  }
+  estimate_parasitics -placement
+  set gained [expr {[balance_mean $sram_pins] - $target - $late}]
+  set step [expr {max(5.0, $gained / $add)}]
+}
+foreach pin $sram_pins {
+  puts [format "SRAM %-22s clock at %.1f ps" [[$pin getInst] getName] [balance_arrival $pin]]
+}
+puts "SRAM trunk delay buffers: $delays"
+global_connect
+detailed_placement
+estimate_parasitics -placement
+balance_report "Clock tree with the SRAM trunk"
 
 # Read the SDC again on the built tree
 # The port budgets now refer to the register nearest the mean arrival.

@@ -102,6 +102,7 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sram_buffer BUFx8_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_branch_buffer BUFx4_ASAP7_75t_L
 set clock_leaf_reach 80.0
 set hold_margin 5
