@@ -112,8 +112,8 @@ set hold_margin 5
 set setup_margin 15
 
 # Routed ECO
-# The whole-block reroute after the ECO moved setup by up to 6 ps in run F01, so the ECO
-# repairs to a wider margin.
+# Routing the touched nets again moved setup by 13.5 ps in run E01, so the ECO repairs to a
+# wider margin and the Vt swaps after it take up the rest.
 set eco_setup_margin 12
 
 # Global route

@@ -105,19 +105,21 @@ $(FLOW)/detail_route.spef: $(call sums,$(FLOW)/detail_route.odb flow/extract.tcl
 	@echo "flow: extract detail_route"
 	@STAGE=detail_route $(OPENROAD) flow/extract.tcl > $(FLOW)/extract_detail_route.log 2>&1 || { tail -30 $(FLOW)/extract_detail_route.log; echo "flow: extraction failed"; exit 1; }
 
-$(FLOW)/eco.odb: $(call sums,$(FLOW)/detail_route.odb $(FLOW)/detail_route.spef flow/eco.tcl $(FLOW_COMMON) constraints/func.sdc)
+# Routed ECO
+# The eco stage routes only the nets that its edits touched, and writes its own
+# extraction (eco.spef) after saving the database. The Vt swaps of eco_vt and eco_shift
+# keep every wire, so both read eco.spef.
+FLOW_ECO := flow/eco_route.tcl $(FLOW_COMMON)
+
+$(FLOW)/eco.odb: $(call sums,$(FLOW)/detail_route.odb $(FLOW)/detail_route.spef flow/eco.tcl $(FLOW_ECO) constraints/func.sdc)
 	$(call run_stage,eco)
-	@grep -E "^Routed setup|^ECO |^No violations|Total number of violations" $(FLOW)/eco.log | tail -3
+	@grep -E "^Routed func|^ECO |^Rerouted func" $(FLOW)/eco.log
 
-$(FLOW)/eco.spef: $(call sums,$(FLOW)/eco.odb flow/extract.tcl $(FLOW_COMMON))
-	@echo "flow: extract eco"
-	@STAGE=eco $(OPENROAD) flow/extract.tcl > $(FLOW)/extract_eco.log 2>&1 || { tail -30 $(FLOW)/extract_eco.log; echo "flow: extraction failed"; exit 1; }
-
-$(FLOW)/eco_vt.odb: $(call sums,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/eco_vt.tcl $(FLOW_COMMON) constraints/func.sdc)
+$(FLOW)/eco_vt.odb: $(call sums,$(FLOW)/eco.odb flow/eco_vt.tcl $(FLOW_COMMON) constraints/func.sdc)
 	$(call run_stage,eco_vt)
 	@grep -E "^Rerouted setup|^Vt swaps|^Swapped setup" $(FLOW)/eco_vt.log
 
-$(FLOW)/eco_shift.odb: $(call sums,$(FLOW)/eco_vt.odb $(FLOW)/eco.spef flow/eco_shift.tcl $(FLOW_COMMON) constraints/shift.sdc)
+$(FLOW)/eco_shift.odb: $(call sums,$(FLOW)/eco_vt.odb flow/eco_shift.tcl $(FLOW_COMMON) constraints/shift.sdc)
 	$(call run_stage,eco_shift)
 	@grep -E "^Shift hold|^Vt swaps|^Swapped shift" $(FLOW)/eco_shift.log
 
@@ -140,16 +142,17 @@ flow-route: $(FLOW)/detail_route.odb
 flow-final: $(FLOW)/final.odb
 flow-gds: $(FLOW)/final.gds
 
-# Rebuild to GDS from a clean checkout, then sign off, run the own checks and reports,
-# and write the hand-off views; the sign-off run writes its figures to runs/signoff.csv
+# Rebuild to GDS from a clean checkout, write the hand-off views, then sign off and run
+# the own checks and reports; the sign-off run writes its figures to runs/signoff.csv
+# The views come first, because sign-off holds the committed views to them.
 signoff:
-	rm -rf $(FLOW)
+	rm -rf $(FLOW) $(BUILD)/handoff
 	$(MAKE) flow-report flow-gds
 	@status=0; \
+	$(MAKE) handoff || status=1; \
 	signoff run signoff/cde.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) reports REPORT_DB=$(FLOW)/final.odb || status=1; \
 	$(MAKE) checks || status=1; \
-	$(MAKE) handoff || status=1; \
 	exit $$status
 
 .PHONY: flow-synth flow-floorplan flow-place flow-detail flow-report flow-check flow-early flow-clean

@@ -1,0 +1,127 @@
+# Willet-CDE incremental ECO routing
+
+# Print setup and hold of each corner
+proc report_eco_slack {label} {
+  foreach corner {slow fast} {
+    set scene [sta::find_scene $corner]
+    set setup [expr {1e12 * [sta::worst_slack_scene $scene max]}]
+    set hold [expr {1e12 * [sta::worst_slack_scene $scene min]}]
+    puts [format "%s %s: setup %.1f ps, hold %.1f ps" $label $corner $setup $hold]
+  }
+}
+
+# Note every cell's master, place and nets
+proc eco_snapshot {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient] [pin_nets $inst]]
+  }
+  return $cells
+}
+
+proc pin_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL"} {
+      lappend nets [[$iterm getMTerm] getName] [$net getName]
+    }
+  }
+  return $nets
+}
+
+# Name a cell's footprint without its Vt
+proc footprint {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {} base
+  return $base
+}
+
+# Legalize the new and resized cells alone
+# Every other placed cell is locked, so legalization moves no cell that keeps its wiring.
+# A Vt swap keeps the outline and pins, so such a cell stays with its wires.
+proc eco_legalize {before} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [footprint [lindex [dict get $before $name] 0]] ne [footprint [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Find the nets of every new, resized, moved or reconnected cell
+# A pin swap leaves the cell in place but hands its wires to other pins.
+proc eco_touched_nets {before} {
+  set cells 0
+  set swaps 0
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set name [$inst getName]
+    set master [[$inst getMaster] getName]
+    if {[dict exists $before $name]} {
+      lassign [dict get $before $name] old x y orient pins
+      if {$old ne $master && [footprint $old] eq [footprint $master]} {
+        incr swaps
+      }
+      if {[footprint $old] eq [footprint $master] && [list $x $y $orient $pins] eq [list {*}[$inst getLocation] [$inst getOrient] [pin_nets $inst]]} {
+        continue
+      }
+    }
+    incr cells
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  puts "ECO cells new, resized, moved or reconnected: $cells, Vt swaps in place: $swaps, nets touched: [dict size $nets]"
+  return [dict values $nets]
+}
+
+# Route the touched nets again and nothing else
+# The router routes every net without a wire from the guides that the incremental global
+# route has updated. That count is read from the database, because the resizer's Vt and
+# pin swaps, made with the incremental global route open, also remove their nets' wires.
+proc eco_route {nets drc_report} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set open 0
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      incr open
+    }
+  }
+  puts "ECO nets rerouted: $open"
+  set start [clock seconds]
+  detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+  puts "ECO detailed route: [expr {[clock seconds] - $start}] s"
+  if {![design_is_routed]} {
+    error "the ECO left unrouted nets"
+  }
+}
+
+# Time the routed database on its own extraction
+# The database is saved first, since extraction drops the router's patches.
+proc eco_extract {stage} {
+  global platform out
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $out/$stage.spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $out/$stage.spef
+  }
+}

@@ -121,7 +121,10 @@ Other targets:
 | `make flow-gds` | the whole flow to the final database, views and GDS |
 | `make reports` | stage balance and latency, fanout and clone placement, SLVT share, outline, utilization and pin sides, clock insertion and skew, and the bank macros' read-path slack at SS and FF, on the final database |
 | `make checks` | scan shift through every chain, four-state reset simulation and idle power |
-| `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlists, SPEFs and SDCs in `build/handoff` |
+| `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlists, SPEFs and SDCs in `build/handoff`, each LEF, Liberty and SDC checked as it is written |
+| `make handoff-check` | the same checks on the views in `build/handoff` as they stand |
+| `make views` | copies the abstract LEF, both Liberty models and both SDCs from `build/handoff` into `views/`, which sign-off holds to the ones just built |
+| `make views-excerpt RUN=name SIGNOFF_RUN=name` | the Liberty arcs of a few ports and both clocks beside the sign-off timing of the same paths, in `runs/excerpts/` |
 | `make signoff` | all of the above from a clean build folder, and the whole sign-off run, which records its figures in `runs/signoff.csv` |
 | `make excerpts RUN=name` | short excerpts of the worst setup and hold paths of both modes from the last sign-off run, in `runs/excerpts/` |
 | `make report-excerpts RUN=name` | short excerpts of the stage-balance and idle-power reports of the last flow run, in `runs/excerpts/` |
@@ -138,6 +141,7 @@ Other targets:
 | `tb/` | the self-checking top-level testbench |
 | `tests/cases/` | test cases written by the model |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
+| `views/` | the abstract LEF, the Liberty models at SS and FF and the SDCs of both modes, as handed to chip integration |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration, the locked limits and open items |
 | `runs/` | run table, run records and the layout picture |
