@@ -135,6 +135,13 @@ def fullscale_block(beats):
     return model.pack_block([i for i, _ in samples], [q for _, q in samples])
 
 
+def saturated_block(beats):
+    # Hold every sample at the positive bound. The lanes near h = 0 then
+    # saturate on every output, and at N = 600 their summed power reaches bit 28.
+    samples = model.SAMPLES_PER_BEAT * beats
+    return model.pack_block([127] * samples, [127] * samples)
+
+
 # Case list
 
 def known_dispersion_case(name, seed, beats, outputs, taps, rounds, h0, step,
@@ -167,6 +174,8 @@ def build_cases(lanes):
         Case("random_b", random_block(8, 128),
              model.Config(128, 100, 29, 4, 0xC0DE, 0x2400, lanes)),
         Case("seam", random_block(9, 32), model.Config(32, 65, 64, 2, 0x2468, 0x0800, lanes)),
+        Case("saturated", saturated_block(512),
+             model.Config(512, 600, 64, 3, 0x00C0, 0x0040, lanes)),
     ]
 
 

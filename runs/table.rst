@@ -40,6 +40,14 @@ SO6    2026-12-24   sign-off (cut) --       --        --        --       --    -
 F07    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     7,152    *flow-rebuild*
 SO7    2026-12-24   sign-off       +1.0     0.0       +2.1      --       0     7,152    *flow-rebuild*
 SO8    2026-12-24   release bars   +1.0     0.0       +2.1      --       0     7,152    *flow-rebuild*
+B03    2026-12-24   idle power     --       --        --        --       --    --       *bench*
+B04    2026-12-24   mutants        --       --        --        --       --    --       *bench*
+B05    2026-12-24   mutants        --       --        --        --       --    --       *bench*
+B06    2026-12-24   faults         --       --        --        --       --    --       *bench*
+B07    2026-12-24   bench          --       --        --        --       --    --       *bench*
+B08    2026-12-24   mutants        --       --        --        --       --    --       *bench*
+B09    2026-12-24   mutants        --       --        --        --       --    --       *bench*
+B10    2026-12-24   release bars   +1.0     0.0       +2.1      --       0     7,152    *bench*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -64,4 +72,8 @@ shutdown before its verdict. F07 is one ``make signoff`` of commit 1d2f2df
 from a fresh clone, and SO7, on it, is the first SIGNOFF PASS. SO8 is
 ``signoff run --release`` on the same checkout and build folder. The hold column of a sign-off
 run from SO2 on is the worst of both modes at every corner, and that of a flow
-run is the flow's own functional reading at the end of the run.
+run is the flow's own functional reading at the end of the run. B03 is the
+idle-power script on F07 with a lane clock gate held open, B04 and B05 the
+mutants at seeds 2 and 3, and B06 the design-review faults. B07 to B09 repeat
+the bench checks with the new ``saturated`` case, and B10 is the release run
+that plants the faults.

@@ -77,3 +77,34 @@ reason = "the slave starts an access in the setup phase and holds apb_pready low
 what = "unread_input"
 names = ["apb_pwdata[23]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
 reason = "no register of the map has a writable bit 23 or bits 28 to 31, and bits not listed are ignored on writes"
+
+# Design-review hazards, planted again in a copy at a release
+[[fault]]
+patch = "tests/faults/bank_swap_in_estimate.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/faults/sram_or_on_write.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/faults/zero_power_unmarked.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/faults/read_hold_reset.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/faults/arm_keeps_waiting.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+patch = "tests/faults/no_signal_word.patch"
+fails = "bench"
+release = true

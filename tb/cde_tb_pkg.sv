@@ -95,7 +95,8 @@ package cde_tb_pkg;
     case (index)
       0:       return "fullscale";
       1:       return "tiny";
-      default: return "tap1";
+      2:       return "tap1";
+      default: return "saturated";
     endcase
   endfunction
 

@@ -149,7 +149,7 @@
     longint cycles;
     string  name;
 
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 4; k++) begin
       name = extreme_case(k);
       load_case(0, name);
       check_lanes(0);
@@ -157,6 +157,11 @@
       say($sformatf("%s: round overhead %0d cycles over %0d rounds", name,
                     cycles - longint'(cfg_rounds[0]) * cfg_n[0] * cfg_t[0], cfg_rounds[0]));
     end
+
+    // The fourth block must be swept from bank A. No other run reads the
+    // upper half of a full block there.
+    if (exp_read_bank != 0 || cfg_len[0] != 512) fail("bench: the saturated block is not a full block in bank A");
+    check_banks("after the saturated block");
   endtask
 
   // zero

@@ -1,11 +1,11 @@
-# Faulty copies of the placed database
+# Faulty copies of a database
 
 set database build/flow/detail_place.odb
 if {[info exists ::env(DATABASE)]} {
   set database $::env(DATABASE)
 }
 if {![info exists ::env(FAULT)]} {
-  error "FAULT must name one of merged_clone, moved_clone, short_stage and renamed_stage"
+  error "FAULT must name one of merged_clone, moved_clone, short_stage, renamed_stage and open_lane_gate"
 }
 set fault $::env(FAULT)
 set faults build/reports/faults
@@ -70,6 +70,23 @@ switch $fault {
       $inst rename [string map {.acc_ .spare_} [$inst getName]]
     }
   }
+  open_lane_gate {
+    # Tie lane 7's clock gate enable to the tie-high net, so its gate never closes
+    set gate [find {^g_lane\[7\]\.u_lane\.u_clock_gate\.u_icg$}]
+    set high {}
+    foreach inst [$block getInsts] {
+      if {[string match TIEHI* [[$inst getMaster] getName]]} {
+        set high [output_net $inst]
+        break
+      }
+    }
+    if {$high eq {}} {
+      error "no tie-high cell"
+    }
+    set enable [$gate findITerm ENA]
+    $enable disconnect
+    $enable connect $high
+  }
   default {
     error "unknown fault $fault"
   }
@@ -77,3 +94,7 @@ switch $fault {
 
 write_db $faults/$fault.odb
 puts "Wrote $faults/$fault.odb"
+
+# Write the netlist too, for checks that simulate it
+write_verilog $faults/$fault.v
+puts "Wrote $faults/$fault.v"
