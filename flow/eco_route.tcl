@@ -107,7 +107,38 @@ proc eco_route {nets drc_report} {
   }
   puts "ECO nets rerouted: $open"
   set start [clock seconds]
-  detailed_route -output_drc $drc_report -save_guide_updates -verbose 1
+
+  # Route again after a pin without access point
+  # In F08 the router stopped in its 2nd iteration with DRT-1231 on a flop's D pin, although
+  # pin access had found a point on every pin. The router writes nothing back before it
+  # stops, so the wires of every net on that cell are destroyed too and it starts again.
+  for {set attempt 1} {$attempt <= 3} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $drc_report -save_guide_updates -verbose 1} message]
+    set log [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $log]
+    if {$attempt == 3 || [llength $pins] == 0} {
+      error "the ECO route stopped: $message"
+    }
+    foreach {match pin} $pins {
+      set inst [[ord::get_db_block] findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} {
+        error "no cell for $pin"
+      }
+      set destroyed 0
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          incr destroyed
+        }
+      }
+      puts "ECO route attempt $attempt stopped on $pin: wires of $destroyed more nets on [$inst getName] destroyed"
+    }
+  }
   puts "ECO detailed route: [expr {[clock seconds] - $start}] s"
   if {![design_is_routed]} {
     error "the ECO left unrouted nets"
