@@ -210,13 +210,16 @@ finding      what the covering test or run has shown
 ============ ==================================================================
 1            results 1 and 3 from the true dispersion, final steps 4 and 8
              (runs ``workload`` and ``dispersed``, record *bench*)
-2, 3         run ``recheck`` passes
+2, 3         run ``recheck`` passes; each finding planted again as a release
+             fault fails ``bench`` (run B10, record *bench*)
 4            runs ``reset_core`` and ``reset_min`` pass, and the four-state
              reset simulation (``make checks``) finds no unknown control
              output after reset
-5            runs ``zero`` and ``errors`` pass
+5            runs ``zero`` and ``errors`` pass; the planted fault fails
+             ``bench`` (run B10)
 6            runs ``reset_core`` and ``reset_min`` pass, with a reset in every
-             clk cycle of a register read, a register write and a table read
+             clk cycle of a register read, a register write and a table read;
+             the planted fault fails ``bench`` (run B10)
 7, 9, 10     stage-balance report: 88.8 to 94.2% at synthesis (run S03) and
              93.9 to 97.0% after placement (run P04), latencies 3 and 2; on
              the routed database of run F07, 93.6 to 96.3% of the period,
@@ -235,11 +238,12 @@ finding      what the covering test or run has shown
 12           fanout report: 22 sinks at most and 80 clones inside their
              lanes on the routed database of run F07
 13, 14, 16   runs ``reset_core`` and ``recheck`` pass; each new test failed
-             on a broken copy (record *bench*)
+             on a broken copy (record *bench*), and finding 14 planted again
+             as a release fault fails ``bench`` (run B10)
 15           model output levels 9.95 and 19.52 LSB rms at T = 16 and 64
 17           run ``tables`` passes, and fails when the read takes the port
              from a write
 18           run ``zero`` passes after the fix, and failed on the old
-             result port
+             result port; the planted fault fails ``bench`` (run B10)
 ============ ==================================================================
 

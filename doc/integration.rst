@@ -2,121 +2,255 @@ Willet-CDE integration
 ======================
 
 Willet-CDE is delivered as one hard block, ``cde``, for ASAP7. It runs on the
-core clock at 1.125 GHz and the APB clock at 200 MHz, takes its samples from
-the front end at the west edge and sends its result east. The ports and
-registers are specified in the interface document (*Willet-CDE interface*),
-and everything inside in the plan (*Willet-CDE plan*). The block is not
-signed off yet, and the open sign-off items are listed in the README's
-targets table.
+core clock ``clk`` at 1.125 GHz and the APB clock ``pclk`` at 200 MHz, takes
+its samples from the front end at the west edge and sends its result east.
+Release 1.0 is signed off. Sign-off run SO7, on flow run F07 of commit
+1d2f2df, ends in SIGNOFF PASS, and SO8 passes the release bars on the same
+checkout and build folder. The ports and registers are specified in the
+interface document (*Willet-CDE interface*), and the design in the plan
+(*Willet-CDE plan*).
+
+Unless a corner is named, every figure below is at SS (0.63 V, 100 C) and
+comes from the run given beside it. The runs are recorded in ``runs/``.
 
 Views
 -----
 
-The Makefile builds every view from a clean checkout and the installed tools,
-with ``make handoff`` after the flow, into ``build/handoff``. Each Liberty
-model is written in an OpenROAD session of its own corner, from the
-functional SDC without its driving cell, so the fast model carries the fast
-corner's clock-to-output. The SDCs are written with the clock tree's
-reference pins resolved, so they stand without the sign-off command's
-helper script.
+You build every view from a clean checkout and the installed tools with
+``make signoff``, or with ``make handoff`` on an existing final database. The
+views are written to ``build/handoff``. The abstract, the timing models and
+the constraints are small and are also committed under ``views/``. The
+layout, the netlists and the parasitics are never committed, so you build
+them.
+
+============================== ========= ==========================================
+file                           where     contents
+============================== ========= ==========================================
+``cde.lef``                    views/    abstract with the outline, 204 signal
+                                         pins, the M9 supply pins and obstructions
+                                         on M1 to M9
+``cde_SS.lib``, ``cde_FF.lib`` views/    timing models at SS and at FF (0.77 V, 0 C)
+``cde_func.sdc``,              views/    constraints of the ``func`` and ``shift``
+``cde_shift.sdc``                        modes
+``cde.gds``                    built     the routed layout
+``cde.v``, ``cde_power.v``     built     the final netlist with its scan chains,
+                                         without and with supply pins
+``cde_SS.spef``,               built     routed parasitics of each corner
+``cde_FF.spef``
+============================== ========= ==========================================
+
+Each timing model is written in an OpenROAD session of its own corner, so the
+FF model carries the fast clock-to-output. ``make handoff`` checks each view as
+it is written and stops on a view that lacks one of these properties:
 
 =========== ================================================================
-view        contents
+view        checked as it is written
 =========== ================================================================
-GDS         the routed layout
-LEF         abstract with the outline, the signal pins, the M9 supply pins and
-            obstructions on every layer up to M9 outside the pins
-Liberty     timing models of the block at SS (0.63 V, 100 C) and FF (0.77 V,
-            0 C)
-netlist     the final Verilog netlist, scan chains included
-SPEF        the routed parasitics
-SDC         one file for each mode, ``func`` and ``shift``
+LEF         Every signal pin equals the placed pin and lies on the edge,
+            layer and span of the plan. Every routing layer that the block
+            uses is obstructed over the whole block. Every M9 strap is a
+            supply pin shape, and every M8 strap is a pin shape or
+            obstructed.
+Liberty     Every input that the functional SDC budgets and a cell reads has
+            setup and hold against ``clk`` or ``pclk``. Every output has a
+            clock-to-output arc, every pin a capacitance, and the cell an
+            area. The FF model's clock-to-output lies below the SS model's
+            on every output.
+SDC         Each is read again in a fresh session on the hand-off netlist
+            alone, without a warning and without sourcing anything.
 =========== ================================================================
 
-The block's own M8 and M9 power mesh fills its top layers, so you cannot route
-over it.
+Six budgeted inputs have no arc, because no cell reads them: ``apb_penable``
+and ``apb_pwdata`` bits 23 and 28 to 31. The models describe the ``func``
+mode only, so the scan ports carry no setup or hold arc. Sign-off holds the
+committed views to the ones just built (``[[rebuilt]]`` in
+``signoff/cde.toml``).
+
+The Liberty models carry the block's own derates (5% on cells and nets, 10%
+on the SRAM macros' delays and checks). Each setup, hold and clock-to-output
+arc is the worst derated path from the block's pins, with no clock
+uncertainty, and the insertion arcs give the earliest and latest derated clock
+latency at the flops and SRAM clock pins. Keep your own derates off the
+block's instance, so that they are not applied twice, and apply your own
+uncertainty. Every arc is timed with the functional SDC's driving cell
+(``BUFx2_ASAP7_75t_R``) on each input and a 4 fF load on each output. The
+stage from each port to its nearest load is left out of the arcs and belongs
+to your driver, which you time into the pin capacitance.
+``make views-excerpt`` sets a few arcs of each interface and both clocks
+beside the sign-off timing of the same paths, and fails when they differ by
+more than 1% or 0.5 ps (``runs/excerpts/``, record *views*).
+
+Note the following when you use the views:
+
+- A clock-to-output arc has one table, which holds the late value. Your hold
+  checks on the block's outputs therefore see the late clock-to-output, which
+  is optimistic by the block's early and late spread on that path. That
+  spread has not been measured.
+- The obstructions cover the whole outline on M1 to M9, the signal pins
+  included. The pins lie on the block's edge and are reached from outside
+  it. If your router does not reach a pin that an obstruction covers, cut
+  the obstruction back around the pins.
+- The Liberty area is the cell and macro area, not the outline.
 
 Outline and pins
 ----------------
 
-The block is a 3:2 rectangle. The frozen outline (runs F01 to F07) is a die of
-163.350 x 109.620 um (17,906.4 um2) around a core of 161.190 x 107.460 um.
+The block is a 3:2 rectangle, frozen since run F01. The die is 163.350 x
+109.620 um (17,906.4 um2) around a core of 161.190 x 107.460 um. Every signal
+pin is a shape 0.084 um deep on the die edge. The positions below are from
+the final database of run F07, with x and y measured from the lower left
+corner of the die.
 
-=========== ============================================================ =====
-edge        pins                                                         layer
-=========== ============================================================ =====
-west        ``snap_i``, ``snap_q``, ``snap_valid``, ``snap_start``, near M4
-            the middle, for the front end to abut
-east        ``res_data``, ``res_valid``, ``res_ready``, at the middle    M4
-north       APB, ``irq``, ``pclk``, ``presetn``, at the middle           M5
-south       ``clk``, ``rst_n`` at the middle, ``test_mode``,             M5
-            ``scan_en``, ``scan_in``, ``scan_out``
-=========== ============================================================ =====
+====== ===== ====================================================== ===================
+edge   layer ports                                                  span (um)
+====== ===== ====================================================== ===================
+west   M4    ``snap_i``, ``snap_q``, ``snap_valid``, ``snap_start`` y = 51.708 to 57.948
+east   M4    ``res_data``, ``res_valid``, ``res_ready``             y = 54.012 to 55.644
+north  M5    ``apb_*``, ``irq``, ``pclk``, ``presetn``              x = 76.476 to 141.468
+south  M5    ``clk``, ``rst_n``                                     x = 78.684 to 81.660
+south  M5    ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``  x = 87.708 to 90.876
+====== ===== ====================================================== ===================
+
+On the north edge every pin lies between x = 76.476 and 83.868 um except
+``apb_penable`` and ``apb_pwdata`` bits 23 and 28 to 31, which lie between
+x = 140.988 and 141.468 um. The front end should abut the west edge, because
+its budget is the tightest (see *Clocks and port budgets*).
+
+Power
+-----
 
 The supply pins are the block's vertical M9 straps, VDD and VSS alternating,
-1.6 um wide, eight a net, each net every 21.6 um, in run F07: VSS from
-x = 2.68 um and VDD from x = 5.88 um. Connect every strap to the chip's grid.
+each 1.6 um wide and running the full height of the die. There are eight a
+net, every 21.6 um, with VSS from x = 2.68 um and VDD from x = 5.88 um (run
+F07). Connect each strap to your grid at the north or south edge, where the
+strap ends. Under them the block has its own mesh on M8 and M5 to M7, and
+rails on M1 and M2.
 
-Clocks and resets
------------------
+Nothing of yours may route over the block. The abstract obstructs M1 to M9
+over the whole outline, because M2 to M7 carry the block's signals and M8 and
+M9 its mesh.
+
+The static drop inside the block in sign-off run SO7 is 1.11% on VDD and
+1.05% on VSS (7.02 mV on VDD at ``u_score_table``), against the
+specification's limit of 2% per rail, 12.6 mV at 0.63 V. It is measured from
+the M9 pins at the power of SO7's simulated workload, 57.5 mW for the whole
+block, or about 91 mA per rail. In that figure each macro carries the
+specification's power (4 mW in each ``fakeram_256x64`` and 2 mW in each of
+the other two) on top of what its Liberty view gives. The drop of your grid down to those pins
+adds to the block's, so your grid must keep its share within the rest of the
+chip's IR budget.
+
+The block idles most of the time. Its standard cells then draw 2.39 mW, which
+is 11.6% of the 20.53 mW that they draw in a busy stretch of the same
+workload (flow run F07, ``make checks``). Of the idle power, 1.00 mW goes to
+the registers, clock gates and clock tree on the free-running clocks, 0.17 mW
+to the cells behind the units' clock gates and 1.23 mW to the rest of the
+logic. Leakage makes up 1.40 mW of the whole. The split by unit is in
+``runs/excerpts/f07_idle_power.txt``.
+
+Clocks and port budgets
+-----------------------
 
 ``clk`` (888.889 ps) and ``pclk`` (5 ns) are asynchronous to each other, and
-the block needs no phase relation between them. No port is on a divided clock.
+the block needs no phase relation between them. No port is on a divided
+clock. Every port budget counts from the mean arrival of its clock at the
+block's registers on that port's paths (the port registers), not from the
+clock pin. Clock the registers on your side of each port at that mean
+arrival, and the budgets below hold as they were timed. The arrivals are from
+the clock reports of run F07 (``make reports``).
 
-``rst_n`` and ``presetn`` are active low. You can assert each asynchronously,
-alone or together, in either order. Each must be held low for at least 15 ns,
-which is three ``pclk`` periods and 17 ``clk`` periods. The block releases each
-through its own synchronizer. What a reset of one domain alone does at the
-ports is given in the interface document, section *Resets*.
+======== ====== ============================== ============================
+clock    corner arrival at the port registers  skew over the port registers
+======== ====== ============================== ============================
+``clk``  SS     309.6 to 329.7 ps, mean 317.6  20.0 ps over 83 pins
+``clk``  FF     173.9 to 189.7 ps, mean 180.3  15.8 ps over 83 pins
+``pclk`` SS     76.0 to 78.9 ps, mean 77.4     2.9 ps over 80 pins
+``pclk`` FF     43.1 to 45.9 ps, mean 44.3     2.8 ps over 80 pins
+======== ====== ============================== ============================
 
-``test_mode`` and ``scan_en`` must be held low in operation. For scan, set both
-high and run both clocks at 5 ns. Chains 0 to 13 shift on ``clk`` and chains
-14 and 15 on ``pclk``. In run F07 chains 0 to 13 hold 336 or 337 flops and
-chains 14 and 15 hold 43 each, 4,799 in all.
+The budget is the delay outside the block, against a ``BUFx2_ASAP7_75t_R``
+driving every input and 4 fF on every output. The minimum outside delay is
+0 ps on every port, so your side needs no hold margin beyond the clock's
+8 ps of hold uncertainty.
 
-Port budgets
+====== ================================ ===== ===================
+edge   ports                            clock budget in ``func``
+====== ================================ ===== ===================
+west   ``snap_*``                       clk   input 400 ps
+east   ``res_ready``                    clk   input 440 ps
+east   ``res_data``, ``res_valid``      clk   output 440 ps
+north  ``apb_*`` inputs                 pclk  input 2.0 ns
+north  ``apb_prdata``, ``apb_pready``,  pclk  output 2.0 ns
+       ``apb_pslverr``, ``irq``
+====== ================================ ===== ===================
+
+In ``shift`` both clocks run at 5 ns, and every port but the resets and
+``test_mode`` is budgeted at 2.0 ns in and out. The ports of the ``clk``
+domain and chains 0 to 13 are timed against ``clk``, and the APB ports and
+chains 14 and 15 against ``pclk``. In ``func`` the scan paths are cut,
+because ``scan_en`` is held low. The resets and ``test_mode`` carry no
+budget. The wire from ``rst_n`` and ``presetn`` to the first synchronizer
+stage is held within one core period.
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain and ``presetn`` the ``pclk`` domain. Both
+are active low. You can assert each asynchronously, alone or together,
+overlapping or one after the other, in either order. Hold each low for at
+least 15 ns, which is three ``pclk`` periods and 17 ``clk`` periods, with
+both clocks running. The block releases each through its own two-stage
+synchronizer, and no port accepts a transfer while the logic behind it is in
+reset. What a reset of one domain alone does at the ports, and to an APB
+access that it meets, is given in the interface document, section *Resets*.
+
+Scan
+----
+
+Every flip-flop is a scan flop on one of 16 chains, except the four flops of
+the two reset synchronizers, which ``test_mode`` bypasses. Each chain keeps
+to one clock, so no lockup latch is needed. The chains are stitched by
+location after placement. The lengths below are those of run F07, where
+``make checks`` shifted a pattern through every chain of the final netlist.
+
+======= ====================== ======== =========================
+chains  ports                  clock    flops a chain
+======= ====================== ======== =========================
+0 to 13 ``scan_in[13:0]``,     ``clk``  336 in 5 chains, 337 in 9
+        ``scan_out[13:0]``
+14, 15  ``scan_in[15:14]``,    ``pclk`` 43
+        ``scan_out[15:14]``
+======= ====================== ======== =========================
+
+The chains hold 4,799 flops, and the longest takes 337 shift cycles. To
+shift, drive ``test_mode`` and ``scan_en`` high and run both clocks at 5 ns.
+``test_mode`` takes the reset synchronizers out of the reset paths, so
+``rst_n`` and ``presetn`` reach the flops directly. ``scan_en`` selects the
+scan input of every flop and opens every clock gate. In operation both must
+be held low.
+
+SRAM macros
+-----------
+
+The six macros (``fakeram_256x64`` in ``u_bank_a0``, ``u_bank_a1``,
+``u_bank_b0`` and ``u_bank_b1``, ``fakeram_32x46`` in ``u_dtap_table`` and
+``fakeram7_128x64`` in ``u_score_table``) have typical Liberty views only.
+They are timed with a 10% derate at every corner, so every figure through
+them is an estimate. This covers the read paths of the banks (setup slack
+42.9 to 177.3 ps at SS and 278.0 to 350.1 ps at FF in run F07), the arcs of
+the block's own timing models that pass through a macro, and the power and
+IR drop, which take the macros' power from the specification.
+
+What is open
 ------------
 
-The block is timed with these delays outside it, against a
-``BUFx2_ASAP7_75t_R`` driving every input and a load of 4 fF on every output.
-Your side of each port must fit in the same figure.
+Nothing fails, and these limits remain:
 
-=================================== ====== ===== =======================
-ports                               mode   clock budget outside
-=================================== ====== ===== =======================
-``snap_*``                          func   clk   input 400 ps
-``res_ready``                       func   clk   input 440 ps
-``res_data``, ``res_valid``         func   clk   output 440 ps
-``apb_*`` inputs                    func   pclk  input 2.0 ns
-``apb_prdata``, ``apb_pready``,     func   pclk  output 2.0 ns
-``apb_pslverr``, ``irq``
-every port                          shift  both  input and output 2.0 ns
-=================================== ====== ===== =======================
-
-Each budget counts from the mean clock arrival at the block's registers on
-that port's paths, not from the clock pin. Balance your clock tree so that the
-registers on your side of each port see the clock at that mean arrival. The
-block's clock insertion delay at its port registers in run F07 is 309.6 to
-329.7 ps (mean 317.6) on ``clk`` and 76.0 to 78.9 ps on ``pclk`` at SS, and
-173.9 to 189.7 ps (mean 180.3) and 43.1 to 45.9 ps at FF. ``rst_n``, ``presetn`` and ``test_mode`` are
-asynchronous or static and carry no budget.
-
-IR drop
--------
-
-The block holds its static drop within 2% of the supply on each rail at SS,
-12.6 mV at 0.63 V, measured from its M9 pins with 4 mW in each
-``fakeram_256x64`` and 2 mW in each of the other two macros. That is the
-block's own share. The drop of the chip's grid down to those pins adds to it,
-so your grid must keep its share within the rest of the chip's IR budget. The
-block's current is estimated at about 51 mA a rail at full load. In
-sign-off run SO7 the block's own drop is 1.11% on VDD and 1.05% on VSS, worst
-at ``u_score_table``, within its 2% share.
-
-Estimates
----------
-
-The six SRAM macros have typical Liberty views only. They are timed with a
-10% derate at every corner, so every timing figure through them, and the
-block's own Liberty arcs that pass through them, are estimates. The macro
-powers above are the specification's figures, not characterized values.
+- The margins are thin. Setup at SS is +1.0 ps inside lane 9, and hold in
+  ``shift`` at FF is +2.1 ps from ``scan_in[9]`` (SO7).
+- The capture cycle of a scan test, with ``test_mode`` high, is not timed.
+  The ``func`` constraints hold ``test_mode`` low, and the ``shift``
+  constraints time the shift alone.
+- Every figure through the SRAM macros is an estimate (see *SRAM macros*).
+- The DRC deck ran on 38 of the die's 187 windows in SO7. Its 22,508 markers
+  lie in 15 rules that stock blocks also break, and they are not judged.

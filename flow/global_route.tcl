@@ -33,8 +33,8 @@ report_worst_slack -min
 report_tns
 
 # Repair hold at both corners
-# Setup was repaired after the tree to a margin that covers the step to routed parasitics,
-# because a repair on global-route parasitics is slow at this size.
+# Setup is left to the ECO on extracted parasitics, because it reads 20 to 45 ps better
+# after detailed route and repair under incremental routing is slow at this size.
 global_route -start_incremental
 repair_design -max_utilization $max_utilization
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization

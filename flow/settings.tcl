@@ -102,18 +102,17 @@ set clock_wire_layer M5
 set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_sram_buffer BUFx8_ASAP7_75t_L
-set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_branch_buffer BUFx4_ASAP7_75t_L
+
+# Balanced tree (flow/cts_balanced.tcl)
+set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_leaf_reach 80.0
 set hold_margin 5
-# Setup read 12 ps worse after detailed route than after the tree in run F07, and a repair on
-# global-route parasitics had not finished one pass in 8 minutes, so the tree stage repairs
-# setup to a wider margin.
-set setup_margin 15
+set setup_margin 2
 
 # Routed ECO
-# Routing the touched nets again moved setup by 13.5 ps in run E01, so the ECO repairs to a
-# wider margin and the Vt swaps after it take up the rest.
+# The whole-block reroute after the ECO moved setup by up to 6 ps in run F01, and routing
+# only the touched nets moved it by 13.5 ps in run E01, so the ECO repairs to a wider margin.
 set eco_setup_margin 12
 
 # Global route

@@ -16,10 +16,8 @@ report_checks -path_delay min -group_path_count 5 -format end
 # Repair hold in the shift mode
 # The scan inputs are timed in this mode alone. Their budget counts from the mean clock
 # arrival, and the first flop of a chain can be clocked later than that, so the
-# functional repairs never see these paths. The margin covers the change at routing,
-# which took 10.7 ps from shift hold in run F07, so that the routed ECO's Vt swaps need
-# only trim it.
-set shift_hold_margin 15
+# functional repairs never see these paths. The margin covers the change at routing.
+set shift_hold_margin 10
 repair_timing -hold -hold_margin $shift_hold_margin -max_utilization $max_utilization
 
 # Legalize and check

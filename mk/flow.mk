@@ -85,9 +85,16 @@ $(eval $(call check_floorplan,scan_stitch))
 $(eval $(call check_floorplan,detail_place))
 
 # Clock tree, routing and views
-$(FLOW)/cts.odb: $(call sums,$(FLOW)/detail_place.odb flow/cts.tcl $(FLOW_COMMON) constraints/func.sdc)
-	$(call run_stage,cts)
-	@grep -E "^Root gates|^SRAM |^Clock tree .*: clk|^Hold buffers|^worst slack|^tns" $(FLOW)/cts.log | tail -14
+# Stage scripts
+# The signed-off flow builds the clock tree with flow/cts.tcl and reroutes the whole block
+# in its ECO. CTS_STAGE=cts_balanced and ECO_STAGE=eco_incremental select the balanced
+# tree and the incremental ECO, which are in trial (records clock-tree, eco-incremental).
+CTS_STAGE ?= cts
+ECO_STAGE ?= eco
+
+$(FLOW)/cts.odb: $(call sums,$(FLOW)/detail_place.odb flow/$(CTS_STAGE).tcl flow/clock_balance.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,$(CTS_STAGE))
+	@grep -E "^Root gates|^SRAM |^Clock tree .*: clk|^Hold buffers|^worst slack|^tns" $(FLOW)/$(CTS_STAGE).log | tail -14
 
 $(FLOW)/shift_hold.odb: $(call sums,$(FLOW)/cts.odb flow/shift_hold.tcl $(FLOW_COMMON) constraints/shift.sdc)
 	$(call run_stage,shift_hold)
@@ -106,20 +113,21 @@ $(FLOW)/detail_route.spef: $(call sums,$(FLOW)/detail_route.odb flow/extract.tcl
 	@STAGE=detail_route $(OPENROAD) flow/extract.tcl > $(FLOW)/extract_detail_route.log 2>&1 || { tail -30 $(FLOW)/extract_detail_route.log; echo "flow: extraction failed"; exit 1; }
 
 # Routed ECO
-# The eco stage routes only the nets that its edits touched, and writes its own
-# extraction (eco.spef) after saving the database. The Vt swaps of eco_vt and eco_shift
-# keep every wire, so both read eco.spef.
-FLOW_ECO := flow/eco_route.tcl $(FLOW_COMMON)
+# The incremental ECO writes eco.spef itself after saving its database; the extraction
+# below then repeats it on the same wires.
+$(FLOW)/eco.odb: $(call sums,$(FLOW)/detail_route.odb $(FLOW)/detail_route.spef flow/$(ECO_STAGE).tcl flow/eco_route.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,$(ECO_STAGE))
+	@grep -E "^Routed |^ECO |^Rerouted func|^No violations|Total number of violations" $(FLOW)/$(ECO_STAGE).log | tail -6
 
-$(FLOW)/eco.odb: $(call sums,$(FLOW)/detail_route.odb $(FLOW)/detail_route.spef flow/eco.tcl $(FLOW_ECO) constraints/func.sdc)
-	$(call run_stage,eco)
-	@grep -E "^Routed func|^ECO |^Rerouted func" $(FLOW)/eco.log
+$(FLOW)/eco.spef: $(call sums,$(FLOW)/eco.odb flow/extract.tcl $(FLOW_COMMON))
+	@echo "flow: extract eco"
+	@STAGE=eco $(OPENROAD) flow/extract.tcl > $(FLOW)/extract_eco.log 2>&1 || { tail -30 $(FLOW)/extract_eco.log; echo "flow: extraction failed"; exit 1; }
 
-$(FLOW)/eco_vt.odb: $(call sums,$(FLOW)/eco.odb flow/eco_vt.tcl $(FLOW_COMMON) constraints/func.sdc)
+$(FLOW)/eco_vt.odb: $(call sums,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/eco_vt.tcl $(FLOW_COMMON) constraints/func.sdc)
 	$(call run_stage,eco_vt)
 	@grep -E "^Rerouted setup|^Vt swaps|^Swapped setup" $(FLOW)/eco_vt.log
 
-$(FLOW)/eco_shift.odb: $(call sums,$(FLOW)/eco_vt.odb flow/eco_shift.tcl $(FLOW_COMMON) constraints/shift.sdc)
+$(FLOW)/eco_shift.odb: $(call sums,$(FLOW)/eco_vt.odb $(FLOW)/eco.spef flow/eco_shift.tcl $(FLOW_COMMON) constraints/shift.sdc)
 	$(call run_stage,eco_shift)
 	@grep -E "^Shift hold|^Vt swaps|^Swapped shift" $(FLOW)/eco_shift.log
 

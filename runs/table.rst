@@ -48,6 +48,19 @@ B07    2026-12-24   bench          --       --        --        --       --    -
 B08    2026-12-24   mutants        --       --        --        --       --    --       *bench*
 B09    2026-12-24   mutants        --       --        --        --       --    --       *bench*
 B10    2026-12-24   release bars   +1.0     0.0       +2.1      --       0     7,152    *bench*
+K01    2026-12-24   floorplan chk  --       --        --        --       --    --       *outline-frozen*
+T01    2026-12-24   clock tree     --       --        --        --       --    --       *clock-tree*
+T02    2026-12-24   clock tree     --       --        --        --       --    --       *clock-tree*
+T03    2026-12-24   clock tree     -1.2     -1.2      +3.6      --       --    --       *clock-tree*
+T04    2026-12-24   clock tree     -1.2     -1.2      +3.3      --       --    --       *clock-tree*
+T05    2026-12-24   clock tree     -1.2     -1.2      +3.3      --       --    --       *clock-tree*
+E01    2026-12-24   routed ECO     -1.5     --        +4.8      --       0     --       *eco-incremental*
+E02    2026-12-24   routed ECO     --       --        --        --       --    --       *eco-incremental*
+V01    2026-12-24   views          --       --        --        --       --    --       *views*
+V02    2026-12-24   views          --       --        --        --       --    --       *views*
+D01-62 2026-12-24   DRC windows    --       --        --        --       --    --       *drc-cover*
+F08    2026-12-24   detail route   -26.1    --        +11.3     0        --    --       *eco-incremental*
+F09    2026-12-24   global route   -47.6    -5,822    +5.1      0        --    --       *clock-tree*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -77,3 +90,14 @@ idle-power script on F07 with a lane clock gate held open, B04 and B05 the
 mutants at seeds 2 and 3, and B06 the design-review faults. B07 to B09 repeat
 the bench checks with the new ``saturated`` case, and B10 is the release run
 that plants the faults.
+K01 is the floorplan check on F07's placed database, with the frozen core and
+once with another. T01 to T05 build the clock tree again from F07's placed
+database, each with one change, and read setup and hold after the tree
+stage's repairs where they ran them. E01 and E02 are the incremental routed
+ECO on F07's routed and ECO databases. V01 and V02 set F07's Liberty arcs
+beside SO7's timing, before and after the models took the block's derates.
+D01 to D62 are seeds 3 to 64 of the ``drc`` check on F07, stopped once their
+windows were drawn. F08 is a ``make signoff`` with the balanced tree and the
+incremental ECO; its ECO route was still running when this table was written.
+F09 is a ``make signoff`` with the margins of F07, stopped
+at detailed routing.

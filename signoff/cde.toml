@@ -26,6 +26,27 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Committed hand-off views, held to the ones that make handoff has just built
+[[rebuilt]]
+committed = "views/cde.lef"
+built = "build/handoff/cde.lef"
+
+[[rebuilt]]
+committed = "views/cde_SS.lib"
+built = "build/handoff/cde_SS.lib"
+
+[[rebuilt]]
+committed = "views/cde_FF.lib"
+built = "build/handoff/cde_FF.lib"
+
+[[rebuilt]]
+committed = "views/cde_func.sdc"
+built = "build/handoff/cde_func.sdc"
+
+[[rebuilt]]
+committed = "views/cde_shift.sdc"
+built = "build/handoff/cde_shift.sdc"
+
 # Scan chains, stitched after global placement
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,0 +1,198 @@
+Incremental routed ECO (runs E01, E02 and F08)
+==============================================
+
+Until F07 the ``eco`` stage repaired setup and hold on the extracted routed
+database, then destroyed every signal wire and routed the whole block again
+from its guides. The full reroute moved setup by 14 to 15 ps, which is why the
+Vt-swap stages ``eco_vt`` and ``eco_shift`` followed it. The stage now
+destroys the wires of the nets that its edits touched and routes only the
+nets left without a wire. Every other wire stays as the detailed route drew
+it.
+
+Run E01 is the new ``eco`` stage on F07's detailed-route database and
+extraction, on 4 threads. Run E02 is a shift-mode hold repair in the same
+manner on F07's ECO database. F08 is a ``make signoff`` of commit a710719,
+in which the incremental ECO was the flow's ``eco`` stage. The stage is now
+``flow/eco_incremental.tcl``, chosen with ``ECO_STAGE=eco_incremental``, and
+the flow's default stays F07's full reroute until a sign-off run shows the
+incremental one holding.
+
+The DRT-1231 stop
+-----------------
+
+The reroute of the touched nets in F01 stopped three times with
+``DRT-1231``, no access point on ``u_delay_tap.delay_word[0][238]$_DFF_P_/D``
+(record *flow-full*, which keeps no log lines of it). That name is not in F07's netlist. The memory passes in F01's synthesis
+joined the nine 64-bit words of ``delay_word`` into one, and named the
+flops by their place in the joined word (record *rtl-names*). Since F02 the
+array registers are mapped to flops before ``synth``, so the flops are now
+named ``delay_word[1..9][0..63]``. Bit 238 of the joined word is
+``delay_word[4][46]`` if the words were joined in order. In F07's routed
+database that flop is placed at (73.926, 30.240) um, 18 um above the
+delay-tap table (``u_dtap_table.u_macro``, y up to 12.304 um), so it is
+outside the dense M5 straps of ``dtap_m5_pitch``. Its D pin has one
+preferred access point on M2 stored from F07's detailed route.
+
+E01's incremental route computed pin access again for every instance
+after the edits and found an access point on every pin::
+
+    #scanned instances     = 55800
+    #stdCellPinNoAp        = 0
+    #stdCellPinCnt         = 176881
+    #macroNoAp             = 0
+
+So the stop was not reproduced on F07's database. It came back in F08, the
+``make signoff`` of commit a710719, in the ECO route's 2nd optimization
+iteration, 21 minutes into the stage::
+
+    [INFO DRT-0195] Start 2nd optimization iteration.
+        Completing 30% with 140 violations.
+    [ERROR DRT-1231] Pin g_lane\[9\].u_lane.real_sum_row\[9\]$_DFF_P_/D does not have access point
+    Error: eco.tcl, 29 DRT-1231
+
+Pin access at the start of that route had again found a point on every pin
+(``#stdCellPinNoAp = 0`` of 177,912), so the pin lost its access point inside
+the router's own iterations, after pin access. The pin is a lane register's D
+input, not one under the delay-tap unit's dense straps, so the straps are not
+the cause. Which neighbour or wire took the access away was not traced, and
+the cause inside the router is not found.
+
+The stage now catches the stop, destroys the wires of every net on the named
+cell as well, and routes again, at most three times. The router writes nothing
+back to the database before it stops, so the second route starts from the
+same wires with that cell's nets open. This is the workaround that the
+platform notes give for the same message, not a fix of its cause.
+
+What the ECO reroutes
+---------------------
+
+The ECO notes every cell's master, place and pin connections before the
+edits. After legalization a net counts as touched when a cell on it is new,
+of another footprint, moved or reconnected (a pin swap hands a cell's wires
+to other pins). The wires of those nets are destroyed. A Vt swap keeps the
+footprint and pins, so it touches nothing.
+
+In E01 the edits touched 173 nets (71 new, resized or moved cells and 327
+Vt swaps in place), but 1,225 nets had no wire when the router started::
+
+    ECO cells new, resized or moved: 71, Vt swaps in place: 327, nets touched: 173
+    ECO nets rerouted: 1225
+
+The other nets are taken to have lost their wires inside
+``repair_timing``, whose 126 pin swaps and 339 Vt swaps in E01 were made
+with the global router's incremental mode open, as the swaps of F01 cut
+the wires of 82 nets. This was not traced net by net. E01 ran before the pin connections were
+compared, so its count of touched nets leaves out the pin-swapped cells. The count of
+rerouted nets is taken from the database itself, so it includes every net
+that the router routes.
+
+Before and after
+----------------
+
+The repairs are E01's own readings on F07's extraction (``repair_timing``
+tables, functional mode), and the last column is E01's reading on its own
+extraction after the reroute.
+
+::
+
+       0* | ... |  -13.423 |   -12579.4 |  -71.6 | 168 | g_lane\[5\].u_lane.acc_imag\[20\]$_DFF_P_/D
+    final | ... |   12.002 |   -12465.3 |    0.0 |   0 | g_lane\[4\].u_lane.acc_real\[22\]$_DFF_P_/D
+    [INFO RSZ-0051] Resized 405 instances: 66 up, 0 up match, 0 down, 339 VT
+    [INFO RSZ-0043] Swapped pins on 126 instances.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    ECO detailed route: 4379 s
+    Rerouted func slow: setup -1.5 ps, hold 15.4 ps
+    Rerouted func fast: setup 278.0 ps, hold 4.8 ps
+
+===================== ============== ===================== =================
+reading               F07, routed    E01, after repairs    E01, rerouted
+===================== ============== ===================== =================
+setup, SS             -13.4 ps       12.0 ps (estimate)    -1.5 ps
+hold, SS              15.4 ps                              15.4 ps
+setup, FF             278.6 ps                             278.0 ps
+hold, FF              -3.1 ps        5.1 ps (estimate)     4.8 ps
+nets routed           51,969 (F07)                         1,225
+router violations     0 (F07)                              0
+===================== ============== ===================== =================
+
+The estimate column is the resizer's own figure before legalization and
+rerouting. Rerouting 1,225 nets took 13.5 ps of setup at SS, about as much
+as F07's full reroute did, so the Vt swaps of ``eco_vt`` are still needed.
+The router's violations on 4 threads were 1,603, 198, 156 and 0 after its
+0th to 3rd iterations, and ``eco_drc.rpt`` is empty.
+
+F08
+---
+
+In F08 the ECO stage read the routed database at -26.1 ps of setup at SS,
+against F07's -13.4 ps, with 70 failing endpoints instead of 168. Its repair
+reached the 12 ps margin with sizing, Vt and pin swaps alone, and touched far
+fewer nets than E01, because no Vt swap was made with hold buffers pending::
+
+    Routed func slow: setup -26.1 ps, hold 29.9 ps
+    Routed func fast: setup 310.6 ps, hold 11.3 ps
+        final |  0 | 58 | 0 | 0 | 54 | +0.0% | 12.051 | ... | g_lane[4].u_lane.sum[28]
+    ECO cells new, resized, moved or reconnected: 59, Vt swaps in place: 50, nets touched: 209
+    ECO nets rerouted: 327
+
+The route then stopped with DRT-1231 (above). The stage was rerun in F08's
+build folder with the retry of commit 6cc77a4. It stopped on the same pin in
+the same iteration, caught the stop and went on::
+
+    ECO route attempt 1 stopped on g_lane\[9\].u_lane.real_sum_row\[9\]$_DFF_P_/D: wires of 5 more nets on g_lane\[9\].u_lane.real_sum_row\[9\]$_DFF_P_ destroyed
+
+The second route had not finished when this record was written, so F08 has
+no routed ECO result, no final database and no sign-off run.
+
+Shift-mode hold (run E02)
+-------------------------
+
+Run E02 tried the new ``eco_shift`` stage on F07's rerouted ECO database
+(``eco.odb`` and ``eco.spef`` of F07) on 4 threads, since E01's database
+was not ready. Its hold repair reads the shift SDC and inserts buffers,
+where F07 slowed scan-only cells and sped up a leaf clock buffer by Vt::
+
+    Routed shift slow: setup 101.0 ps, hold -10.7 ps
+    Routed shift fast: setup 477.0 ps, hold -10.6 ps
+        0 | ... | -10.676 | -10.676 | g_lane[9].u_lane.real_carry_row[12]$_DFF_P_/SI
+    final | ... |   5.372 |   0.000 | g_lane[9].u_lane.acc_real[16]$_DFF_P_/SI
+    [INFO RSZ-0032] Inserted 4 hold buffers.
+    ECO cells new, resized, moved or reconnected: 8, Vt swaps in place: 0, nets touched: 15
+    ECO nets rerouted: 15
+
+Here the rerouted nets are exactly the touched ones, because the repair
+inserted buffers and swapped nothing. E02 was stopped in the router's 0th
+iteration (10%, 0 violations) to keep memory for E01, since both routers
+together would have needed more than the machine's 48 GB.
+
+A second incremental route for the shift mode would cost as much as the
+first (see *Run time*), so the trial flow keeps ``eco_shift`` as Vt swaps
+on the database and repairs shift-mode hold with buffers before routing
+instead. Shift-mode hold after routing therefore still rests on Vt swaps
+alone. Repairing both modes in one session needs both SDCs loaded at once,
+and a trial with OpenSTA's modes stopped on the budgets' reference pins
+("snap_i[31] already has an input delay with a reference pin, which OpenSTA
+can't replace or unset").
+
+Run time
+--------
+
+On 4 threads, pin access took 9 min 7 s in E01 and 10 min 15 s in E02.
+It is computed for all 55,800 instances whatever the size of the edit, and
+the 0th and 1st iterations visit every region of the block (27 min 43 s
+and 27 min 48 s in E01). E01's detailed route took 4,379 s and the whole
+stage about 79 minutes, so on 4 threads an ECO route costs as much as F07's
+full reroute did on 8 (about 50 minutes). The router starts from every
+untouched wire, but it may still move them while it clears violations, and
+how many it moved was not counted.
+
+What went unchecked
+-------------------
+
+- The cause of DRT-1231 inside the router is not found. The stage routes
+  again around it.
+- E01 and E02 did not continue to sign-off. F08 does (below).
+- ``eco_vt`` still writes ``eco_vt_leaves.txt`` for the leaf-clock swaps of
+  the former ``eco_shift``, which no stage reads any more.
+- Functional timing after the shift-mode hold buffers is read only by the
+  final stage and sign-off.

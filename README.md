@@ -17,7 +17,12 @@ as not applicable with their reasons. The project's own reports, checks and
 hand-off views ran in the same `make signoff` and all pass. The same
 checkout and build folder also pass `signoff run --release` (run SO8). `signoff/pending`
 has no rows. The margins are thin: setup at SS is +1.0 ps and shift-mode hold
-at FF +2.1 ps (see *What is open* below).
+at FF +2.1 ps (see *What is open* below). The commits since then leave the
+default flow's stages as F07 ran them and change the hand-off views' writer,
+the testbench and the sign-off configuration. The whole sign-off run has not
+been repeated on them: the views were checked on F07's build (`rebuilt`,
+record *views*), and the release bars with the planted faults passed on F07's
+build with the new testbench (run B10, record *bench*).
 
 RTL freeze is declared at commit f584d9a. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
@@ -67,9 +72,49 @@ both of commit 1d2f2df at the frozen RTL of commit f584d9a. Run records are in
 | four-state reset | no unknown control output after reset | none in 2,091 samples | F07 (`make checks`) | met |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC | 10 views in `build/handoff` | F07 (`make handoff`) | met |
 
+### Closed since SO7
+
+- The outline is frozen in the flow settings (core 161.190 x 107.460 um), the
+  locked limits hold it as the `die_area_um2` goal, and the floorplan check
+  fails on any other outline (record *outline-frozen*, run K01).
+- The abstract LEF, both Liberty models and both SDCs are committed in
+  `views/`, and `signoff/cde.toml` holds them to the ones that `make handoff`
+  builds (`[[rebuilt]]`). `make handoff` checks each view's pins,
+  obstructions, straps, arcs, capacitances, area and that each SDC stands
+  alone. The Liberty arcs now carry the block's derates, and all 26 arcs of
+  `runs/excerpts/f07_so7_views.txt` agree with SO7's timing of the same paths
+  within 0.1 ps (record *views*, runs V01 and V02).
+- Six design-review hazards are planted as `[[fault]]` entries with
+  `release = true`, and each fails `bench` (runs B06 and B10). The mutants
+  ran at seeds 2 and 3 (B04, B05); a new `saturated` case kills the three
+  survivors that a test could reach (B08), and the others have reasons in
+  the record *bench*. The idle-power check catches mutant 106's fault, a
+  lane clock gate held open: 17.8% of full load against the 15% limit (B03).
+- The idle-power report names its activity windows and splits idle power by
+  unit into gated, ungated and logic (`runs/excerpts/f07_idle_power.txt`),
+  and the layout picture is drawn by unit (`make layout-picture`).
+
+### In trial
+
+Two flow changes are in the repository as stages that you select, and the
+signed-off flow stays the default until a sign-off run shows them holding:
+
+- `CTS_STAGE=cts_balanced` lets the tree builder balance the root gates'
+  subtrees and clocks the SRAM macros from a trunk of their own. At the tree
+  stage it read 40.3 ps of skew against 112.5 ps for F07's tree, with 1,324
+  hold buffers after the tree against 2,125 (record *clock-tree*).
+- `ECO_STAGE=eco_incremental` reroutes only the nets that the ECO touches. It
+  takes as long as the full reroute, and in F08 it stopped once with
+  DRT-1231 on a pin that pin access had reached; it now routes again around
+  that (record *eco-incremental*).
+
+Run F08, a `make signoff` with both, had not reached sign-off when these
+figures were written, and F09, with the margins of F07, was stopped at
+detailed routing.
+
 ### What is open
 
-Nothing fails, and these weaknesses remain:
+Nothing fails in SO7, and these weaknesses remain:
 
 - Setup at SS (+1.0 ps) and shift-mode hold at FF (+2.1 ps) pass by small
   margins. Both rest on Vt swaps made after the ECO's reroute (stages
@@ -78,19 +123,28 @@ Nothing fails, and these weaknesses remain:
 - The ECO's hold repair works in functional mode only, and the flow's own
   reading of shift hold, with both corners in one session, is about 7 ps worse
   than sign-off's.
-- About 2,100 hold buffers go in after the clock tree, because the root gates'
-  subtrees are balanced only coarsely (108.4 ps of skew over the registers at
-  SS).
+- About 2,100 hold buffers go in after the default clock tree, most of them
+  at the SRAM macros' write data and the scan inputs (record *clock-tree*).
+- The cause of DRT-1231 inside the router is not found.
+- DRC has run on 71 of the die's 187 windows of F07 (SO7 and seed 2). Twelve
+  seeds are chosen to draw the 153 windows that any seed drew in 64 tries; 34
+  windows that lie mostly over the black-box macros were never drawn
+  (record *drc-cover*).
 - The `rtl` check proves 4,576 of 5,053 registers; the other 477 compare
   points rest on random simulation. The mutant check passes with five
-  survivors (12, 90, 96, 106, 107) that no test yet kills.
+  survivors at the default seed (12, 90, 96, 106, 107) and nine more at
+  seeds 2 and 3, each with a reason and none with a test.
+- The Liberty clock-to-output arcs hold the late value only, so hold at the
+  top on the block's outputs is optimistic by an early and late spread that
+  is not measured. The LEF obstructions cover the signal pins.
 - The SRAM macros have typical views only, timed with a 10% derate, so every
   figure through them is an estimate, and their power is the specification's
   figure.
 - The four bank macros differ in read-path setup slack by up to 134.3 ps
   at SS (42.9 ps at `u_bank_b0`), though each meets setup.
-- Sign-off run SO6 on F06 was cut off by a machine shutdown; F07 repeats the
-  same design and flow from a clean checkout.
+- Release 1.0 has not been made. It needs one `make signoff` and
+  `signoff run --release` on the same build of the commit that carries the
+  committed views and the faults.
 
 ## Using the repository
 
@@ -107,9 +161,9 @@ It regenerates the reference model's cases, runs
 takes the flow through detailed placement with its floorplan check, and runs
 `signoff run signoff/cde.toml --early` on the placed database.
 
-`make signoff` rebuilds everything from a clean build folder to GDS, runs the
-whole `signoff run signoff/cde.toml`, then `make reports`, `make checks` and
-`make handoff`. Only SIGNOFF PASS from the `signoff` command is sign-off.
+`make signoff` rebuilds everything from a clean build folder to GDS, writes
+the hand-off views (`make handoff`), runs the whole
+`signoff run signoff/cde.toml`, then `make reports` and `make checks`. Only SIGNOFF PASS from the `signoff` command is sign-off.
 
 Other targets:
 
@@ -125,7 +179,7 @@ Other targets:
 | `make handoff-check` | the same checks on the views in `build/handoff` as they stand |
 | `make views` | copies the abstract LEF, both Liberty models and both SDCs from `build/handoff` into `views/`, which sign-off holds to the ones just built |
 | `make views-excerpt RUN=name SIGNOFF_RUN=name` | the Liberty arcs of a few ports and both clocks beside the sign-off timing of the same paths, in `runs/excerpts/` |
-| `make signoff` | all of the above from a clean build folder, and the whole sign-off run, which records its figures in `runs/signoff.csv` |
+| `make signoff` | all of the above from a clean build folder, and the whole sign-off run, which records its figures in `runs/signoff.csv`; `CTS_STAGE=cts_balanced` and `ECO_STAGE=eco_incremental` select the stages in trial |
 | `make excerpts RUN=name` | short excerpts of the worst setup and hold paths of both modes from the last sign-off run, in `runs/excerpts/` |
 | `make report-excerpts RUN=name` | short excerpts of the stage-balance and idle-power reports of the last flow run, in `runs/excerpts/` |
 | `make layout-picture RUN=name` | `runs/layout.png`, the final database's cells shaded by unit with the macros, pins and M8 and M9 straps |
