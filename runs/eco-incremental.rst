@@ -141,8 +141,18 @@ the same iteration, caught the stop and went on::
 
     ECO route attempt 1 stopped on g_lane\[9\].u_lane.real_sum_row\[9\]$_DFF_P_/D: wires of 5 more nets on g_lane\[9\].u_lane.real_sum_row\[9\]$_DFF_P_ destroyed
 
-The second route had not finished when this record was written, so F08 has
-no routed ECO result, no final database and no sign-off run.
+The second route stopped in its 2nd iteration as well, on another cell's scan
+input, and the third route began::
+
+    [ERROR DRT-1231] Pin g_lane\[0\].u_lane.real_carry_row\[2\]$_DFF_P_/SI does not have access point
+    ECO route attempt 2 stopped on g_lane\[0\].u_lane.real_carry_row\[2\]$_DFF_P_/SI: wires of 5 more nets on g_lane\[0\].u_lane.real_carry_row\[2\]$_DFF_P_ destroyed
+
+So opening one cell's nets moves the stop to another pin rather than ending
+it, and the retry is not a fix. The third route had not finished when this
+record was written, so F08 has no routed ECO result, no final database and no
+sign-off run. Each attempt costs a whole route (about 35 minutes on 8
+threads), so the cause inside the router must be found before the
+incremental ECO can become the flow's stage.
 
 Shift-mode hold (run E02)
 -------------------------

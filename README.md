@@ -104,9 +104,9 @@ signed-off flow stays the default until a sign-off run shows them holding:
   stage it read 40.3 ps of skew against 112.5 ps for F07's tree, with 1,324
   hold buffers after the tree against 2,125 (record *clock-tree*).
 - `ECO_STAGE=eco_incremental` reroutes only the nets that the ECO touches. It
-  takes as long as the full reroute, and in F08 it stopped once with
-  DRT-1231 on a pin that pin access had reached; it now routes again around
-  that (record *eco-incremental*).
+  takes as long as the full reroute, and in F08 it stopped with DRT-1231 on
+  a pin that pin access had reached. Routing again with that cell's nets
+  opened only moved the stop to another pin (record *eco-incremental*).
 
 Run F08, a `make signoff` with both, had not reached sign-off when these
 figures were written, and F09, with the margins of F07, was stopped at
