@@ -86,10 +86,11 @@ $(eval $(call check_floorplan,detail_place))
 
 # Clock tree, routing and views
 # Stage scripts
-# The signed-off flow builds the clock tree with flow/cts.tcl and reroutes the whole block
-# in its ECO. CTS_STAGE=cts_balanced and ECO_STAGE=eco_incremental select the balanced
-# tree and the incremental ECO, which are in trial (records clock-tree, eco-incremental).
-CTS_STAGE ?= cts
+# The flow builds the balanced clock tree (flow/cts_balanced.tcl) and reroutes the whole
+# block in its ECO. CTS_STAGE=cts selects the tree of run F07, which kept each root gate's
+# subtree apart, and ECO_STAGE=eco_incremental the incremental ECO, which is in trial
+# (records clock-tree, eco-incremental).
+CTS_STAGE ?= cts_balanced
 ECO_STAGE ?= eco
 
 $(FLOW)/cts.odb: $(call sums,$(FLOW)/detail_place.odb flow/$(CTS_STAGE).tcl flow/clock_balance.tcl $(FLOW_COMMON) constraints/func.sdc)
