@@ -97,3 +97,35 @@ report-excerpts:
 	  runs/excerpts/$(RUN)_stages.txt
 	@$(PYTHON) scripts/report_excerpt.py idle_power $(BUILD)/checks/idle_power/report.txt $(RUN) \
 	  $(BUILD)/flow/synth_source.txt runs/excerpts/$(RUN)_idle_power.txt
+
+# DRC cover
+# The sign-off drc check runs the deck on a draw of the die's windows; each --seed draws
+# others. drc-cover maps the windows that the given runs drew, and drc-own runs the flow's
+# deck on the windows that none of them drew, judged against the stock rules of those
+# runs. drc-own-bad plants an M2 spacing error in one such window and must fail.
+# make drc-cover DRC_RUNS="build/signoff build/signoff-drc-10 ..."; make drc-own
+DRC_RUNS ?= $(BUILD)/signoff
+DRC_GDS ?= $(BUILD)/flow/final.gds
+DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+DRC_OWN_THREADS := 2
+.PHONY: drc-cover drc-own drc-own-bad
+drc-cover:
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) scripts/drc_windows.py $(DRC_RUNS) --report $(REPORTS)/drc_cover.txt
+
+drc-own:
+	@test -f $(REPORTS)/drc_cover.txt || { echo "drc-own: run make drc-cover first"; exit 1; }
+	@$(PYTHON) scripts/drc_own_windows.py --gds $(DRC_GDS) --deck $(DRC_DECK) --cover $(REPORTS)/drc_cover.txt \
+	  --stock $(DRC_RUNS) --out $(REPORTS)/drc_own --report $(REPORTS)/drc_own.txt -j $(DRC_OWN_THREADS)
+
+drc-own-bad:
+	@test -f $(REPORTS)/drc_cover.txt || { echo "drc-own-bad: run make drc-cover first"; exit 1; }
+	@window=$$(sed -n 's/^not drawn: \([0-9]*\).*/\1/p' $(REPORTS)/drc_cover.txt); \
+	test -n "$$window" || { echo "drc-own-bad: every window was drawn"; exit 1; }; \
+	$(PYTHON) scripts/drc_plant_marker.py $(DRC_GDS) $$window $(REPORTS)/drc_bad.gds && \
+	if $(PYTHON) scripts/drc_own_windows.py --gds $(REPORTS)/drc_bad.gds --deck $(DRC_DECK) --windows $$window \
+	  --stock $(DRC_RUNS) --out $(REPORTS)/drc_own_bad > $(REPORTS)/drc_own_bad.log 2>&1; then \
+	  cat $(REPORTS)/drc_own_bad.log; echo "FAIL drc-own-bad: the planted error in window $$window passed"; exit 1; \
+	elif grep -q -E "^  M2\.S\.[0-9-]+ at " $(REPORTS)/drc_own_bad.log; then \
+	  grep -E "^  M2\.S|^FAIL" $(REPORTS)/drc_own_bad.log; echo "PASS drc-own-bad: the planted error in window $$window failed the check"; \
+	else cat $(REPORTS)/drc_own_bad.log; echo "FAIL drc-own-bad: the check failed without naming the planted M2 spacing error"; exit 1; fi
