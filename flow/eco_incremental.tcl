@@ -21,9 +21,77 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utili
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 
-# Legalize and route the touched nets
+# Find the nets whose wire ends on one of their pins exactly on a gcell line
+# The detailed router works in windows whose edges lie on gcell lines and shift from one
+# iteration to the next, and a wire that crosses a window's edge is cut there. A net that
+# the full route left with such a cut end lying on its pin, away from the pin's access
+# points, stops an incremental route: the window on that side of the line takes the pin as
+# a terminal of the wire but finds none of its access points inside itself (DRT-1231).
+# Both of F08's stops were such ends, at x = 64.980 and 128.820 um on gcell lines 114 and
+# 226 (record eco-incremental, run P03); F08's routed database had 96 such nets. Their
+# wires are destroyed with the touched nets', so the router takes them from the guides to
+# their access points.
+proc eco_edge_nets {} {
+  set block [ord::get_db_block]
+  set grid [$block getGCellGrid]
+  set xs [lsort -integer -unique [$grid getGridX]]
+  set ys [lsort -integer -unique [$grid getGridY]]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  set nets {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {[$net isSpecial] || $wire eq "NULL"} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set box [$iterm getBBox]
+      lappend pins [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    $paths begin $wire
+    set found 0
+    while {!$found && [$paths getNextPath $path]} {
+      set ends [list [$path cget -point]]
+      while {[$paths getNextShape $shape]} {
+        if {![[$shape cget -shape] isVia]} {
+          lappend ends [$shape cget -point]
+        }
+      }
+      foreach end $ends {
+        set x [$end getX]
+        set y [$end getY]
+        if {[lsearch -sorted -integer $xs $x] < 0 && [lsearch -sorted -integer $ys $y] < 0} {
+          continue
+        }
+        foreach pin $pins {
+          lassign $pin x0 y0 x1 y1
+          if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            set found 1
+            break
+          }
+        }
+        if {$found} {
+          break
+        }
+      }
+    }
+    if {$found} {
+      dict set nets [$net getName] $net
+    }
+  }
+  puts "ECO nets with a wire end on a pin at a gcell line: [dict size $nets]"
+  return $nets
+}
+
+# Legalize and route the touched nets, and the nets with a cut end on a pin
 eco_legalize $before
-set nets [eco_touched_nets $before]
+set nets {}
+foreach net [eco_touched_nets $before] {
+  dict set nets [$net getName] $net
+}
+set nets [dict values [dict merge $nets [eco_edge_nets]]]
 global_connect
 global_route -end_incremental
 eco_route $nets $out/eco_drc.rpt
