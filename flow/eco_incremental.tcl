@@ -28,7 +28,7 @@ repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 # points, stops an incremental route: the window on that side of the line takes the pin as
 # a terminal of the wire but finds none of its access points inside itself (DRT-1231).
 # Both of F08's stops were such ends, at x = 64.980 and 128.820 um on gcell lines 114 and
-# 226 (record eco-incremental, run P03); F08's routed database had 96 such nets. Their
+# 226 (record eco-incremental, run Q03); F08's routed database had 96 such nets. Their
 # wires are destroyed with the touched nets', so the router takes them from the guides to
 # their access points.
 proc eco_edge_nets {} {

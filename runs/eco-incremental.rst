@@ -1,5 +1,5 @@
-Incremental routed ECO (runs E01, E02 and F08)
-==============================================
+Incremental routed ECO (runs E01 to E03, F08 and Q01 to Q03)
+==============================================================
 
 Until F07 the ``eco`` stage repaired setup and hold on the extracted routed
 database, then destroyed every signal wire and routed the whole block again
@@ -54,14 +54,73 @@ Pin access at the start of that route had again found a point on every pin
 (``#stdCellPinNoAp = 0`` of 177,912), so the pin lost its access point inside
 the router's own iterations, after pin access. The pin is a lane register's D
 input, not one under the delay-tap unit's dense straps, so the straps are not
-the cause. Which neighbour or wire took the access away was not traced, and
-the cause inside the router is not found.
+the cause. The cause is a wire that ends on the pin away from its access
+points (next section).
 
 The stage now catches the stop, destroys the wires of every net on the named
 cell as well, and routes again, at most three times. The router writes nothing
 back to the database before it stops, so the second route starts from the
 same wires with that cell's nets open. This is the workaround that the
 platform notes give for the same message, not a fix of its cause.
+
+The cause (runs Q01 to Q03)
+---------------------------
+
+Three probes on F08's routed database (``detail_route.odb`` of F08, before
+its ECO) looked for the cause, each in a session of its own on 4 threads.
+
+- Q01 ran the router's pin access again, with no edit, and compared every
+  signal pin's preferred access point with the one stored by F08's detailed
+  route: 0 of 177,914 differ. Pin access gives the same points in a new
+  session.
+- Q02 swapped the Vt of the cell that abuts ``real_carry_row[2]`` in lane 0
+  (``real_sum_row[3]``, SDFHx1 L to R), as the ECO's Vt swaps do, and ran pin
+  access again. Only the swapped cell's pin-access class changed (3 to 0),
+  with the same points. So an edit beside a pin does not move its access
+  points either.
+- Q03 read the wires themselves. Of the 549,417 wire ends that lie on a pin
+  of their own net, 96 nets have one exactly on a gcell line (570 database
+  units, 0.285 um apart). Both of F08's stops are among them. The wire of
+  ``real_square[9]`` ends on M2 at (64.980, 67.383) um on
+  ``real_sum_row[9]/D``, whose preferred access point is at x = 65.097 um;
+  the wire of ``net10544`` ends on M2 at (128.820, 59.283) um on
+  ``real_carry_row[2]/SI``, whose access point is at x = 128.745 um. The
+  two x values are gcell lines 114 and 226::
+
+      g_lane[9].u_lane.real_sum_row[9]$_DFF_P_ D g_lane[9].u_lane.real_square[9] pinbox 64976 67336 65128 67394
+         seg M2 64728 67374 64980 67392 point 64980 67383
+         seg M2 64971 67374 64989 67392 point 64989 67383
+      g_lane[0].u_lane.real_carry_row[2]$_DFF_P_ SI net10544 pinbox 128711 59193 128840 59294
+         seg M2 128820 59274 129258 59292 point 129249 59283
+         seg M2 128817 59274 128829 59292 point 128820 59283
+
+The detailed router works in windows whose edges lie on gcell lines and move
+from one iteration to the next, and it cuts a wire where it crosses a
+window's edge. The router gives DRT-1231 when a window takes a pin as a
+terminal of a wire that ends on it inside the window, but none of the pin's
+access points lie inside that window (``initNet_term_helper`` in the
+router's worker). A full route starts from no wires, so no window meets
+such an end before the router has made it, in a later iteration. An
+incremental route starts from the finished wires, and its 2nd iteration
+puts a window edge on gcell lines 114 and 226, where the two wires were cut
+on their pins away from the access points. Opening one cell's nets, as the
+retry does, leaves the other 95 such ends in place, which is why the stop
+moved to the next one.
+
+The dense M5 straps of the delay-tap unit and the neighbours that
+legalization moves are therefore not the cause, and pin access computed
+before the edits is not either: the router computes it again at the start
+of every route, and it does not change (Q01, Q02). Whether the first stop
+of F01, on ``u_delay_tap.delay_word[0][238]``, was such an end cannot be
+read any more, since F01's database is gone.
+
+The fix is made where the stop comes from: ``flow/eco_incremental.tcl`` now
+finds every net whose wire ends on one of its pins exactly on a gcell line
+and destroys that wire with the touched nets', so that the router takes the
+net again from its guide to an access point. This adds 96 nets to F08's 327.
+The probe of Q03, in the stage's own words, found the same 96 nets and both
+stop nets among them. Whether the incremental route then runs through is
+run E03 (below).
 
 What the ECO reroutes
 ---------------------
@@ -199,8 +258,9 @@ how many it moved was not counted.
 What went unchecked
 -------------------
 
-- The cause of DRT-1231 inside the router is not found. The stage routes
-  again around it.
+- The cause of DRT-1231 is read from the wires of F08 (Q03) and from the
+  router's source, not from a trace of the router's windows; the fix rests
+  on E03.
 - E01 and E02 did not continue to sign-off. F08 does (below).
 - ``eco_vt`` still writes ``eco_vt_leaves.txt`` for the leaf-clock swaps of
   the former ``eco_shift``, which no stage reads any more.
