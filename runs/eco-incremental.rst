@@ -118,9 +118,9 @@ The fix is made where the stop comes from: ``flow/eco_incremental.tcl`` now
 finds every net whose wire ends on one of its pins exactly on a gcell line
 and destroys that wire with the touched nets', so that the router takes the
 net again from its guide to an access point. This adds 96 nets to F08's 327.
-The probe of Q03, in the stage's own words, found the same 96 nets and both
-stop nets among them. Whether the incremental route then runs through is
-run E03 (below).
+The stage's own search, run alone on F08's database, found the same 96 nets
+and both stop nets among them, and the route then ran through (run E03,
+below).
 
 What the ECO reroutes
 ---------------------
@@ -213,6 +213,38 @@ sign-off run. Each attempt costs a whole route (about 35 minutes on 8
 threads), so the cause inside the router must be found before the
 incremental ECO can become the flow's stage.
 
+The fix on F08 (run E03)
+------------------------
+
+E03 ran ``flow/eco_incremental.tcl`` of commit 7e3e6e8, with the cut ends
+opened, on F08's routed database and extraction, on 8 threads as F08 did.
+The ECO stage's settings are those of F08 (the 12 ps setup and 5 ps hold
+margins), so its repair made F08's edits again, to the cell; only the 96
+nets were added::
+
+    Routed func slow: setup -26.1 ps, hold 29.9 ps
+    ECO cells new, resized, moved or reconnected: 59, Vt swaps in place: 50, nets touched: 209
+    ECO nets with a wire end on a pin at a gcell line: 96
+    ECO nets rerouted: 423
+    [INFO DRT-0195] Start 2nd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 118.
+    [INFO DRT-0195] Start 3rd optimization iteration.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO detailed route: 2108 s
+    Rerouted func slow: setup 1.8 ps, hold 30.0 ps
+    Rerouted func fast: setup 310.4 ps, hold 11.6 ps
+
+The route ran through its 2nd iteration, where F08 had stopped twice, and
+ended with no violation (``eco_drc.rpt`` is empty) and no retry. It took 35
+minutes, as one attempt of F08 did. The repair reached +12.1 ps on F08's
+extraction, and after routing 423 nets setup read +1.8 ps on E03's own
+extraction, so the route took 10.2 ps, less than E01's 13.5 ps, and setup
+stayed positive without ``eco_vt``. E03's routed database again holds 76
+nets with such a cut end, which a later ECO opens the same way.
+
+E03 shows the fix on F08's database only. The flow's default ``eco`` stage is
+still F07's full reroute, and no sign-off run has used the incremental ECO.
+
 Shift-mode hold (run E02)
 -------------------------
 
@@ -259,8 +291,10 @@ What went unchecked
 -------------------
 
 - The cause of DRT-1231 is read from the wires of F08 (Q03) and from the
-  router's source, not from a trace of the router's windows; the fix rests
-  on E03.
+  router's source, not from a trace of the router's windows. The fix held in
+  E03, one ECO on one database; no sign-off run has used it.
+- The incremental ECO is not the flow's default, and its hold repair after
+  routing still reads the functional mode only.
 - E01 and E02 did not continue to sign-off. F08 does (below).
 - ``eco_vt`` still writes ``eco_vt_leaves.txt`` for the leaf-clock swaps of
   the former ``eco_shift``, which no stage reads any more.
