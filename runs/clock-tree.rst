@@ -1,5 +1,5 @@
-Clock tree balance (runs T01 to T05, F08 and F09)
-=================================================
+Clock tree balance (runs T01 to T05 and F08 to F10)
+===================================================
 
 In F07 the clk registers' insertion at SS spanned 271.1 to 379.5 ps, 108.4 ps
 of skew over 4,715 pins, and the hold repair after the tree added 2,125
@@ -120,5 +120,60 @@ setup at global route (ps)  -47.4     -61.7     -47.6
 setup TNS at global route   -5,752    -3,234    -5,822
 =========================== ========= ========= =========
 
-The final figures of F08's tree on extracted parasitics are in its clock
-report (``make reports``, ``runs/excerpts/f08_clocks_SS.txt``).
+F08 did not reach a final database (record *eco-incremental*), so its tree
+has no final figures.
+
+F10: the balanced tree as the flow's stage
+------------------------------------------
+
+F10 is a ``make signoff`` of commit 46d687d from a fresh clone on 8
+threads, with the balanced tree as the flow's ``cts`` stage, the margins of
+F07 (2 and 10 ps) and F07's full-reroute ECO. Up to global route it repeats
+F09 to the digit (skew 40.3 ps, 1,335 and 534 hold buffers, -47.58 ps and
+-5,821.65 ps at global route), as the flow runs the same way at a fixed
+thread count. Its sign-off run SO9 passed every check but ``rebuilt``, which
+failed only because ``views/`` still held F07's views; F10's views were
+committed next (commit 0768462) for the release build F12, which repeats F10.
+
+The before-and-after table reads F07 and SO7 against F10 and SO9. The
+insertion and skew rows come from the flow's clock report on the final
+database (``make reports``, ``runs/excerpts``), the slacks from sign-off.
+
+================================== =================== ===================
+reading                            F07 / SO7           F10 / SO9
+================================== =================== ===================
+clk insertion at SS (ps)           271.1 to 379.5      298.2 to 340.3
+clk skew at SS, 4,715 pins (ps)    108.4               42.1
+clk skew at FF (ps)                80.5                30.4
+port registers' skew at SS (ps)    20.0                12.8
+SRAM clock pins at SS (ps)         50 to 100 late      13 to 36 early,
+                                                       score table +5.1
+hold buffers, tree stage           2,125               1,335
+hold buffers, shift mode           524                 534
+hold buffers, global route and ECO 11                  1
+placed cells                       53,445              52,653
+standard-cell area (um2)           7,152               7,095
+setup after detailed route (ps)    -13.4               -22.0
+setup after the ECO reroute (ps)   -2.2                -2.5
+Vt swaps in ``eco_vt``             7                   2
+setup, func at SS, sign-off (ps)   +1.0                +1.5
+hold, func at FF, sign-off (ps)    +4.0                +6.1
+hold, shift, sign-off (ps)         +2.1 (FF)           +2.4 (SS), +3.4 (FF)
+bank read setup at SS (ps)         42.9 to 177.3       158.8 to 273.7
+bank read setup at FF (ps)         278.0 to 350.1      363.7 to 425.2
+================================== =================== ===================
+
+The skew over the clk registers fell to 42.1 ps from 108.4, well below half,
+and the hold buffers by 790 to 1,870. All four banks meet setup with more
+slack than before, because the macros now see the clock 13 to 21 ps before
+the registers that launch their addresses instead of 50 to 100 ps after
+them, and their read data leaves earlier. The score table's clock pin is the
+one macro after its launching registers (+5.1 ps). The root gates' subtrees
+lie within 26 ps of each other at their means (``u_delay_tap``, 1,134 flops,
+is the widest at 26.0 ps).
+
+Setup after detailed routing read 8.6 ps worse than F07's. After the ECO's
+full reroute the two differ by 0.3 ps, and the final figure at sign-off is
+0.5 ps better. The shift-mode hold repair gave 534 buffers against 524, so
+the known risk of the requirements (gating near the root costs the SRAM
+paths) did not come back: the macros' paths gained.

@@ -1,5 +1,5 @@
-DRC over the whole die (runs D01 to D62, and the seeds on F08)
-==============================================================
+DRC over the whole die (runs D01 to D74, W01 and W02)
+=====================================================
 
 The ``drc`` check of a sign-off run draws 38 of the die's 187 windows of
 about 10 um and runs the kit's deck on those alone (SO7: "the deck ran on 38
@@ -38,17 +38,91 @@ On the windows seen, ``scripts/drc_seed_cover.py`` picks twelve seeds::
 A whole ``drc`` run takes about 14 minutes on 4 threads (seed 2 on F07: 866 s,
 3 of 3 items passed, 23,970 markers in 17 rules that stock blocks also break).
 
+The seeds on the final database (runs D63 to D74)
+-------------------------------------------------
+
+D63 to D74 are the twelve seeds, each a whole ``drc`` run on the final
+database of F10 (``signoff run signoff/cde.toml --only drc --seed K -j 3
+--out build/signoff-drc-K``), three at a time. F12, the release build, routed
+to the same wires as F10 (their extractions differ only in the date line),
+so these are the windows of the released layout.
+
+===== ==== ======== ============ ========== =========== =========
+run   seed result   violations   stock      stock rules seconds
+                                 markers
+===== ==== ======== ============ ========== =========== =========
+D63   10   pass     0            24,035     15          1,348
+D64   13   pass     0            22,741     17          1,287
+D65   28   pass     0            22,834     16          1,320
+D66   55   pass     0            23,520     16          1,187
+D67   35   pass     0            23,339     15          1,242
+D68   16   pass     0            23,207     17          1,264
+D69   25   pass     0            22,926     15          963
+D70   14   pass     0            22,281     17          954
+D71   15   pass     0            22,284     15          947
+D72   30   pass     0            22,518     14          1,060
+D73   36   pass     0            22,159     16          1,067
+D74   59   pass     0            23,649     15          1,050
+===== ==== ======== ============ ========== =========== =========
+
+With SO9's own draw (the sign-off run's default, which SO10 repeats) they drew
+152 of the 187 windows (``make drc-cover``; each run's windows are listed in
+``build/reports/drc_cover.txt``). Seeds 10 and 13 drew the same windows as
+on F07, but seed 28 drew window 93 where it had drawn window 183 on F07, so
+the draw depends a little on the layout. The 35 windows left are the 34 that
+no seed drew on F07 and window 2, which only a seed outside the twelve had
+drawn::
+
+    0 1 2 3 4 17 18 20 21 34 37 38 51 52 54 55 119 120 122 123 136 137 139
+    140 153 154 156 157 168 169 170 173 174 185 186
+
+The windows that the draw leaves out (runs W01 and W02)
+--------------------------------------------------------
+
+No seed draws a window that lies mostly over a black-box macro, so seeds
+alone cannot cover the die. That is a limit of the ``drc`` check. It cannot
+stand as a row in ``signoff/pending``: a row must name a check, and one under
+which nothing fails must be removed, and ``drc`` passes. It is listed here
+and in the README instead, and the project's own check stands in for those
+windows alone.
+
+``make drc-own`` (``scripts/drc_own_windows.py``) clips each window that
+``make drc-cover`` found undrawn from the final GDS, with a 1 um border and
+the whole tap cells within the latch-up rule's 30 um, flattens the clip, and
+runs the flow's own KLayout deck on it as the deck stands. A marker inside the
+window counts as stock only if its rule is among the rules of the markers
+of the passing sign-off runs given to it (here SO9 and D63 to D74); any other
+marker is a violation. On two windows that SO7 drew on F07 (19 and 26) the
+check found the same markers as sign-off, rule by rule (650 and 703).
+
+W01 is ``make drc-own-bad`` on F07: it planted two M2 bars 10 nm apart in
+window 0 (``scripts/drc_plant_marker.py``, a deliberate test bug), and the
+check failed on them::
+
+    M2.S.1 at 4.804 5.028
+    FAIL drc_own_windows 1 violations in 1 windows
+
+W02 runs the check on F10's final GDS over the 35 windows:
+
+W02 runs the check on F10's final GDS over the 35 windows (``make drc-own``
+with SO9 and D63 to D74 as the stock runs, 17 stock rules). It found no
+violation: between 468 and 615 markers a window, all of stock rules, and the
+check passed::
+
+    window 0 (0.00,0.00;9.61,9.97): 568 markers, 568 stock, 0 violations
+    ...
+    window 186 (153.74,99.65;163.35,109.62): 562 markers, 562 stock, 0 violations
+    PASS drc_own_windows 35 windows, 0 violations
+
+Both reports are in ``runs/excerpts/f12_drc_cover.txt``. The clipping takes
+about 30 seconds a window and the deck 13 seconds to 2 minutes, about 35
+minutes in all on three decks side by side.
+
 What is open
 ------------
 
-- The twelve seeds have not yet run on a final database. The database
-  that is signed off is still F07's, so SO7's 38 windows and seed 2's 38 are the
-  windows checked on it: 71 of 187.
-- Whether a seed draws the same windows on another layout of the same die
-  was not shown. The windows of each run on the final database are to be read
-  from that run, not taken from D01 to D62.
-- The 34 windows that lie mostly over the black-box macros were never drawn.
-  If the check never draws them, the die cannot be covered by seeds alone,
-  and that is a limit of the command, to be listed with the reason
-  "tool: the drc check draws no window that lies mostly over a black-box
-  macro".
+- Every window of the released layout has been checked, 152 by the sign-off
+  ``drc`` check and 35 only by the project's own stand-in (W02), because the
+  check's draw never picks a window that lies mostly over a black-box macro.
+- The macros themselves have no layout, so nothing inside their outlines is
+  checked by either.

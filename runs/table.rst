@@ -61,6 +61,15 @@ V02    2026-12-24   views          --       --        --        --       --    -
 D01-62 2026-12-24   DRC windows    --       --        --        --       --    --       *drc-cover*
 F08    2026-12-24   detail route   -26.1    --        +11.3     0        --    --       *eco-incremental*
 F09    2026-12-24   global route   -47.6    -5,822    +5.1      0        --    --       *clock-tree*
+Q01-03 2026-12-24   router probes  --       --        --        --       --    --       *eco-incremental*
+F10    2026-12-24   GDS            +1.5     0.0       +6.1      0        0     7,095    *clock-tree*
+E03    2026-12-24   routed ECO     +1.8     --        +11.6     --       0     --       *eco-incremental*
+F11    2026-12-24   ECO (stopped)  +1.0     0.0       +4.0      0        0     --       *release*
+SO9    2026-12-24   sign-off       +1.5     0.0       +2.4      --       0     7,095    *clock-tree*
+W01    2026-12-24   own DRC (bad)  --       --        --        --       1     --       *drc-cover*
+D63-74 2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
+W02    2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
+F12    2026-12-25   GDS            +1.5     0.0       +6.1      0        0     7,095    *release*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -100,4 +109,15 @@ D01 to D62 are seeds 3 to 64 of the ``drc`` check on F07, stopped once their
 windows were drawn. F08 is a ``make signoff`` with the balanced tree and the
 incremental ECO; its ECO route was still running when this table was written.
 F09 is a ``make signoff`` with the margins of F07, stopped
-at detailed routing.
+at detailed routing. Q01 to Q03 probe F08's routed database for the cause of
+DRT-1231, and E03 is the incremental ECO with its fix on that database.
+F10 is a ``make signoff`` of commit 46d687d, with the balanced tree as the
+flow's stage, and SO9 its sign-off run, which failed ``rebuilt`` alone,
+because the committed views were still F07's. F11 is a ``make signoff`` of
+commit 7f47a6f (F07's stages) run beside F10 as a fallback; it was stopped
+in ``eco_shift`` once F10's timing was known, and until then it repeated
+F07's figures to the digit. W01 is the project's DRC stand-in on a GDS with
+a planted error, D63 to D74 are the twelve seeds of the ``drc`` check on
+F10's final database, and W02 the stand-in on the 35 windows that no draw
+picked. F12 is the release build, a ``make signoff`` of commit 0768462 from
+a fresh clone, which routed to F10's wires.
