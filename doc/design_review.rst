@@ -211,39 +211,44 @@ finding      what the covering test or run has shown
 1            results 1 and 3 from the true dispersion, final steps 4 and 8
              (runs ``workload`` and ``dispersed``, record *bench*)
 2, 3         run ``recheck`` passes; each finding planted again as a release
-             fault fails ``bench`` (run B10, record *bench*)
+             fault fails ``bench`` (run B10, record *bench*, and the release
+             run SO11)
 4            runs ``reset_core`` and ``reset_min`` pass, and the four-state
              reset simulation (``make checks``) finds no unknown control
              output after reset
 5            runs ``zero`` and ``errors`` pass; the planted fault fails
-             ``bench`` (run B10)
+             ``bench`` (runs B10 and SO11)
 6            runs ``reset_core`` and ``reset_min`` pass, with a reset in every
              clk cycle of a register read, a register write and a table read;
-             the planted fault fails ``bench`` (run B10)
+             the planted fault fails ``bench`` (runs B10 and SO11)
 7, 9, 10     stage-balance report: 88.8 to 94.2% at synthesis (run S03) and
              93.9 to 97.0% after placement (run P04), latencies 3 and 2; on
-             the routed database of run F07, 93.6 to 96.3% of the period,
-             latencies 3 and 2 edges in every lane, and setup at SS +1.0 ps
-             in sign-off run SO7 (lane 9 multiply-accumulate)
+             the routed database of the release run F12, 93.6 to 96.7% of the
+             period, latencies 3 and 2 edges in every lane, and setup at SS
+             +1.5 ps in sign-off run SO10 (lane 6 multiply-accumulate)
 8            floorplan check passes in CI and on the routed database of run
-             F07; the bank read-path report (``make reports``) on F07 reads
-             42.9 to 177.3 ps of setup slack at SS over the four banks
-             (``u_bank_b0`` worst, ``u_bank_b1`` best) and 278.0 to 350.1 ps
-             at FF, so every bank meets setup but the banks still differ in
-             read timing by up to 134.3 ps at SS
-11           hold at FF passes in sign-off run SO7 in both modes (func +4.0
-             ps, on a capture write address into ``u_bank_b0``, a macro input
-             launched from an ungated register; shift +2.1 ps), with no
-             buffer on the read-data pins
+             F12; the bank read-path report (``make reports``) on F12 reads
+             158.8 to 273.7 ps of setup slack at SS over the four banks and
+             363.7 to 425.2 ps at FF, so every bank meets setup but the banks
+             still differ in read timing by up to 115.0 ps at SS (F07: 42.9
+             to 177.3 ps, 134.3 ps apart)
+11           hold passes in sign-off run SO10 in both modes at every corner
+             (func +6.1 ps at FF, on a scan input in the delay-tap unit;
+             shift +2.4 ps at SS and +3.4 ps at FF, on scan inputs), with the
+             macros clocked from their own trunk 13 to 36 ps before their
+             launching registers, except the score table (+5.1 ps); in SO7
+             the worst func hold was +4.0 ps on a capture write address into
+             ``u_bank_b0``
 12           fanout report: 22 sinks at most and 80 clones inside their
-             lanes on the routed database of run F07
+             lanes on the routed database of run F12
 13, 14, 16   runs ``reset_core`` and ``recheck`` pass; each new test failed
              on a broken copy (record *bench*), and finding 14 planted again
-             as a release fault fails ``bench`` (run B10)
+             as a release fault fails ``bench`` (runs B10 and SO11)
 15           model output levels 9.95 and 19.52 LSB rms at T = 16 and 64
 17           run ``tables`` passes, and fails when the read takes the port
              from a write
 18           run ``zero`` passes after the fix, and failed on the old
-             result port; the planted fault fails ``bench`` (run B10)
+             result port; the planted fault fails ``bench`` (runs B10 and
+             SO11)
 ============ ==================================================================
 

@@ -377,3 +377,7 @@ rebuilt, levels``. Its ``gatesim`` check passed all 22 items with the longer
 mutants and coverage equal those of B07. Because the build folder had grown
 past 3 GB with these runs, each fault's copy lacked 168 built files of over
 1 MB, which the ``bench`` check does not read.
+
+The release run SO11 (record *release*) planted the six faults again on the
+release build F12, with every view under ``[[rebuilt]]``, and each failed the
+same bench run as in B06 and B10 (``faults``, 6 of 6 items passed).

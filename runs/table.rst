@@ -70,6 +70,8 @@ W01    2026-12-24   own DRC (bad)  --       --        --        --       1     -
 D63-74 2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
 W02    2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
 F12    2026-12-25   GDS            +1.5     0.0       +6.1      0        0     7,095    *release*
+SO10   2026-12-25   sign-off       +1.5     0.0       +2.4      --       0     7,095    *release*
+SO11   2026-12-25   release bars   +1.5     0.0       +2.4      --       0     7,095    *release*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -83,7 +85,7 @@ tree and route, from the placed database of P03. B02 is the testbench after
 the second reading of the plan, with the no-signal result fix. F01 is the
 first run of the whole flow to GDS at the frozen RTL (commit f584d9a), and
 SO1 the whole sign-off run on its final database. ``runs/signoff.csv`` now
-holds the figures of SO7. Its DRC column counts the markers of the two rules
+holds the figures of SO10. Its DRC column counts the markers of the two rules
 that stock blocks do not break. X01 is the set of power grid trials drawn over
 the placement of F01 and solved with SO1's instance powers, and S04 the
 synthesis that keeps the RTL's register names. F02 and F03 are each one
@@ -120,4 +122,6 @@ F07's figures to the digit. W01 is the project's DRC stand-in on a GDS with
 a planted error, D63 to D74 are the twelve seeds of the ``drc`` check on
 F10's final database, and W02 the stand-in on the 35 windows that no draw
 picked. F12 is the release build, a ``make signoff`` of commit 0768462 from
-a fresh clone, which routed to F10's wires.
+a fresh clone, which routed to F10's wires. SO10 is its sign-off run, the
+first SIGNOFF PASS of the balanced tree, and SO11 the release run on the same
+build; ``runs/signoff.csv`` holds SO10's figures.

@@ -82,6 +82,14 @@ arcs that agree                 1 of 26   26 of 26
 Figures in ps. The sign-off column is SO7's path, taken back to the block's
 pins as the excerpt describes.
 
+Release views (F12)
+-------------------
+
+The committed views are now F10's, which F12 built again to the same
+content (``rebuilt``, 5 of 5 in SO10). ``make views-excerpt RUN=f12
+SIGNOFF_RUN=so10`` set F12's Liberty arcs beside SO10's timing of the same
+paths: 26 of 26 agree within 1% or 0.5 ps (``runs/excerpts/f12_so10_views.txt``).
+
 What is open
 ------------
 
