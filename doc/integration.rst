@@ -287,5 +287,9 @@ Nothing fails, and these limits remain:
   The ``func`` constraints hold ``test_mode`` low, and the ``shift``
   constraints time the shift alone.
 - Every figure through the SRAM macros is an estimate (see *SRAM macros*).
-- The DRC deck ran on 38 of the die's 187 windows in SO7. Its 22,508 markers
-  lie in 15 rules that stock blocks also break, and they are not judged.
+- DRC has checked every one of the die's 187 windows of the released layout,
+  152 in the sign-off ``drc`` check (SO10 and twelve more seeds) and the 35
+  that its draw never picks, which lie mostly over the macros, with the
+  project's own run of the same deck (record *drc-cover*). The markers of
+  rules that stock blocks also break (22,508 in SO10's windows) are not
+  judged.
