@@ -13,10 +13,21 @@ foreach corner {slow fast} {
 report_eco_slack "Routed func"
 set before [eco_snapshot]
 
+# Add the shift mode's hold buffers
+# flow/eco_shift_plan.tcl repaired shift-mode hold on this database and its extraction
+# in a session of its own. Its buffers drive scan inputs alone, which the functional mode
+# does not time, so they go in first and the functional repair below sees the result.
+global_route -start_incremental
+set plan [open $out/eco_shift_buffers.tcl]
+set count [regexp -all -line {^eco_shift_buffer } [read $plan]]
+close $plan
+source $out/eco_shift_buffers.tcl
+puts "ECO shift-mode hold buffers: $count"
+report_eco_slack "Shift buffers func"
+
 # Repair setup and hold in the functional mode
 # Setup is repaired by sizing, Vt and pin swaps alone. Rebuffering builds its trees from
 # global routes, which the routed database holds only in part, and stopped with RSZ-0074.
-global_route -start_incremental
 repair_timing -setup -setup_margin $eco_setup_margin -max_utilization $max_utilization \
   -skip_buffering -skip_gate_cloning -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization

@@ -58,6 +58,49 @@ proc eco_legalize {before} {
   check_placement -verbose
 }
 
+# Insert one shift-mode hold buffer of the plan that flow/eco_shift_plan.tcl wrote
+# The buffer takes its input from the net and drives the loads, each a cell and pin or a
+# port, which are moved off that net. The ECO's legalization then places it.
+proc eco_shift_buffer {master net_name loads x y name out_name} {
+  set block [ord::get_db_block]
+  set net [$block findNet $net_name]
+  set cell [[ord::get_db] findMaster $master]
+  if {$net eq "NULL" || $cell eq "NULL" || [$block findInst $name] ne "NULL" || [$block findNet $out_name] ne "NULL"} {
+    error "shift plan: cannot insert $name ($master) on $net_name"
+  }
+  set moved {}
+  foreach load $loads {
+    lassign $load cell_name pin
+    if {$cell_name eq ""} {
+      set term [$block findBTerm $pin]
+    } else {
+      set inst [$block findInst $cell_name]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm $pin]}]
+    }
+    if {$term eq "NULL" || [$term getNet] ne $net} {
+      error "shift plan: load $cell_name/$pin of $name is not on $net_name"
+    }
+    lappend moved $term
+  }
+  set inst [odb::dbInst_create $block $cell $name]
+  set out [odb::dbNet_create $block $out_name]
+  $out setSigType SIGNAL
+  foreach term $moved {
+    $term disconnect
+    $term connect $out
+  }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      $iterm connect $net
+    } elseif {[$iterm isOutputSignal]} {
+      $iterm connect $out
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
 # Find the nets of every new, resized, moved or reconnected cell
 # A pin swap leaves the cell in place but hands its wires to other pins.
 proc eco_touched_nets {before} {

@@ -13,9 +13,11 @@ set block [ord::get_db_block]
 puts [format "Shift hold %.1f ps, setup %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
 
 # Find a cell's twin in another Vt
-# The rerouted ECO repairs hold in the functional mode only, and the reroute moved a
-# scan input's hold path below zero in shift mode (scan_in[9], -3.6 ps in run F03).
-# Cells take another Vt with the same outline and pins, so the wires stay as they are.
+# The routed ECO adds the shift mode's hold buffers that flow/eco_shift_plan.tcl planned
+# on the routed database, and its functional repair and reroute can still move a scan
+# input's hold path (scan_in[9], -3.6 ps in run F03). What is left under the margin here
+# is mended by Vt swaps. Cells take another Vt with the same outline and pins, so the
+# wires stay as they are.
 proc twin {master vt} {
   if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} [$master getName] -> base old]} {
     return ""

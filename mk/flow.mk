@@ -86,12 +86,15 @@ $(eval $(call check_floorplan,detail_place))
 
 # Clock tree, routing and views
 # Stage scripts
-# The flow builds the balanced clock tree (flow/cts_balanced.tcl) and reroutes the whole
-# block in its ECO. CTS_STAGE=cts selects the tree of run F07, which kept each root gate's
-# subtree apart, and ECO_STAGE=eco_incremental the incremental ECO, which is in trial
-# (records clock-tree, eco-incremental).
+# The flow builds the balanced clock tree (flow/cts_balanced.tcl) and reroutes only the
+# nets that its routed ECO touched (flow/eco_incremental.tcl), with the shift mode's hold
+# buffers planned on the routed database (flow/eco_shift_plan.tcl). CTS_STAGE=cts selects
+# the tree of run F07, which kept each root gate's subtree apart, and ECO_STAGE=eco the
+# ECO of runs F07 to F12, which routed the whole block again (records clock-tree,
+# eco-incremental).
 CTS_STAGE ?= cts_balanced
-ECO_STAGE ?= eco
+ECO_STAGE ?= eco_incremental
+ECO_PLAN := $(if $(filter eco_incremental,$(ECO_STAGE)),$(FLOW)/eco_shift_buffers.tcl)
 
 $(FLOW)/cts.odb: $(call sums,$(FLOW)/detail_place.odb flow/$(CTS_STAGE).tcl flow/clock_balance.tcl $(FLOW_COMMON) constraints/func.sdc)
 	$(call run_stage,$(CTS_STAGE))
@@ -114,11 +117,17 @@ $(FLOW)/detail_route.spef: $(call sums,$(FLOW)/detail_route.odb flow/extract.tcl
 	@STAGE=detail_route $(OPENROAD) flow/extract.tcl > $(FLOW)/extract_detail_route.log 2>&1 || { tail -30 $(FLOW)/extract_detail_route.log; echo "flow: extraction failed"; exit 1; }
 
 # Routed ECO
-# The incremental ECO writes eco.spef itself after saving its database; the extraction
-# below then repeats it on the same wires.
-$(FLOW)/eco.odb: $(call sums,$(FLOW)/detail_route.odb $(FLOW)/detail_route.spef flow/$(ECO_STAGE).tcl flow/eco_route.tcl $(FLOW_COMMON) constraints/func.sdc)
+# The shift-mode plan repairs hold in the shift mode on the routed database and writes
+# its buffers as commands, which the incremental ECO replays ahead of its functional
+# repair. The incremental ECO writes eco.spef itself after saving its database; the
+# extraction below then repeats it on the same wires.
+$(FLOW)/eco_shift_buffers.tcl: $(call sums,$(FLOW)/detail_route.odb $(FLOW)/detail_route.spef flow/eco_shift_plan.tcl flow/eco_route.tcl $(FLOW_COMMON) constraints/shift.sdc)
+	$(call run_stage,eco_shift_plan)
+	@grep -E "^Routed shift|^Planned shift|^Shift plan" $(FLOW)/eco_shift_plan.log
+
+$(FLOW)/eco.odb: $(call sums,$(FLOW)/detail_route.odb $(FLOW)/detail_route.spef flow/$(ECO_STAGE).tcl flow/eco_route.tcl $(FLOW_COMMON) constraints/func.sdc $(ECO_PLAN))
 	$(call run_stage,$(ECO_STAGE))
-	@grep -E "^Routed |^ECO |^Rerouted func|^No violations|Total number of violations" $(FLOW)/$(ECO_STAGE).log | tail -6
+	@grep -E "^Routed |^ECO |^Shift buffers|^Rerouted func|^No violations|Total number of violations" $(FLOW)/$(ECO_STAGE).log | tail -9
 
 $(FLOW)/eco.spef: $(call sums,$(FLOW)/eco.odb flow/extract.tcl $(FLOW_COMMON))
 	@echo "flow: extract eco"
