@@ -2,7 +2,7 @@
 #
 # The routed ECO times the functional mode. OpenSTA can hold both SDCs in one session
 # as two modes, but then times the functional ports' budgets against the shift mode's
-# clocks (probe P02, record eco-incremental), so the shift mode is repaired in a session
+# clocks (probe M02, record eco-incremental), so the shift mode is repaired in a session
 # of its own here. This session reads the routed database and its extraction in the
 # shift mode, repairs hold with buffers, and writes those buffers as insert_buffer
 # commands to $out/eco_shift_buffers.tcl, which the ECO replays ahead of its functional
