@@ -338,9 +338,32 @@ if {!$check_only} {
 }
 
 # Write the constraints as timed, with the tree's reference pins resolved
+# write_sdc gives the macros' derates in an order that differs from one session to the
+# next (F14 against E05, run SO13), so each run of set_timing_derate lines is sorted and
+# the view is the same file for the same design. The derates name distinct cells and
+# edges, so their order does not change what they set.
+proc sort_derates {file} {
+  set lines [split [read_text $file] \n]
+  set sorted {}
+  set block {}
+  foreach line $lines {
+    if {[string match {set_timing_derate *} $line]} {
+      lappend block $line
+      continue
+    }
+    lappend sorted {*}[lsort $block] $line
+    set block {}
+  }
+  lappend sorted {*}[lsort $block]
+  set handle [open $file w]
+  puts -nonewline $handle [join $sorted \n]
+  close $handle
+}
+
 if {$view eq "sdc"} {
   puts "Writing $output"
   write_sdc -no_timestamp $output
+  sort_derates $output
   stamp $output #
   set clocks [regexp -all -line {^create_clock } [read_text $output]]
   if {$clocks != 2} {
