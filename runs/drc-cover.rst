@@ -1,5 +1,5 @@
-DRC over the whole die (runs D01 to D74, W01 and W02)
-=====================================================
+DRC over the whole die (runs D01 to D86, W01 to W03)
+====================================================
 
 The ``drc`` check of a sign-off run draws 38 of the die's 187 windows of
 about 10 um and runs the kit's deck on those alone (SO7: "the deck ran on 38
@@ -102,8 +102,6 @@ check failed on them::
     M2.S.1 at 4.804 5.028
     FAIL drc_own_windows 1 violations in 1 windows
 
-W02 runs the check on F10's final GDS over the 35 windows:
-
 W02 runs the check on F10's final GDS over the 35 windows (``make drc-own``
 with SO9 and D63 to D74 as the stock runs, 17 stock rules). It found no
 violation: between 468 and 615 markers a window, all of stock rules, and the
@@ -118,11 +116,65 @@ Both reports are in ``runs/excerpts/f12_drc_cover.txt``. The clipping takes
 about 30 seconds a window and the deck 13 seconds to 2 minutes, about 35
 minutes in all on three decks side by side.
 
+Release 1.1: the seeds again (runs D75 to D86 and W03)
+------------------------------------------------------
+
+The incremental ECO of release 1.1 rerouted 1,233 nets and added one buffer
+(record *eco-incremental*), so the released layout is no longer F12's, and
+the whole cover was run again on it. D75 to D86 are the same twelve seeds on
+the final database of run E05, four at a time on 2 threads each
+(``signoff run signoff/cde.toml --only drc --seed K -j 2 --out
+build/signoff-drc-K``). The release build F14 wrote the same final GDS as E05
+(record *release-1.1*), so these are the windows of the released layout.
+
+===== ==== ======== ============ ========== =========== =========
+run   seed result   violations   stock      stock rules seconds
+                                 markers
+===== ==== ======== ============ ========== =========== =========
+D75   10   pass     0            24,026     15          1,509
+D76   13   pass     0            22,470     17          1,430
+D77   28   pass     0            22,718     15          1,422
+D78   55   pass     0            23,536     16          1,416
+D79   35   pass     0            23,320     15          1,490
+D80   16   pass     0            23,262     15          1,434
+D81   25   pass     0            22,918     16          1,476
+D82   14   pass     0            22,274     17          1,464
+D83   15   pass     0            22,213     15          1,495
+D84   30   pass     0            22,491     14          1,513
+D85   36   pass     0            22,007     15          1,498
+D86   59   pass     0            23,634     16          1,473
+===== ==== ======== ============ ========== =========== =========
+
+With SO12's own draw (the default seed, which SO13 repeats) they drew 153 of
+the 187 windows; seed draws moved a little with the layout again. The 34
+windows left are the 35 of F12 less window 2::
+
+    0 1 3 4 17 18 20 21 34 37 38 51 52 54 55 119 120 122 123 136 137 139 140
+    153 154 156 157 168 169 170 173 174 185 186
+
+W03 runs ``make drc-own`` on E05's final GDS over those 34 windows, with
+SO12 and D75 to D86 as the stock runs.
+
+It found no violation: between 458 and 615 markers a window, all of the 17
+stock rules, and the check passed::
+
+    Running /opt/orfs/flow/platforms/asap7/drc/asap7.lydrc on 34 of 187 windows of build/flow/final.gds, die 163.350 x 109.620 um; 17 stock rules from 13 runs
+    window 0 (0.00,0.00;9.61,9.97): 568 markers, 568 stock, 0 violations
+    ...
+    window 186 (153.74,99.65;163.35,109.62): 562 markers, 562 stock, 0 violations
+    PASS drc_own_windows 34 windows, 0 violations
+
+Both reports are in ``runs/excerpts/e05_drc_cover.txt``. The seeds took 1,416
+to 1,513 s each on 2 threads, and W03 about 30 minutes on 2 decks side by
+side.
+
 What is open
 ------------
 
-- Every window of the released layout has been checked, 152 by the sign-off
-  ``drc`` check and 35 only by the project's own stand-in (W02), because the
-  check's draw never picks a window that lies mostly over a black-box macro.
+- Every window of the release 1.1 layout has been checked, 153 by the
+  sign-off ``drc`` check (SO12 and D75 to D86) and 34 only by the project's
+  own stand-in (W03), because the check's draw never picks a window that lies
+  mostly over a black-box macro. For release 1.0 (F12) the split was 152 and
+  35 (D63 to D74, W02).
 - The macros themselves have no layout, so nothing inside their outlines is
   checked by either.

@@ -1,5 +1,5 @@
-Incremental routed ECO (runs E01 to E03, F08 and Q01 to Q03)
-==============================================================
+Incremental routed ECO (runs E01 to E06, F08, Q01 to Q03, M01, M02, H01 and G03)
+==============================================================================
 
 Until F07 the ``eco`` stage repaired setup and hold on the extracted routed
 database, then destroyed every signal wire and routed the whole block again
@@ -287,16 +287,208 @@ full reroute did on 8 (about 50 minutes). The router starts from every
 untouched wire, but it may still move them while it clears violations, and
 how many it moved was not counted.
 
+The incremental ECO as the flow's stage (runs M01, M02, H01, E04, E05)
+----------------------------------------------------------------------
+
+Commit fed502a makes ``eco_incremental`` the flow's ``eco`` stage
+(``ECO_STAGE=eco`` keeps the full reroute) and gives it a hold repair in
+the shift mode, so that shift-mode hold after routing no longer rests on Vt
+swaps alone.
+
+Both modes in one session (M01, M02)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+This OpenROAD's OpenSTA takes modes and scenes (``read_sdc -mode``,
+``define_scene -mode``). M01 read both SDCs into two modes on F12's ECO
+database without a message. M02 defined four scenes (each mode at SS and
+FF) on F12's ``eco_shift.odb`` and ``eco.spef``, on 4 threads, and read
+figures that no single-mode session gives::
+
+    func_slow: setup -87.6 ps, hold -231.3 ps
+    func_fast: setup 141.8 ps, hold -147.7 ps
+    shift_slow: setup 99.6 ps, hold -271.7 ps
+    shift_fast: setup 477.4 ps, hold -151.9 ps
+
+F12's own stages read +1.5 ps of functional setup and +2.5 ps of shift
+hold on the same database. The worst functional setup path of M02 is the
+``res_valid`` output, timed against an external delay of 440 ps with no
+clock latency at the reference pin (``clock network delay (propagated) 0.0``
+on the capture side), and a path reported as ``Mode: func`` took the shift
+SDC's 5,000 ps period, 2,000 ps input delay and 150 ps uncertainty. The two
+modes' constraints are not kept apart in this build, so the modes stay in
+sessions of their own. (Commit fed502a's message calls M02 P02, its
+working name.)
+
+The shift-mode plan (H01)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``flow/eco_shift_plan.tcl`` reads the routed database and its extraction in
+the shift mode, runs ``repair_timing -hold`` with the flow's 5 ps hold
+margin, and writes each buffer that it added as a command, with its master,
+the net that it hangs from, its loads and its place. It keeps only buffers
+whose loads are scan inputs, scan-out ports or buffers that drive nothing
+else, so that no kept buffer lies on a functional path: with ``scan_en`` held
+at 0, a scan input carries no function. The functional mode still times the
+scan inputs' setup and hold (SO13's worst functional hold at FF ends on a
+scan input), so the functional repair after the buffers sees them too. The
+database is not saved. The ECO stage reads the commands ahead of its
+functional repair, inserts the buffers with their loads, and routes them with
+the other touched nets.
+
+H01 ran the plan on F12's routed database on 4 threads. Its first version
+left out the one buffer that the repair added, because its load was the
+input buffer of ``scan_in[11]``; the filter now follows such buffers to their
+loads, and the second run kept it::
+
+    Routed shift slow: setup 102.7 ps, hold 3.3 ps
+    Routed shift fast: setup 479.2 ps, hold 5.6 ps
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    Planned shift slow: setup 102.7 ps, hold 7.6 ps
+    Shift plan: 1 buffers added, 1 kept, 0 cells resized and not kept
+    eco_shift_buffer BUFx2_ASAP7_75t_R {scan_in[11]} {{input7322 A}} 90.558 1.08 hold10495 net10479
+
+The endpoint is the one that SO10 named as the worst shift-mode hold at SS
+(``scan_in[11]``, +2.4 ps).
+
+E04 and E05 on the balanced tree
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E04 ran the ECO stage of commit aa86b98 (no shift plan) on F12's routed
+database, on 8 threads. Its repair touched 594 nets, and 85 more had a cut
+end on a pin, 1,336 nets in all to reroute. It was stopped in pin access
+to give its cores and memory to E05, which supersedes it.
+
+E05 is ``make flow-gds`` of commit fed502a in a copy of F12's build folder,
+on 8 threads, so every stage from the shift plan on ran with the new
+scripts on F12's routed database. F12 repeated F10 to the byte, so E05 runs
+the ECO that a clean build of fed502a runs::
+
+    Routed shift slow: setup 102.7 ps, hold 3.3 ps
+    Planned shift slow: setup 102.7 ps, hold 7.6 ps
+    Shift plan: 1 buffers added, 1 kept, 0 cells resized and not kept
+    Routed func slow: setup -22.0 ps, hold 19.2 ps
+    Routed func fast: setup 323.7 ps, hold 5.6 ps
+    ECO shift-mode hold buffers: 1
+    [INFO RSZ-0051] Resized 334 instances: 63 up, 0 up match, 0 down, 271 VT
+    [INFO RSZ-0043] Swapped pins on 100 instances.
+    ECO cells new, resized, moved or reconnected: 158, Vt swaps in place: 258, nets touched: 508
+    ECO nets with a wire end on a pin at a gcell line: 88
+    ECO nets rerouted: 1233
+    [INFO DRT-0199]   Number of violations = 1652.
+    [INFO DRT-0199]   Number of violations = 171.
+    [INFO DRT-0199]   Number of violations = 133.
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO detailed route: 1907 s
+    Rerouted func slow: setup -1.9 ps, hold 18.5 ps
+    Rerouted func fast: setup 323.6 ps, hold 5.6 ps
+
+The route found an access point on every pin (``#stdCellPinNoAp = 0`` of
+55,009 instances), met no DRT-1231, and ended with no violation and no
+retry. The stages after it read::
+
+    eco_vt:    Rerouted setup -1.9 ps, hold 5.6 ps; Vt swaps: 12; Swapped setup 1.6 ps, hold 5.6 ps
+    eco_shift: Shift hold 5.6 ps, setup 102.4 ps; Vt swaps: 0
+    final:     worst slack max 1.63, worst slack min 5.64, tns max 0.00
+
+===================================== ================== ======================
+reading (flow's own, SS unless named) F12 (full reroute) E05 (incremental)
+===================================== ================== ======================
+setup before the ECO                  -22.0 ps           -22.0 ps
+setup after the repair (estimate)     +12.0 ps           +12.0 ps
+setup after the route                 -2.5 ps            -1.9 ps
+setup after ``eco_vt``                +1.5 ps (2 swaps)  +1.6 ps (12 swaps)
+func hold after the route, FF         +6.1 ps            +5.6 ps
+shift hold after the route            +2.5 ps            +5.6 ps
+nets routed by the ECO                every signal net   1,233
+ECO route                             full reroute       1,907 s, 0 violations
+===================================== ================== ======================
+
+The route took 13.9 ps of setup, about as much as F12's full reroute took
+(14.5 ps), although it rerouted 1,233 nets and left the rest as they were.
+The nets that it reroutes are the ones whose cells the repair resized or
+moved, which are the critical ones; the repair reads their old extracted
+wires, and their new routes are not the same. The margin of 12 ps therefore
+still does not cover the route, and ``eco_vt`` still takes the last
+1.9 ps by Vt swaps. Shift-mode hold rose from +2.5 to +5.6 ps, at the
+5 ps margin of the plan, with no Vt swap after routing.
+
+Setup repair on global-route parasitics (G03)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+G03 repaired setup on F12's ``global_route.odb`` in a session of its own,
+on 4 threads, with the guides read back and the parasitics estimated from
+them, by Vt swaps, sizing and pin swaps (no buffering, ``-repair_tns 0``).
+The probe's script printed its time under the working name G01, which the
+run table already gives to a global route of 2026-12-23::
+
+    worst slack max -31.70
+    tns max -642.66
+    [INFO RSZ-0094] Found 101 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 1036 instances: 2 up, 0 up match, 0 down, 1034 VT
+    G01 repair 41 s
+    worst slack max -11.94
+    worst slack min -30.70
+    tns max -56.15
+
+So a repair of this kind does finish at this size, in 41 s, where the
+earlier repair on global-route parasitics had not finished its first pass
+in 8 minutes (plan, section *Timing repair and the routed ECO*). It swapped 1,034 cells to a faster Vt, which broke hold by
+30.7 ps, and F12's routed database read -22.0 ps where this estimate read
+-31.7 ps. It was not carried into the flow: it would need a hold repair
+after it, and it changes every stage after global route, so it needs a run
+to detailed route and the ECO of its own, which this record does not have.
+
+Setup repair in the global-route stage (E06)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+E06 is a trial commit (e9947e0, branch ``grt-repair``, not on the main
+branch) whose ``global_route`` stage repairs setup on the stage's own
+global-route parasitics by Vt swaps, sizing and pin swaps, over every
+failing endpoint, ahead of its hold repair. It ran ``make`` from F12's
+``shift_hold.odb`` in a copy of F12's build folder, on 4 threads::
+
+    worst slack max -47.58
+    tns max -5821.65
+    [INFO RSZ-0094] Found 443 endpoints with setup violations.
+    [INFO RSZ-0051] Resized 1841 instances: 281 up, 0 up match, 0 down, 1560 VT
+    [INFO RSZ-0043] Swapped pins on 481 instances.
+    [WARNING RSZ-0062] Unable to repair all setup violations.
+    worst slack max -21.39
+    tns max -219.31
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    worst slack max -21.41
+    worst slack min 5.05
+    tns max -222.71
+
+The stage took 15.6 minutes on 4 threads, where F14's took 3.3 on 8, most
+of it in the setup repair (its log has no times). It left setup at -21.4 ps and TNS at -222.7 ps
+on global-route parasitics, where F12 read -47.6 and -5,821.7, and hold at
++5.05 ps after one hold buffer, so hold did not break here as it did in
+G03. F12's routed database read 25.6 ps better than its global route, so
+E06 may reach the ECO near zero, but that was not measured: its detailed
+route was still in its first iterations when this record was written, and
+its share of SLVT cells after 1,560 Vt swaps was not counted.
+
 What went unchecked
 -------------------
 
 - The cause of DRT-1231 is read from the wires of F08 (Q03) and from the
   router's source, not from a trace of the router's windows. The fix held in
-  E03, one ECO on one database; no sign-off run has used it.
-- The incremental ECO is not the flow's default, and its hold repair after
-  routing still reads the functional mode only.
-- E01 and E02 did not continue to sign-off. F08 does (below).
-- ``eco_vt`` still writes ``eco_vt_leaves.txt`` for the leaf-clock swaps of
-  the former ``eco_shift``, which no stage reads any more.
-- Functional timing after the shift-mode hold buffers is read only by the
-  final stage and sign-off.
+  E03, E05 and the release 1.1 build F14 (record *release-1.1*).
+- The ECO's repair still reads the old extracted wires of the nets that it
+  touches, and the reroute took 13.9 ps of its 12 ps margin in E05; the last
+  setup still comes from ``eco_vt``'s Vt swaps.
+- Setup repair before detailed routing was tried in G03 and E06 and is not
+  in the flow; most setup repair still waits for the routed database. E06
+  has no routed result.
+- The shift-mode plan reads the routed database before the functional ECO.
+  The functional repair and the reroute can still move shift hold after it;
+  ``eco_shift`` reads shift hold after the route and swaps Vt if it is under
+  half the margin (none in E05).
+- The two modes are timed in separate sessions, because OpenSTA's modes in
+  this build mixed the two SDCs (M02). That is a limit of the tool, not a
+  sign-off check, and is written here only.
+- E01 and E02 did not continue to sign-off, and E04 was stopped before its
+  route.
+- ``eco_vt`` still writes ``eco_vt_leaves.txt``, which ``eco_shift`` reads
+  for its leaf-clock swaps; it made none in E05.

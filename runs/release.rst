@@ -107,7 +107,8 @@ What is open
 ------------
 
 - The incremental ECO and its DRT-1231 fix (record *eco-incremental*) are not
-  in the released flow, which reroutes the whole block in its ECO.
+  in the released flow, which reroutes the whole block in its ECO. Release
+  1.1 (record *release-1.1*) takes them in.
 - The 35 DRC windows that the ``drc`` check never draws rest on the project's
   own check (record *drc-cover*).
 - The other weaknesses of the release are listed in the README under *What

@@ -72,6 +72,19 @@ W02    2026-12-25   own DRC        --       --        --        --       0     -
 F12    2026-12-25   GDS            +1.5     0.0       +6.1      0        0     7,095    *release*
 SO10   2026-12-25   sign-off       +1.5     0.0       +2.4      --       0     7,095    *release*
 SO11   2026-12-25   release bars   +1.5     0.0       +2.4      --       0     7,095    *release*
+M01-02 2026-12-25   mode probes    --       --        --        --       --    --       *eco-incremental*
+H01    2026-12-25   shift plan     --       --        +7.6      --       --    --       *eco-incremental*
+E04    2026-12-25   ECO (stopped)  -22.0    --        +5.6      --       --    --       *eco-incremental*
+G03    2026-12-25   GR repair      -11.9    -56.2     -30.7     --       --    --       *eco-incremental*
+E05    2026-12-25   GDS            +1.6     0.0       +5.6      0        0     7,095    *eco-incremental*
+F13    2026-12-25   GPL (stopped)  --       --        --        --       --    --       *release-1.1*
+SO12   2026-12-25   sign-off       +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
+D75-86 2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
+W03    2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
+E06    2026-12-25   global route   -21.4    -222.7    +5.1      0        --    --       *eco-incremental*
+F14    2026-12-25   GDS            +1.6     0.0       +5.6      0        0     7,095    *release-1.1*
+SO13   2026-12-25   sign-off       +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
+SO14   2026-12-25   release bars   +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -84,8 +97,7 @@ netlist in the floorplan database. C01, G02 and R01 are the first clock
 tree and route, from the placed database of P03. B02 is the testbench after
 the second reading of the plan, with the no-signal result fix. F01 is the
 first run of the whole flow to GDS at the frozen RTL (commit f584d9a), and
-SO1 the whole sign-off run on its final database. ``runs/signoff.csv`` now
-holds the figures of SO10. Its DRC column counts the markers of the two rules
+SO1 the whole sign-off run on its final database. Its DRC column counts the markers of the two rules
 that stock blocks do not break. X01 is the set of power grid trials drawn over
 the placement of F01 and solved with SO1's instance powers, and S04 the
 synthesis that keeps the RTL's register names. F02 and F03 are each one
@@ -124,4 +136,19 @@ F10's final database, and W02 the stand-in on the 35 windows that no draw
 picked. F12 is the release build, a ``make signoff`` of commit 0768462 from
 a fresh clone, which routed to F10's wires. SO10 is its sign-off run, the
 first SIGNOFF PASS of the balanced tree, and SO11 the release run on the same
-build; ``runs/signoff.csv`` holds SO10's figures.
+build.
+M01 and M02 load both modes' SDCs into one OpenSTA session, on F12's ECO
+database; M02 read figures that no single-mode session gives. H01 is the
+shift-mode hold plan on F12's routed database, its hold column the planned
+shift-mode hold. E04 is the incremental ECO without the plan on F12's routed
+database, stopped before its route, and G03 a setup repair on F12's
+global-route database, its hold column the hold that the repair left. E05 is
+``make flow-gds`` of commit fed502a (incremental ECO with the shift plan) in
+a copy of F12's build folder, and SO12 the sign-off run on it with its views.
+F13 was a ``make signoff`` of fed502a, stopped because that commit still held
+F12's views. D75 to D86 are the twelve DRC seeds on E05's final database, and
+W03 the project's DRC stand-in on the 34 windows that no draw picked. E06 is
+a trial of setup repair on global-route parasitics in the ``global_route``
+stage, on F12's database. F14 is the release 1.1 build, a ``make signoff``
+of commit 97af36f from a fresh clone, SO13 its sign-off run and SO14 the
+release run on the same build; ``runs/signoff.csv`` holds SO13's figures.

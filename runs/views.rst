@@ -82,13 +82,33 @@ arcs that agree                 1 of 26   26 of 26
 Figures in ps. The sign-off column is SO7's path, taken back to the block's
 pins as the excerpt describes.
 
-Release views (F12)
--------------------
+Release 1.0 views (F12)
+-----------------------
 
 The committed views are now F10's, which F12 built again to the same
 content (``rebuilt``, 5 of 5 in SO10). ``make views-excerpt RUN=f12
 SIGNOFF_RUN=so10`` set F12's Liberty arcs beside SO10's timing of the same
 paths: 26 of 26 agree within 1% or 0.5 ps (``runs/excerpts/f12_so10_views.txt``).
+
+Release 1.1 views (E05, F14)
+----------------------------
+
+The incremental ECO changes the netlist after routing, so the Liberty models
+and the SDC views were written again, in E05's build, and committed in
+97af36f; the LEF was unchanged. F14's SO13 then failed ``rebuilt`` on the
+two SDC views alone: ``write_sdc`` listed the four ``set_timing_derate``
+lines of ``fakeram_256x64`` in another place among the fourteen derate
+lines than in E05's session, and nothing else differed. ``flow/handoff.tcl``
+now sorts each run of those lines (commit 5a2f68c). Each line sets one
+macro's delay or check derate at one edge, or the design-wide derate, and a
+cell's own derate stands in place of the design-wide one whatever their
+order, so the sorting does not change what the view sets; the sorted views
+read back cleanly on the hand-off netlist (``handoff_sdc_standalone``). E05's SDC views written with the
+sorting equal F14's sorted, and ``make handoff`` of 3307351 on F14's build
+wrote all five views equal to the committed ones (SO14, ``rebuilt`` 5 of
+5). ``make views-excerpt RUN=f14 SIGNOFF_RUN=so13`` set F14's Liberty arcs
+beside SO13's timing of the same paths: 26 of 26 agree
+(``runs/excerpts/f14_so13_views.txt``).
 
 What is open
 ------------

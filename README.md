@@ -9,30 +9,31 @@ the next on the lowest score at half the step. The winning hypothesis leaves
 on a valid/ready port with an interrupt. Firmware drives it over APB3.
 
 The block `cde` is hardened flat on ASAP7 at 1.125 GHz with six SRAM macros.
-Release 1.0 is signed off on commit 0768462: one `make signoff` of that
-commit from a fresh clone with an empty build folder (flow run F12) rebuilt
-it from the RTL to GDS, and the whole sign-off run on it (SO10) ends in
-SIGNOFF PASS, with 29 checks passed in both modes (`func` and `shift`) at
-SS, TT and FF, and the five that have nothing to judge listed as not
-applicable with their reasons. `signoff run --release` on the same build,
-with the committed hand-off views and the six planted faults, ends in
-SIGNOFF PASS as well (SO11). The project's own reports and checks ran in the
-same `make signoff` and all pass. `signoff/pending` has no rows.
+Release 1.1 is the design of commit 97af36f, built by one `make signoff` of
+that commit from a fresh clone with an empty build folder (flow run F14),
+from the RTL to GDS. Its whole sign-off run (SO13) passed every check but
+`rebuilt`, which failed on the order of four derate lines in the two SDC
+views alone. Commit 5a2f68c sorts those lines, and `signoff run
+signoff/cde.toml --release` on F14's build with the views written again
+(SO14) ends in SIGNOFF PASS, with 31 checks passed and every planted fault
+failing `bench`. The project's own reports and checks ran in
+F14's `make signoff` and all pass. `signoff/pending` has no rows. A clean
+`make signoff` of 5a2f68c or later has not been run; see *What is open*.
 
-F12 builds the balanced clock tree, which took the skew over the clk
-registers at SS from 108.4 ps (F07, the previous sign-off) to 42.1 ps and
-removed 790 hold buffers. Setup at SS still passes by a small margin
-(+1.5 ps), as does shift-mode hold (+2.4 ps); see *What is open*.
+Release 1.1 routes its ECO incrementally: it reroutes 1,233 nets instead
+of the whole block, and it repairs shift-mode hold with buffers planned on
+the routed database, which took the worst hold from +2.4 ps (SO10, release
+1.0) to +5.6 ps. Setup at SS still passes by a small margin (+1.6 ps).
 
 RTL freeze is declared at commit f584d9a. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
 runs the coverage check as well as the mutants. No RTL change was made after
 the freeze.
 
-![Layout of cde in flow run F12, shaded by unit](runs/layout.png)
+![Layout of cde in flow run F14, shaded by unit](runs/layout.png)
 
-The picture shows the final database of flow run F12 (`make layout-picture
-RUN=f12`). A cell takes its unit from the RTL instance in its name
+The picture shows the final database of flow run F14 (`make layout-picture
+RUN=f14`). A cell takes its unit from the RTL instance in its name
 (`u_capture` and `u_bank_read`, `u_delay_tap`, `g_lane[i]`, `u_sequencer` and
 `u_divider`, `u_result`, `u_apb_bridge` and `u_regs`), or from the top-level
 wire that its register drives. Logic cells, which flat synthesis numbers, take
@@ -42,42 +43,44 @@ the reset synchronizers are grey.
 ## Targets
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and the specification's clock
-uncertainty unless a corner is named, from flow run F12 and sign-off runs
-SO10 and SO11, all of commit 0768462 at the frozen RTL of commit f584d9a.
-Run records are in `runs/` (F12, SO10 and SO11 in the record *release*; the
-clock tree's before-and-after table in *clock-tree*), and the run table is
+uncertainty unless a corner is named, from flow run F14 (commit 97af36f) and
+its sign-off runs SO13 and SO14 (commit 3307351, which adds the sorted SDC
+views and SO13's figures), at the frozen RTL of commit f584d9a. SO12 ran on
+run E05, whose final database F14 repeated. Run records are in `runs/` (F14,
+SO12, SO13 and SO14 in the record *release-1.1*; the ECO in
+*eco-incremental*; release 1.0 in *release*), and the run table is
 `runs/table.rst`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 888.9 ps, setup slack >= 0 | +1.5 ps worst (lane 6 multiply-accumulate), 0 of 20,155 timed endpoints failing | SO10 | met |
-| hold, both modes | no violation at any corner | worst +6.1 ps func at FF; shift +2.4 ps at SS and +3.4 ps at FF (`scan_in[11]`, `scan_in[4]`) | SO10 | met |
-| shift mode at 200 MHz | setup and hold met | setup +99.6 ps at SS, hold +2.4 ps at SS | SO10 | met |
-| cells | about 52,000 | 47,112 synthesized, 52,653 routed (with taps, the clock tree, the scan enable tree and repair buffers) | SO10, F12 (`make reports`) | met; nothing padded |
-| outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2, the `die_area_um2` goal); 53.5% starting, 60.1% routed | SO10, F12 (`make reports`) | met, frozen in the flow |
-| SLVT share | at most 35% of cells | 18.0% of 52,653 | F12 (`make reports`) | met |
-| idle power | at most 15% of full load | 11.8% (2.4215 of 20.5071 mW standard-cell power); F07 read 11.6%, and the clock tree on the free clocks now draws 0.039 mW more in idle, for the delay buffers that line the gates' subtrees and the macros' trunk up with the ungated registers | F12 (`make checks`) | met |
-| static IR drop | 2% per rail | 1.11% VDD, 1.05% VSS (7.0 mV at `u_score_table`) | SO10 | met |
-| round overhead | under 320 cycles | 291 cycles | SO10 (bench) | met |
-| read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F12 (`make reports`) | met |
-| last tap to score registers | at most 6 cycles | 2 in every lane | F12 (`make reports`) | met |
-| stage use | at least 60% of the period | 93.6% to 96.7% | F12 (`make reports`) | met |
-| bank read timing | reported (design review, finding 8) | setup slack of the four banks' read paths 158.8 to 273.7 ps at SS, 363.7 to 425.2 ps at FF | F12 (`make reports`) | met; the banks differ by up to 115.0 ps |
-| lane-control fanout | at most 24 sinks | 22 at most; 80 clones inside their lanes | F12 (`make reports`) | met |
-| clock insertion and skew | reported (no target) | clk at SS 298.2 to 340.3 ps, skew 42.1 ps over 4,715 pins, 12.8 ps over the 83 port registers; pclk skew 2.9 ps; clk at FF 166.9 to 197.3 ps | F12 (`make reports`) | reported |
-| clocks | clock-pin slew at TT at most 60 ps, port skew | 33.6 ps worst; port skew 9.6 ps on clk against 44.4 | SO10 | met |
-| DRC | no error class beyond a stock block's, over the whole die | none; 22,508 markers in 15 rules that stock blocks also break, not judged (SO10). All 187 windows checked: 152 drawn by SO10 and twelve more seeds, each passing, and the 35 that the draw never picks by the project's own stand-in, 0 violations | SO10, D63 to D74, W02 | met; 35 windows by the own check (see *What is open*) |
-| LVS, routing, grid | clean | clean; antenna not applicable (the kit states no antenna rules) | SO10 | met |
-| netlist against RTL | equal | final equal to synthesized (`equiv`); 4,576 of 5,053 registers proved equal to the RTL, 0 differences in 64 random runs of 20,000 cycles (`rtl`) | SO10 | met |
-| testbench | every run passes, 90% coverage | 11 of 11 runs on the synthesized and final netlists; lines 99.2%, branches 97.9%; mutants 29 of 30 and 16 of 20 (control) | SO10 | met |
-| planted faults | each fails the bench | 6 of 6 design-review hazards fail `bench` | SO11 | met |
-| scan | every chain shifts | 16 chains of 4,799 flops, longest 337, on the final netlist | F12 (`make checks`) | met |
-| four-state reset | no unknown control output after reset | none in 2,091 samples | F12 (`make checks`) | met |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC | 10 views in `build/handoff`; the LEF, both Liberty models and both SDCs committed in `views/` and equal to the built ones (`rebuilt`) | F12 (`make handoff`), SO10 | met |
+| core clock at SS | 888.9 ps, setup slack >= 0 | +1.6 ps worst (lane 6 multiply-accumulate), 0 of 20,155 timed endpoints failing | SO13 | met |
+| hold, both modes | no violation at any corner | worst +5.6 ps at FF in both modes, on a scan input in the delay-tap unit (`u_delay_tap.digits_real[2][3]`); shift +7.5 ps at SS (`scan_in[10]`) | SO13 | met |
+| shift mode at 200 MHz | setup and hold met | setup +102.4 ps at SS, hold +7.5 ps at SS and +5.6 ps at FF | SO13 | met |
+| cells | about 52,000 | 47,112 synthesized, 52,654 routed (with taps, the clock tree, the scan enable tree and repair buffers) | SO13, F14 (`make reports`) | met; nothing padded |
+| outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2, the `die_area_um2` goal); 53.5% starting, 60.1% routed | SO13, F14 (`make reports`) | met, frozen in the flow |
+| SLVT share | at most 35% of cells | 18.0% of 52,654 | F14 (`make reports`) | met |
+| idle power | at most 15% of full load | 11.8% (2.4208 of 20.5068 mW standard-cell power); F07 read 11.6%, and since the balanced tree (F10, F12) the clock tree on the free clocks draws about 0.04 mW more in idle, for the delay buffers that line the gates' subtrees and the macros' trunk up with the ungated registers | F14 (`make checks`) | met |
+| static IR drop | 2% per rail | 1.11% VDD, 1.05% VSS (7.0 mV at `u_score_table`) | SO13 | met |
+| round overhead | under 320 cycles | 291 cycles | SO13 (bench) | met |
+| read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F14 (`make reports`) | met |
+| last tap to score registers | at most 6 cycles | 2 in every lane | F14 (`make reports`) | met |
+| stage use | at least 60% of the period | 93.5% to 96.6% | F14 (`make reports`) | met |
+| bank read timing | reported (design review, finding 8) | setup slack of the four banks' read paths 160.3 to 274.5 ps at SS, 364.9 to 426.6 ps at FF | F14 (`make reports`) | met; the banks differ by up to 114.2 ps |
+| lane-control fanout | at most 24 sinks | 22 at most; 80 clones inside their lanes | F14 (`make reports`) | met |
+| clock insertion and skew | reported (no target) | clk at SS 298.2 to 340.7 ps, skew 42.5 ps over 4,715 pins, 11.9 ps over the 83 port registers; pclk skew 3.4 ps; clk at FF 167.2 to 197.9 ps | F14 (`make reports`) | reported |
+| clocks | clock-pin slew at TT at most 60 ps, port skew | 33.8 ps worst; port skew 8.4 ps on clk at SS against 44.4 | SO13 | met |
+| DRC | no error class beyond a stock block's, over the whole die | none; 22,479 markers in 14 rules that stock blocks also break, not judged (SO13). All 187 windows checked: 153 drawn by SO12 (the same layout) and twelve more seeds, each passing, and the 34 that the draw never picks by the project's own stand-in, 0 violations | SO13, SO12, D75 to D86, W03 | met; 34 windows by the own check (see *What is open*) |
+| LVS, routing, grid | clean | clean; antenna not applicable (the kit states no antenna rules) | SO13 | met |
+| netlist against RTL | equal | final equal to synthesized (`equiv`); 4,575 of 5,053 registers proved equal to the RTL, 0 differences in 64 random runs of 20,000 cycles (`rtl`) | SO13 | met |
+| testbench | every run passes, 90% coverage | 11 of 11 runs on the synthesized and final netlists; lines 99.2%, branches 97.9%; mutants 29 of 30 and 16 of 20 (control) | SO13 | met |
+| planted faults | each fails the bench | 6 of 6 design-review hazards fail `bench` | SO14 | met |
+| scan | every chain shifts | 16 chains of 4,799 flops, longest 337, on the final netlist | F14 (`make checks`) | met |
+| four-state reset | no unknown control output after reset | none in 2,091 samples | F14 (`make checks`) | met |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC | 10 views in `build/handoff`; the LEF, both Liberty models and both SDCs committed in `views/` and equal to the built ones (`rebuilt`, SO14; SO13 failed it on the order of the SDC views' derate lines) | F14 (`make handoff`), SO14 | met |
 
-The stage-balance and idle-power reports of F12 are excerpted in
-`runs/excerpts/f12_stages.txt` and `runs/excerpts/f12_idle_power.txt`, and
-the worst paths of SO10 in `runs/excerpts/so10_*.txt`.
+The stage-balance and idle-power reports of F14 are excerpted in
+`runs/excerpts/f14_stages.txt` and `runs/excerpts/f14_idle_power.txt`, and
+the worst paths of SO13 in `runs/excerpts/so13_*.txt`.
 
 ### What is closed
 
@@ -89,25 +92,35 @@ the worst paths of SO10 in `runs/excerpts/so10_*.txt`.
 - The outline is frozen in the flow settings (core 161.190 x 107.460 um), the
   locked limits hold it as the `die_area_um2` goal, and the floorplan check
   fails on any other outline (record *outline-frozen*, run K01).
-- The cause of the incremental ECO's DRT-1231 stops is found: wires that the
-  full route cut at a router window's edge and that end on their pin away
-  from its access points. The incremental stage now opens those wires too,
-  and on F08's database it routed through with no violation (record
-  *eco-incremental*, runs Q01 to Q03 and E03).
-- DRC covers the whole die: twelve further seeds of the `drc` check on the
-  released layout (D63 to D74) and the sign-off run's own draw checked 152
-  of the 187 windows, and the project's own check ran the flow's deck on the
-  other 35 (W02). It was seen failing on a planted M2 spacing error (W01,
-  record *drc-cover*, `runs/excerpts/f12_drc_cover.txt`).
+- The routed ECO is incremental and is the flow's `eco` stage. It reroutes
+  only the nets of the cells that it added, resized, moved or reconnected,
+  and the nets whose wire ends on a pin exactly on a gcell line: such a cut
+  end, away from the pin's access points, was the cause of the DRT-1231
+  stops (runs Q01 to Q03). In the release build it rerouted 1,233 nets with
+  no violation, and setup moved from +12.0 ps after the repair to -1.9 ps
+  after the route, before 12 Vt swaps (record *eco-incremental*, E05 and
+  F14). The full reroute of F07 to F12 stays selectable as `ECO_STAGE=eco`.
+- Hold repair after routing reads both modes: a shift-mode session on the
+  routed database plans the hold buffers on scan-only paths, and the ECO
+  inserts and routes them with its own edits. Shift-mode hold after routing
+  rose from +2.5 to +5.6 ps in the flow's reading (record
+  *eco-incremental*, runs H01 and E05).
+- DRC covers the whole die of the release 1.1 layout: twelve further seeds
+  of the `drc` check (D75 to D86, on E05, whose GDS F14 repeated) and SO12's
+  own draw checked 153 of the 187 windows, and the project's own check ran
+  the flow's deck on the other 34 (W03). It was seen failing on a planted M2
+  spacing error (W01, record *drc-cover*,
+  `runs/excerpts/e05_drc_cover.txt`).
 - The abstract LEF, both Liberty models and both SDCs are committed in
   `views/`, and sign-off holds them to the ones that `make handoff` builds
   (`[[rebuilt]]`). `make handoff` checks each view's pins, obstructions,
   straps, arcs, capacitances, area and that each SDC stands alone. The
   Liberty arcs carry the block's derates, and all 26 arcs of
-  `runs/excerpts/f12_so10_views.txt` agree with SO10's timing of the same
-  paths within 1% or 0.5 ps (record *views*).
+  `runs/excerpts/f14_so13_views.txt` agree with SO13's timing of the same
+  paths (record *views*). The SDC views list the macros' derates sorted, since
+  `write_sdc` gave them in another order from one session to the next.
 - Six design-review hazards are planted as `[[fault]]` entries with
-  `release = true`, and each fails `bench` (SO11). The mutants ran at seeds
+  `release = true`, and each fails `bench` (SO11, SO14). The mutants ran at seeds
   2 and 3 (B04, B05), and the idle-power check catches mutant 106's fault,
   a lane clock gate held open (B03, record *bench*).
 - The idle-power report names its activity windows and splits idle power by
@@ -116,23 +129,31 @@ the worst paths of SO10 in `runs/excerpts/so10_*.txt`.
 
 ### What is open
 
-Nothing fails in SO10 or SO11, and these weaknesses remain:
+Nothing fails in SO13 or SO14, and these weaknesses remain:
 
-- Setup at SS (+1.5 ps) and shift-mode hold (+2.4 ps at SS) pass by small
-  margins. The ECO repaired setup to +12.0 ps on the routed extraction, its
-  full reroute took 14.5 ps of it, and two Vt swaps after it (`eco_vt`)
-  brought it back to +1.5 ps. Shift-mode hold needed no swap after routing in
-  F12, but the flow's own reading of it (+2.5 ps) has no margin left either.
-- The flow's `eco` stage still destroys every signal wire and routes the
-  whole block again. The incremental ECO (`ECO_STAGE=eco_incremental`) ran
-  through on F08's database (E03) but has not reached a sign-off run, so it
-  is not the default. Timing repair on global-route parasitics did not
-  finish a pass at this size, so most setup repair still waits for the
-  routed database, and the ECO's hold repair after routing reads the
-  functional mode only.
+- SO13, the sign-off run of the clean build F14, failed `rebuilt` on the
+  order of the SDC views' derate lines; SO14 passes on F14's build with the
+  views that the sorted writer of 5a2f68c wrote on it. No `make signoff`
+  from a fresh clone of 5a2f68c or later has run yet (record *release-1.1*).
+- The comment above the shift-mode buffers in `flow/eco_incremental.tcl`
+  says that the functional mode does not time the scan inputs; it does.
+  The stage's work is not affected, and the comment waits for the next
+  change to the flow.
+- Setup at SS (+1.6 ps) passes by a small margin. The ECO repaired setup to
+  +12.0 ps on the routed extraction, its incremental route took 13.9 ps of
+  it, and 12 Vt swaps after it (`eco_vt`) brought it back to +1.6 ps
+  (record *eco-incremental*, E05 and F14).
+- Most setup repair still waits for the routed database. A repair on
+  global-route parasitics by Vt swaps, sizing and pin swaps alone finished in
+  41 s on the worst endpoint (G03) but broke hold by 30.7 ps. One over all
+  443 failing endpoints in the `global_route` stage (E06, a trial commit)
+  took setup on global-route parasitics from -47.6 to -21.4 ps with hold
+  kept at +5.05 ps, but has no routed result yet; neither is in the flow.
+  This part of the ECO work is open.
 - The `drc` check's draw never picks a window that lies mostly over a
-  black-box macro, in 77 draws over F07 and F10. Those 35 windows rest on
-  the project's own stand-in (`make drc-own`), not on sign-off. This is a
+  black-box macro, in 90 draws over F07, F10 and E05. On the release 1.1
+  layout those 34 windows rest on the project's own stand-in (`make
+  drc-own`, W03), not on sign-off. This is a
   limit of the `signoff` command; it cannot stand as a row in
   `signoff/pending`, because a row must name a check under which something
   fails, and `drc` passes.
@@ -148,6 +169,20 @@ Nothing fails in SO10 or SO11, and these weaknesses remain:
   figure.
 - The four bank macros differ in read-path setup slack by up to 115.0 ps
   at SS (158.8 ps at the worst bank), though each meets setup.
+
+### Release 1.1
+
+Release 1.1 is commit 97af36f's design: `make signoff` from a fresh clone
+(F14, SO13), then, with the SDC views written again by commit 5a2f68c's
+sorted writer on the same build, `signoff run signoff/cde.toml --release`
+(SO14) on commit 3307351, which adds that writer, the two SDC views and
+SO13's figures in `runs/signoff.csv`. SO13 passed 28 checks and failed
+`rebuilt` alone, on the order of the derate lines; SO14 ended in SIGNOFF
+PASS with 31 checks passed, `rebuilt` 5 of 5, `faults` 6 of 6 and `record`
+20 of 20 (record *release-1.1*, `runs/excerpts/so13_verdict.txt` and
+`so14_verdict.txt`). No `make signoff` of 5a2f68c or later has run from a
+fresh clone. The commits after 3307351 add records, documents and the
+picture, and change no input of the flow or of the design.
 
 ### Release 1.0
 
@@ -194,7 +229,7 @@ Other targets:
 | `make handoff-check` | the same checks on the views in `build/handoff` as they stand |
 | `make views` | copies the abstract LEF, both Liberty models and both SDCs from `build/handoff` into `views/`, which sign-off holds to the ones just built |
 | `make views-excerpt RUN=name SIGNOFF_RUN=name` | the Liberty arcs of a few ports and both clocks beside the sign-off timing of the same paths, in `runs/excerpts/` |
-| `make signoff` | all of the above from a clean build folder, and the whole sign-off run, which records its figures in `runs/signoff.csv`; `CTS_STAGE=cts` selects F07's clock tree and `ECO_STAGE=eco_incremental` the incremental ECO, which has not reached sign-off |
+| `make signoff` | all of the above from a clean build folder, and the whole sign-off run, which records its figures in `runs/signoff.csv`; `CTS_STAGE=cts` selects F07's clock tree and `ECO_STAGE=eco` the ECO that routes the whole block again |
 | `make excerpts RUN=name` | short excerpts of the worst setup and hold paths of both modes from the last sign-off run, in `runs/excerpts/` |
 | `make report-excerpts RUN=name` | short excerpts of the stage-balance and idle-power reports of the last flow run, in `runs/excerpts/` |
 | `make layout-picture RUN=name` | `runs/layout.png`, the final database's cells shaded by unit with the macros, pins and M8 and M9 straps |
