@@ -464,10 +464,21 @@ The stage took 15.6 minutes on 4 threads, where F14's took 3.3 on 8, most
 of it in the setup repair (its log has no times). It left setup at -21.4 ps and TNS at -222.7 ps
 on global-route parasitics, where F12 read -47.6 and -5,821.7, and hold at
 +5.05 ps after one hold buffer, so hold did not break here as it did in
-G03. F12's routed database read 25.6 ps better than its global route, so
-E06 may reach the ECO near zero, but that was not measured: its detailed
-route was still in its first iterations when this record was written, and
-its share of SLVT cells after 1,560 Vt swaps was not counted.
+G03.
+
+E06 then ran the ``detail_route`` stage and its extraction on 4 threads
+(72 minutes, 0 violations, no antenna violation). A session of its own read
+the routed database on that extraction as the ECO stage reads it::
+
+    E06 routed func slow: setup 4.3 ps, hold 20.4 ps
+    E06 routed func fast: setup 323.5 ps, hold 5.8 ps
+    tns max 0.00
+
+So with the repair at global route the block meets setup and hold after
+detailed routing, before any routed ECO, where F12 and F14 read -22.0 ps
+there. The ECO would then only lift setup to its 12 ps margin. E06 stopped
+there: it has no ECO, final database or sign-off run, and its share of
+SLVT cells after 1,560 Vt swaps was not counted.
 
 What went unchecked
 -------------------
@@ -480,7 +491,8 @@ What went unchecked
   setup still comes from ``eco_vt``'s Vt swaps.
 - Setup repair before detailed routing was tried in G03 and E06 and is not
   in the flow; most setup repair still waits for the routed database. E06
-  has no routed result.
+  met setup (+4.3 ps) after detailed routing but has no ECO, final database
+  or sign-off run.
 - The shift-mode plan reads the routed database before the functional ECO.
   The functional repair and the reroute can still move shift hold after it;
   ``eco_shift`` reads shift hold after the route and swaps Vt if it is under

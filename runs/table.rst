@@ -81,7 +81,7 @@ F13    2026-12-25   GPL (stopped)  --       --        --        --       --    -
 SO12   2026-12-25   sign-off       +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
 D75-86 2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
 W03    2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
-E06    2026-12-25   global route   -21.4    -222.7    +5.1      0        --    --       *eco-incremental*
+E06    2026-12-25   detail route   +4.3     0.0       +5.8      0        0     --       *eco-incremental*
 F14    2026-12-25   GDS            +1.6     0.0       +5.6      0        0     7,095    *release-1.1*
 SO13   2026-12-25   sign-off       +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
 SO14   2026-12-25   release bars   +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
@@ -149,6 +149,7 @@ F13 was a ``make signoff`` of fed502a, stopped because that commit still held
 F12's views. D75 to D86 are the twelve DRC seeds on E05's final database, and
 W03 the project's DRC stand-in on the 34 windows that no draw picked. E06 is
 a trial of setup repair on global-route parasitics in the ``global_route``
-stage, on F12's database. F14 is the release 1.1 build, a ``make signoff``
+stage, on F12's database, taken to detailed routing (-21.4 ps and TNS
+-222.7 ps at global route). F14 is the release 1.1 build, a ``make signoff``
 of commit 97af36f from a fresh clone, SO13 its sign-off run and SO14 the
 release run on the same build; ``runs/signoff.csv`` holds SO13's figures.

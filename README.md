@@ -148,8 +148,9 @@ Nothing fails in SO13 or SO14, and these weaknesses remain:
   41 s on the worst endpoint (G03) but broke hold by 30.7 ps. One over all
   443 failing endpoints in the `global_route` stage (E06, a trial commit)
   took setup on global-route parasitics from -47.6 to -21.4 ps with hold
-  kept at +5.05 ps, but has no routed result yet; neither is in the flow.
-  This part of the ECO work is open.
+  kept at +5.05 ps, and the block then met setup after detailed routing
+  (+4.3 ps, TNS 0, against -22.0 ps in F14). E06 has no ECO or sign-off
+  run and is not in the flow, so this part of the ECO work is open.
 - The `drc` check's draw never picks a window that lies mostly over a
   black-box macro, in 90 draws over F07, F10 and E05. On the release 1.1
   layout those 34 windows rest on the project's own stand-in (`make
