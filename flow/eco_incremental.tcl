@@ -15,8 +15,8 @@ set before [eco_snapshot]
 
 # Add the shift mode's hold buffers
 # flow/eco_shift_plan.tcl repaired shift-mode hold on this database and its extraction
-# in a session of its own. Its buffers drive scan inputs alone, which the functional mode
-# does not time, so they go in first and the functional repair below sees the result.
+# in a session of its own. Its buffers drive scan inputs alone; the functional mode times
+# those inputs too, so the buffers go in first and the functional repair below sees them.
 global_route -start_incremental
 set plan [open $out/eco_shift_buffers.tcl]
 set count [regexp -all -line {^eco_shift_buffer } [read $plan]]

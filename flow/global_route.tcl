@@ -32,11 +32,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
-# Repair hold at both corners
-# Setup is left to the ECO on extracted parasitics, because it reads 20 to 45 ps better
-# after detailed route and repair under incremental routing is slow at this size.
+# Repair setup, then hold at both corners
+# Most of the setup repair is done here on global-route parasitics, so that the routed
+# ECO is small. It uses Vt swaps, sizing and pin swaps alone: a repair with buffering had
+# not finished a pass in 8 minutes on F12's database, where this one took 41 s on the
+# worst endpoint (run G03) and 15.6 min on all of them at 4 threads (run E06, -47.6 to
+# -21.4 ps). The Vt swaps broke hold in G03, so hold is repaired after them.
 global_route -start_incremental
 repair_design -max_utilization $max_utilization
+repair_timing -setup -setup_margin 0 -max_utilization $max_utilization \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+report_worst_slack -max
+report_tns
 repair_timing -hold -hold_margin $hold_margin -max_utilization $max_utilization
 detailed_placement
 check_placement -verbose

@@ -340,8 +340,9 @@ if {!$check_only} {
 # Write the constraints as timed, with the tree's reference pins resolved
 # write_sdc gives the macros' derates in an order that differs from one session to the
 # next (F14 against E05, run SO13), so each run of set_timing_derate lines is sorted and
-# the view is the same file for the same design. The derates name distinct cells and
-# edges, so their order does not change what they set.
+# the view is the same file for the same design. Each line sets one derate, of one macro's
+# cell for one edge and check or of the whole design, and a cell's own derate stands before
+# the design's whatever the order, so sorting does not change what they set.
 proc sort_derates {file} {
   set lines [split [read_text $file] \n]
   set sorted {}
