@@ -1,4 +1,4 @@
-DRC over the whole die (runs D01 to D86, W01 to W03)
+DRC over the whole die (runs D01 to D99, W01 to W04)
 ====================================================
 
 The ``drc`` check of a sign-off run draws 38 of the die's 187 windows of
@@ -168,13 +168,66 @@ Both reports are in ``runs/excerpts/e05_drc_cover.txt``. The seeds took 1,416
 to 1,513 s each on 2 threads, and W03 about 30 minutes on 2 decks side by
 side.
 
+Release 1.2: the seeds again (runs D87 to D99 and W04)
+------------------------------------------------------
+
+The repair at global route changes the netlist and every route after it
+(record *eco-incremental*, E07), so the cover was run once more on the new
+layout. D87 is the ``drc`` check with the default seed, the draw that a
+whole sign-off run makes, and D88 to D99 are the same twelve seeds, all on
+the final database of run E07, three at a time on 2 threads each beside the
+release build (``signoff run signoff/cde.toml --only drc [--seed K] -j 2
+--out build/signoff-drc-K``).
+
+===== ======= ======== ============ ========== =========== =========
+run   seed    result   violations   stock      stock rules seconds
+                                    markers
+===== ======= ======== ============ ========== =========== =========
+D87   default pass     0            22,498     14          1,486
+D88   10      pass     0            24,047     15          1,516
+D89   13      pass     0            22,454     17          1,427
+D90   28      pass     0            22,733     16          1,497
+D91   55      pass     0            23,532     16          1,482
+D92   35      pass     0            23,343     15          1,512
+D93   16      pass     0            23,217     17          1,497
+D94   25      pass     0            22,913     16          1,333
+D95   14      pass     0            22,270     17          1,333
+D96   15      pass     0            22,219     15          1,332
+D97   30      pass     0            22,477     14          1,368
+D98   36      pass     0            22,040     16          1,274
+D99   59      pass     0            23,646     16          1,304
+===== ======= ======== ============ ========== =========== =========
+
+They drew 153 of the 187 windows, and the 34 that no draw picked are the
+same 34 as on release 1.1's layout::
+
+    0 1 3 4 17 18 20 21 34 37 38 51 52 54 55 119 120 122 123 136 137 139 140
+    153 154 156 157 168 169 170 173 174 185 186
+
+W04 runs ``make drc-own`` on E07's final GDS over those 34 windows, with
+D87 to D99 as the stock runs.
+
+It found no violation: between 458 and 615 markers a window, all of the 17
+stock rules, and the check passed::
+
+    Running /opt/orfs/flow/platforms/asap7/drc/asap7.lydrc on 34 of 187 windows of build/flow/final.gds, die 163.350 x 109.620 um; 17 stock rules from 13 runs
+    window 0 (0.00,0.00;9.61,9.97): 568 markers, 568 stock, 0 violations
+    ...
+    window 186 (153.74,99.65;163.35,109.62): 562 markers, 562 stock, 0 violations
+    PASS drc_own_windows 34 windows, 0 violations
+
+Both reports are in ``runs/excerpts/e07_drc_cover.txt``. The seeds took
+1,274 to 1,516 s each on 2 threads, and W04 28 minutes on 2 decks
+side by side.
+
 What is open
 ------------
 
-- Every window of the release 1.1 layout has been checked, 153 by the
-  sign-off ``drc`` check (SO12 and D75 to D86) and 34 only by the project's
-  own stand-in (W03), because the check's draw never picks a window that lies
-  mostly over a black-box macro. For release 1.0 (F12) the split was 152 and
-  35 (D63 to D74, W02).
+- Every window of the release 1.2 layout has been checked, 153 by the
+  sign-off ``drc`` check (D87 to D99) and 34 only by the project's own
+  stand-in (W04), because the check's draw never picks a window that lies
+  mostly over a black-box macro. For release 1.1 (E05, F14) the split was
+  the same (SO12, D75 to D86, W03), and for release 1.0 (F12) it was 152
+  and 35 (D63 to D74, W02).
 - The macros themselves have no layout, so nothing inside their outlines is
   checked by either.

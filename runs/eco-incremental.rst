@@ -1,4 +1,4 @@
-Incremental routed ECO (runs E01 to E06, F08, Q01 to Q03, M01, M02, H01 and G03)
+Incremental routed ECO (runs E01 to E07, F08, Q01 to Q03, M01, M02, H01 and G03)
 ==============================================================================
 
 Until F07 the ``eco`` stage repaired setup and hold on the extracted routed
@@ -480,6 +480,73 @@ there. The ECO would then only lift setup to its 12 ps margin. E06 stopped
 there: it has no ECO, final database or sign-off run, and its share of
 SLVT cells after 1,560 Vt swaps was not counted.
 
+E07: the global-route repair in the flow
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Commit 7e050d1 makes E06's repair the flow's ``global_route`` stage. E07 is
+``make flow-gds`` of that commit in a copy of F14's build folder, on 8
+threads, so every stage from ``global_route`` on ran with the new script on
+F14's ``shift_hold.odb`` (which equals F12's), and then ``make handoff`` and
+``make views`` on the result. Its global-route readings equal E06's to the
+last digit, and so do its readings after detailed route, although E06 routed
+on 4 threads::
+
+    global_route:   worst slack max -47.58, tns max -5821.65
+                    [INFO RSZ-0051] Resized 1841 instances: 281 up, 0 up match, 0 down, 1560 VT
+                    [INFO RSZ-0043] Swapped pins on 481 instances.
+                    worst slack max -21.41, worst slack min 5.05, tns max -222.71
+    eco_shift_plan: Routed shift slow: setup 99.1 ps, hold 7.2 ps
+                    Routed shift fast: setup 475.7 ps, hold 5.8 ps
+                    Shift plan: 0 buffers added, 0 kept, 0 cells resized and not kept
+    eco:            Routed func slow: setup 4.3 ps, hold 20.4 ps
+                    Routed func fast: setup 323.5 ps, hold 5.8 ps
+                    [INFO RSZ-0094] Found 10 endpoints with setup violations.
+                    [INFO RSZ-0051] Resized 6 instances: 2 up, 0 up match, 0 down, 4 VT
+                    [INFO RSZ-0043] Swapped pins on 17 instances.
+                    [INFO RSZ-0033] No hold violations found.
+                    ECO cells new, resized, moved or reconnected: 19, Vt swaps in place: 4, nets touched: 70
+                    ECO nets with a wire end on a pin at a gcell line: 91
+                    ECO nets rerouted: 171
+                    ECO detailed route: 2096 s
+                    Rerouted func slow: setup 8.3 ps, hold 19.9 ps
+                    Rerouted func fast: setup 323.3 ps, hold 5.8 ps
+    eco_vt:         Rerouted setup 8.3 ps, hold 5.8 ps; Vt swaps: 0
+    eco_shift:      Shift hold 5.8 ps, setup 99.1 ps; Vt swaps: 0
+    final:          worst slack max 8.29, worst slack min 5.80, tns max 0.00
+
+The ECO's route found an access point on every pin (``#stdCellPinNoAp =
+0``), met no DRT-1231 and ended with no violation (330, 132, 121, 1, 0 over
+its iterations). ``make report-cells`` on E07's final database counted
+10,736 SLVT cells of 52,653, 20.4% against the limit of 35% (18.0% in F14).
+
+=========================================== ===================== =====================
+reading (flow's own, SS unless named)       F14 (release 1.1)     E07 (repair at GR)
+=========================================== ===================== =====================
+setup after the GR repair (GR parasitics)   -47.6 ps (no repair)  -21.4 ps
+TNS after the GR repair (GR parasitics)     -5,821.7 ps           -222.7 ps
+``global_route`` stage                      3.3 min               about 15 min
+setup before the ECO (extracted)            -22.0 ps              +4.3 ps
+ECO repair: cells changed, nets touched     158 and 258 Vt, 508   19 and 4 Vt, 70
+nets routed by the ECO                      1,233                 171
+ECO route                                   2,204 s               2,096 s
+setup after the route                       -1.9 ps               +8.3 ps
+Vt swaps after the route (``eco_vt``)       12                    0
+final setup / hold (flow's own)             +1.6 ps / +5.6 ps     +8.3 ps / +5.8 ps
+shift-mode hold buffers                     1                     0 (+5.8 ps at FF without)
+SLVT share                                  18.0%                 20.4%
+=========================================== ===================== =====================
+
+So most of the setup repair now happens before detailed routing: the routed
+database meets setup before the ECO, the ECO's repair touches 70 nets
+instead of 508, and no Vt swap follows the route. The route still took
+4.0 ps of the repair's 12.3 ps estimate, but the margin now covers it.
+
+The route's time did not fall with the number of nets: 171 nets took
+2,096 s where 1,233 took 2,204 s. The router's first iteration walks every
+window of the die whatever it holds (its log: 0 to 100% in 13.9 minutes,
+memory up to 17.9 GB), then the later iterations repair around the new
+wires. A smaller ECO does not make a faster one with this router.
+
 What went unchecked
 -------------------
 
@@ -487,12 +554,12 @@ What went unchecked
   router's source, not from a trace of the router's windows. The fix held in
   E03, E05 and the release 1.1 build F14 (record *release-1.1*).
 - The ECO's repair still reads the old extracted wires of the nets that it
-  touches, and the reroute took 13.9 ps of its 12 ps margin in E05; the last
-  setup still comes from ``eco_vt``'s Vt swaps.
-- Setup repair before detailed routing was tried in G03 and E06 and is not
-  in the flow; most setup repair still waits for the routed database. E06
-  met setup (+4.3 ps) after detailed routing but has no ECO, final database
-  or sign-off run.
+  touches. The reroute took 13.9 ps of its 12 ps margin in E05 and 4.0 ps in
+  E07, where no Vt swap followed.
+- The global-route repair reads estimated global-route parasitics. On this
+  design it left the routed database at +4.3 ps before the ECO (E06, E07);
+  on another netlist its reading after detailed routing may differ more, and
+  the ECO's margin of 12 ps is what covers that.
 - The shift-mode plan reads the routed database before the functional ECO.
   The functional repair and the reroute can still move shift hold after it;
   ``eco_shift`` reads shift hold after the route and swaps Vt if it is under

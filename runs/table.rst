@@ -85,6 +85,7 @@ E06    2026-12-25   detail route   +4.3     0.0       +5.8      0        0     -
 F14    2026-12-25   GDS            +1.6     0.0       +5.6      0        0     7,095    *release-1.1*
 SO13   2026-12-25   sign-off       +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
 SO14   2026-12-25   release bars   +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
+E07    2026-12-25   GDS            +8.3     0.0       +5.8      0        0     --       *eco-incremental*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -153,3 +154,7 @@ stage, on F12's database, taken to detailed routing (-21.4 ps and TNS
 -222.7 ps at global route). F14 is the release 1.1 build, a ``make signoff``
 of commit 97af36f from a fresh clone, SO13 its sign-off run and SO14 the
 release run on the same build; ``runs/signoff.csv`` holds SO13's figures.
+E07 is ``make flow-gds`` of commit 7e050d1, which makes E06's repair the
+flow's ``global_route`` stage, in a copy of F14's build folder from
+``global_route`` on, followed by ``make handoff`` and ``make views``; its
+views are those of commit 22745bc.
