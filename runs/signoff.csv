@@ -4,16 +4,16 @@ cde,bench_busy_start_ns,21671
 cde,bench_idle_end_ns,258844
 cde,bench_idle_start_ns,256344
 cde,bench_round_overhead_cycles,291
-cde,cell_area_um2,7095.02
+cde,cell_area_um2,7102.47
 cde,core_area_um2,17321.5
 cde,die_area_um2,17906.4
 cde,excepted_endpoints,1336
 cde,exceptions,18
-cde,hold_slack_ns,0.005638
+cde,hold_slack_ns,0.00431
 cde,max_delays_ns,0.888889
 cde,period_ns,0.888889
-cde,power_mw,57.4997
-cde,setup_slack_ns,0.001633
+cde,power_mw,57.773
+cde,setup_slack_ns,0.008291
 cde,synth_cells,47112
 cde,timed_endpoints,20155
-cde,wire_length_um,237368
+cde,wire_length_um,237374
