@@ -212,44 +212,45 @@ finding      what the covering test or run has shown
              (runs ``workload`` and ``dispersed``, record *bench*)
 2, 3         run ``recheck`` passes; each finding planted again as a release
              fault fails ``bench`` (run B10, record *bench*, and the release
-             runs SO11 and SO14)
+             runs SO11, SO14 and SO16)
 4            runs ``reset_core`` and ``reset_min`` pass, and the four-state
              reset simulation (``make checks``) finds no unknown control
              output after reset
 5            runs ``zero`` and ``errors`` pass; the planted fault fails
-             ``bench`` (runs B10, SO11 and SO14)
+             ``bench`` (runs B10, SO11, SO14 and SO16)
 6            runs ``reset_core`` and ``reset_min`` pass, with a reset in every
              clk cycle of a register read, a register write and a table read;
-             the planted fault fails ``bench`` (runs B10, SO11 and SO14)
+             the planted fault fails ``bench`` (runs B10, SO11, SO14 and SO16)
 7, 9, 10     stage-balance report: 88.8 to 94.2% at synthesis (run S03) and
              93.9 to 97.0% after placement (run P04), latencies 3 and 2; on
-             the routed database of the release 1.1 run F14, 93.5 to 96.6% of
+             the routed database of the release 1.2 run F15, 91.1 to 95.0% of
              the period, latencies 3 and 2 edges in every lane, and setup at
-             SS +1.6 ps in sign-off run SO13 (lane 6 multiply-accumulate)
+             SS +8.3 ps in sign-off run SO15 (lane 0 multiply-accumulate)
 8            floorplan check passes in CI and on the routed database of run
-             F14; the bank read-path report (``make reports``) on F14 reads
-             160.3 to 274.5 ps of setup slack at SS over the four banks and
-             364.9 to 426.6 ps at FF, so every bank meets setup but the banks
-             still differ in read timing by up to 114.2 ps at SS (F07: 42.9
+             F15; the bank read-path report (``make reports``) on F15 reads
+             161.1 to 274.4 ps of setup slack at SS over the four banks and
+             365.2 to 426.6 ps at FF, so every bank meets setup but the banks
+             still differ in read timing by up to 113.3 ps at SS (F07: 42.9
              to 177.3 ps, 134.3 ps apart)
-11           hold passes in sign-off run SO13 in both modes at every corner
-             (+5.6 ps at FF in both modes, on a scan input in the delay-tap
-             unit; shift +7.5 ps at SS, from ``scan_in[10]``), with the
+11           hold passes in sign-off run SO15 in both modes at every corner
+             (+4.3 ps at FF in shift, from ``scan_in[4]`` to a lane 8 scan
+             input; func +5.8 ps at FF, on a scan input in the delay-tap unit;
+             shift +7.0 ps at SS, from ``scan_in[10]``), with the
              macros clocked from their own trunk (in release 1.0, run F12, 13
              to 36 ps before their launching registers, except the score
-             table, +5.1 ps); in SO10 the worst hold was +2.4 ps in shift at
-             SS, and in SO7 the worst func hold was +4.0 ps on a capture
+             table, +5.1 ps); in SO13 it was +5.6 ps at FF, in SO10 +2.4 ps in
+             shift at SS, and in SO7 the worst func hold was +4.0 ps on a capture
              write address into ``u_bank_b0``
 12           fanout report: 22 sinks at most and 80 clones inside their
-             lanes on the routed database of run F14
+             lanes on the routed database of run F15
 13, 14, 16   runs ``reset_core`` and ``recheck`` pass; each new test failed
              on a broken copy (record *bench*), and finding 14 planted again
-             as a release fault fails ``bench`` (runs B10, SO11 and SO14)
+             as a release fault fails ``bench`` (runs B10, SO11, SO14 and SO16)
 15           model output levels 9.95 and 19.52 LSB rms at T = 16 and 64
 17           run ``tables`` passes, and fails when the read takes the port
              from a write
 18           run ``zero`` passes after the fix, and failed on the old
-             result port; the planted fault fails ``bench`` (runs B10, SO11
-             and SO14)
+             result port; the planted fault fails ``bench`` (runs B10, SO11,
+             SO14 and SO16)
 ============ ==================================================================
 

@@ -4,11 +4,10 @@ Willet-CDE integration
 Willet-CDE is delivered as one hard block, ``cde``, for ASAP7. It runs on the
 core clock ``clk`` at 1.125 GHz and the APB clock ``pclk`` at 200 MHz, takes
 its samples from the front end at the west edge and sends its result east.
-This guide describes release 1.1, flow run F14 of commit 97af36f. Its
-sign-off run SO13 passed every check but ``rebuilt``, on the order of four
-derate lines in the SDC views; with those lines sorted (commit 5a2f68c)
-the release run SO14 on F14's build ends in SIGNOFF PASS. Release 1.0 (run
-F12, SO10 and SO11) is superseded; its ports, pins and grid are the same. The ports and registers are specified in the
+This guide describes release 1.2, flow run F15 of commit 22745bc. Its
+sign-off run SO15 and the release run SO16 on the same build end in SIGNOFF
+PASS. Releases 1.1 (F14, SO13 and SO14) and 1.0 (F12, SO10 and SO11) are
+superseded; their ports, pins and grid are the same. The ports and registers are specified in the
 interface document (*Willet-CDE interface*), and the design in the plan
 (*Willet-CDE plan*).
 
@@ -100,8 +99,8 @@ Outline and pins
 The block is a 3:2 rectangle, frozen since run F01. The die is 163.350 x
 109.620 um (17,906.4 um2) around a core of 161.190 x 107.460 um. Every signal
 pin is a shape 0.084 um deep on the die edge. The positions below are from
-the final database of run F07 and stand unchanged in F14 (the abstract LEF of
-F14 equals F07's), with x and y measured from the lower left
+the final database of run F07 and stand unchanged in F15 (the abstract LEF of
+F15 equals F07's), with x and y measured from the lower left
 corner of the die.
 
 ====== ===== ====================================================== ===================
@@ -125,7 +124,7 @@ Power
 The supply pins are the block's vertical M9 straps, VDD and VSS alternating,
 each 1.6 um wide and running the full height of the die. There are eight a
 net, every 21.6 um, with VSS from x = 2.68 um and VDD from x = 5.88 um (runs
-F07 and F14). Connect each strap to your grid at the north or south edge, where the
+F07 and F15). Connect each strap to your grid at the north or south edge, where the
 strap ends. Under them the block has its own mesh on M8 and M5 to M7, and
 rails on M1 and M2.
 
@@ -133,23 +132,23 @@ Nothing of yours may route over the block. The abstract obstructs M1 to M9
 over the whole outline, because M2 to M7 carry the block's signals and M8 and
 M9 its mesh.
 
-The static drop inside the block in sign-off run SO13 is 1.11% on VDD and
+The static drop inside the block in sign-off run SO15 is 1.11% on VDD and
 1.05% on VSS (7.02 mV on VDD at ``u_score_table``), against the
 specification's limit of 2% per rail, 12.6 mV at 0.63 V. It is measured from
-the M9 pins at the power of SO13's simulated workload, 57.5 mW for the whole
+the M9 pins at the power of SO15's simulated workload, 57.8 mW for the whole
 block, or about 91 mA per rail. In that figure each macro carries the
 specification's power (4 mW in each ``fakeram_256x64`` and 2 mW in each of
 the other two) on top of what its Liberty view gives. The drop of your grid down to those pins
 adds to the block's, so your grid must keep its share within the rest of the
 chip's IR budget.
 
-The block idles most of the time. Its standard cells then draw 2.42 mW, which
-is 11.8% of the 20.51 mW that they draw in a busy stretch of the same
-workload (flow run F14, ``make checks``). Of the idle power, 1.03 mW goes to
+The block idles most of the time. Its standard cells then draw 2.55 mW, which
+is 12.3% of the 20.81 mW that they draw in a busy stretch of the same
+workload (flow run F15, ``make checks``). Of the idle power, 1.03 mW goes to
 the registers, clock gates and clock tree on the free-running clocks, 0.17 mW
-to the cells behind the units' clock gates and 1.22 mW to the rest of the
-logic. Leakage makes up 1.39 mW of the whole. The split by unit is in
-``runs/excerpts/f14_idle_power.txt``.
+to the cells behind the units' clock gates and 1.35 mW to the rest of the
+logic. Leakage makes up 1.52 mW of the whole. The split by unit is in
+``runs/excerpts/f15_idle_power.txt``.
 
 Clocks and port budgets
 -----------------------
@@ -160,15 +159,15 @@ clock. Every port budget counts from the mean arrival of its clock at the
 block's registers on that port's paths (the port registers), not from the
 clock pin. Clock the registers on your side of each port at that mean
 arrival, and the budgets below hold as they were timed. The arrivals are from
-the clock reports of run F14 (``make reports``).
+the clock reports of run F15 (``make reports``).
 
 ======== ====== ============================== ============================
 clock    corner arrival at the port registers  skew over the port registers
 ======== ====== ============================== ============================
-``clk``  SS     313.9 to 325.8 ps, mean 320.1  11.9 ps over 83 pins
-``clk``  FF     178.2 to 188.4 ps, mean 183.4  10.2 ps over 83 pins
-``pclk`` SS     76.1 to 79.5 ps, mean 77.5     3.4 ps over 80 pins
-``pclk`` FF     43.1 to 46.5 ps, mean 44.4     3.4 ps over 80 pins
+``clk``  SS     314.0 to 325.9 ps, mean 320.2  11.9 ps over 83 pins
+``clk``  FF     178.3 to 188.5 ps, mean 183.5  10.2 ps over 83 pins
+``pclk`` SS     75.8 to 78.8 ps, mean 77.3     3.0 ps over 80 pins
+``pclk`` FF     42.9 to 45.9 ps, mean 44.3     2.9 ps over 80 pins
 ======== ====== ============================== ============================
 
 The budget is the delay outside the block, against a ``BUFx2_ASAP7_75t_R``
@@ -213,7 +212,7 @@ Scan
 Every flip-flop is a scan flop on one of 16 chains, except the four flops of
 the two reset synchronizers, which ``test_mode`` bypasses. Each chain keeps
 to one clock, so no lockup latch is needed. The chains are stitched by
-location after placement. The lengths below are those of run F14, where
+location after placement. The lengths below are those of run F15, where
 ``make checks`` shifted a pattern through every chain of the final netlist.
 
 ======= ====================== ======== =========================
@@ -240,7 +239,7 @@ The six macros (``fakeram_256x64`` in ``u_bank_a0``, ``u_bank_a1``,
 ``fakeram7_128x64`` in ``u_score_table``) have typical Liberty views only.
 They are timed with a 10% derate at every corner, so every figure through
 them is an estimate. This covers the read paths of the banks (setup slack
-160.3 to 274.5 ps at SS and 364.9 to 426.6 ps at FF in run F14), the arcs of
+161.1 to 274.4 ps at SS and 365.2 to 426.6 ps at FF in run F15), the arcs of
 the block's own timing models that pass through a macro, and the power and
 IR drop, which take the macros' power from the specification.
 
@@ -249,16 +248,17 @@ What is open
 
 Nothing fails, and these limits remain:
 
-- Setup at SS is thin: +1.6 ps inside lane 6 (SO13). The worst hold is
-  +5.6 ps at FF in both modes, on a scan input in the delay-tap unit, and
-  hold in ``shift`` at SS is +7.5 ps from ``scan_in[10]`` (SO13).
+- Setup at SS has +8.3 ps inside lane 0 (SO15). The worst hold is +4.3 ps
+  at FF in ``shift``, from ``scan_in[4]`` to a lane 8 scan input; in
+  ``func`` it is +5.8 ps at FF on a scan input in the delay-tap unit, and
+  hold in ``shift`` at SS is +7.0 ps from ``scan_in[10]`` (SO15).
 - The capture cycle of a scan test, with ``test_mode`` high, is not timed.
   The ``func`` constraints hold ``test_mode`` low, and the ``shift``
   constraints time the shift alone.
 - Every figure through the SRAM macros is an estimate (see *SRAM macros*).
 - DRC has checked every one of the die's 187 windows of the released layout,
-  153 in the sign-off ``drc`` check (SO12 and twelve more seeds, on run E05,
-  whose GDS F14 repeated) and the 34 that its draw never picks, which lie
-  mostly over the macros, with the project's own run of the same deck (run
-  W03, record *drc-cover*). The markers of rules that stock blocks also
-  break (22,479 in SO13's windows) are not judged.
+  153 in the sign-off ``drc`` check (thirteen draws, D87 to D99, on run E07,
+  whose GDS F15 repeated but for date records) and the 34 that its draw
+  never picks, which lie mostly over the macros, with the project's own run
+  of the same deck (run W04, record *drc-cover*). The markers of rules that
+  stock blocks also break (22,498 in SO15's windows) are not judged.

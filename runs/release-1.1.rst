@@ -138,15 +138,17 @@ What is open
   3307351's ``make handoff`` wrote on it; the design (netlist, DEF, GDS)
   is F14's. The flow up to the views is deterministic at 8 threads (F10,
   F12, E05 and F14), but that a clean build of the sorted writer passes
-  ``rebuilt`` rests on this reasoning, not on a run.
+  ``rebuilt`` rests on this reasoning, not on a run. F15, the clean build of
+  release 1.2 (commit 22745bc, which keeps the sorted writer), passed
+  ``rebuilt`` 5 of 5 in SO15 (record *release-1.2*).
 - The comment above the shift-mode buffers in ``flow/eco_incremental.tcl``
   says that the functional mode does not time the scan inputs. It does
   (SO13's worst functional hold at FF ends on a scan input). What the stage
   does is not affected; the comment is to be corrected with the next change
   to the flow, since changing it now would change an input of the released
-  build.
+  build. Commit 7e050d1 corrected it.
 - Setup repair before detailed routing is not in the flow (runs G03 and E06,
-  record *eco-incremental*).
+  record *eco-incremental*). Release 1.2 (record *release-1.2*) takes it in.
 - The 34 DRC windows that the ``drc`` check never draws rest on the
   project's own check (W03, record *drc-cover*).
 - The other weaknesses of the release are listed in the README under *What

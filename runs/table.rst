@@ -85,7 +85,12 @@ E06    2026-12-25   detail route   +4.3     0.0       +5.8      0        0     -
 F14    2026-12-25   GDS            +1.6     0.0       +5.6      0        0     7,095    *release-1.1*
 SO13   2026-12-25   sign-off       +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
 SO14   2026-12-25   release bars   +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
-E07    2026-12-25   GDS            +8.3     0.0       +5.8      0        0     --       *eco-incremental*
+E07    2026-12-25   GDS            +8.3     0.0       +5.8      0        0     7,102    *eco-incremental*
+D87-99 2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
+W04    2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
+F15    2026-12-25   GDS            +8.3     0.0       +5.8      0        0     7,102    *release-1.2*
+SO15   2026-12-25   sign-off       +8.3     0.0       +4.3      --       0     7,102    *release-1.2*
+SO16   2026-12-25   release bars   +8.3     0.0       +4.3      --       0     7,102    *release-1.2*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -157,4 +162,9 @@ release run on the same build; ``runs/signoff.csv`` holds SO13's figures.
 E07 is ``make flow-gds`` of commit 7e050d1, which makes E06's repair the
 flow's ``global_route`` stage, in a copy of F14's build folder from
 ``global_route`` on, followed by ``make handoff`` and ``make views``; its
-views are those of commit 22745bc.
+views are those of commit 22745bc. D87 to D99 are
+the ``drc`` check with the default seed and the twelve seeds on E07's final
+database, and W04 the project's DRC stand-in on the 34 windows that no draw
+picked. F15 is the release 1.2 build, a ``make signoff`` of commit 22745bc
+from a fresh clone, SO15 its sign-off run and SO16 the release run on the
+same build; ``runs/signoff.csv`` holds SO15's figures.

@@ -110,6 +110,17 @@ wrote all five views equal to the committed ones (SO14, ``rebuilt`` 5 of
 beside SO13's timing of the same paths: 26 of 26 agree
 (``runs/excerpts/f14_so13_views.txt``).
 
+Release 1.2 views (E07, F15)
+----------------------------
+
+The repair at global route changes the netlist from the global route on, so
+the Liberty models and the SDC views were written again, in E07's build, and
+committed in 22745bc; the LEF was unchanged. F15, a clean build of that
+commit, wrote all five views equal to the committed ones (SO15,
+``rebuilt`` 5 of 5). ``make views-excerpt RUN=f15 SIGNOFF_RUN=so15``
+set F15's Liberty arcs beside SO15's timing of the same paths: 26 of 26
+agree (``runs/excerpts/f15_so15_views.txt``).
+
 What is open
 ------------
 

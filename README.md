@@ -9,31 +9,30 @@ the next on the lowest score at half the step. The winning hypothesis leaves
 on a valid/ready port with an interrupt. Firmware drives it over APB3.
 
 The block `cde` is hardened flat on ASAP7 at 1.125 GHz with six SRAM macros.
-Release 1.1 is the design of commit 97af36f, built by one `make signoff` of
-that commit from a fresh clone with an empty build folder (flow run F14),
-from the RTL to GDS. Its whole sign-off run (SO13) passed every check but
-`rebuilt`, which failed on the order of four derate lines in the two SDC
-views alone. Commit 5a2f68c sorts those lines, and `signoff run
-signoff/cde.toml --release` on F14's build with the views written again
-(SO14) ends in SIGNOFF PASS, with 31 checks passed and every planted fault
-failing `bench`. The project's own reports and checks ran in
-F14's `make signoff` and all pass. `signoff/pending` has no rows. A clean
-`make signoff` of 5a2f68c or later has not been run; see *What is open*.
+Release 1.2 is the design of commit 22745bc, built by one `make signoff` of
+that commit from a fresh clone with an empty build folder on 8 threads (flow
+run F15), from the RTL to GDS. Its sign-off run SO15 ended in SIGNOFF PASS
+with 29 checks passed, `rebuilt` among them (the committed views equal the
+built ones), and `signoff run signoff/cde.toml --release` on the same build
+(SO16) ends in SIGNOFF PASS with 31 checks passed and every planted fault
+failing `bench`. The project's own reports and checks ran in F15's `make
+signoff` and all pass. `signoff/pending` has no rows.
 
-Release 1.1 routes its ECO incrementally: it reroutes 1,233 nets instead
-of the whole block, and it repairs shift-mode hold with buffers planned on
-the routed database, which took the worst hold from +2.4 ps (SO10, release
-1.0) to +5.6 ps. Setup at SS still passes by a small margin (+1.6 ps).
+Release 1.2 repairs most of its setup before detailed routing, on
+global-route parasitics, so the routed database meets setup before the ECO
+(+4.3 ps); the routed ECO then touches 70 nets, reroutes 171 and needs no Vt
+swap after its route. Setup at SS passes by +8.3 ps, against +1.6 ps in
+release 1.1.
 
 RTL freeze is declared at commit f584d9a. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
 runs the coverage check as well as the mutants. No RTL change was made after
 the freeze.
 
-![Layout of cde in flow run F14, shaded by unit](runs/layout.png)
+![Layout of cde in flow run F15, shaded by unit](runs/layout.png)
 
-The picture shows the final database of flow run F14 (`make layout-picture
-RUN=f14`). A cell takes its unit from the RTL instance in its name
+The picture shows the final database of flow run F15 (`make layout-picture
+RUN=f15`). A cell takes its unit from the RTL instance in its name
 (`u_capture` and `u_bank_read`, `u_delay_tap`, `g_lane[i]`, `u_sequencer` and
 `u_divider`, `u_result`, `u_apb_bridge` and `u_regs`), or from the top-level
 wire that its register drives. Logic cells, which flat synthesis numbers, take
@@ -43,44 +42,43 @@ the reset synchronizers are grey.
 ## Targets
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and the specification's clock
-uncertainty unless a corner is named, from flow run F14 (commit 97af36f) and
-its sign-off runs SO13 and SO14 (commit 3307351, which adds the sorted SDC
-views and SO13's figures), at the frozen RTL of commit f584d9a. SO12 ran on
-run E05, whose final database F14 repeated. Run records are in `runs/` (F14,
-SO12, SO13 and SO14 in the record *release-1.1*; the ECO in
-*eco-incremental*; release 1.0 in *release*), and the run table is
-`runs/table.rst`.
+uncertainty unless a corner is named, from flow run F15 (commit 22745bc) and
+its sign-off runs SO15 and SO16 (SO16 on commit 3d82a92, which adds SO15's
+figures and records), at the frozen RTL of commit f584d9a. Run records are in
+`runs/` (F15, SO15 and SO16 in the record *release-1.2*; E07 and the ECO in
+*eco-incremental*; the DRC cover in *drc-cover*; releases 1.1 and 1.0 in
+*release-1.1* and *release*), and the run table is `runs/table.rst`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 888.9 ps, setup slack >= 0 | +1.6 ps worst (lane 6 multiply-accumulate), 0 of 20,155 timed endpoints failing | SO13 | met |
-| hold, both modes | no violation at any corner | worst +5.6 ps at FF in both modes, on a scan input in the delay-tap unit (`u_delay_tap.digits_real[2][3]`); shift +7.5 ps at SS (`scan_in[10]`) | SO13 | met |
-| shift mode at 200 MHz | setup and hold met | setup +102.4 ps at SS, hold +7.5 ps at SS and +5.6 ps at FF | SO13 | met |
-| cells | about 52,000 | 47,112 synthesized, 52,654 routed (with taps, the clock tree, the scan enable tree and repair buffers) | SO13, F14 (`make reports`) | met; nothing padded |
-| outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2, the `die_area_um2` goal); 53.5% starting, 60.1% routed | SO13, F14 (`make reports`) | met, frozen in the flow |
-| SLVT share | at most 35% of cells | 18.0% of 52,654 | F14 (`make reports`) | met |
-| idle power | at most 15% of full load | 11.8% (2.4208 of 20.5068 mW standard-cell power); F07 read 11.6%, and since the balanced tree (F10, F12) the clock tree on the free clocks draws about 0.04 mW more in idle, for the delay buffers that line the gates' subtrees and the macros' trunk up with the ungated registers | F14 (`make checks`) | met |
-| static IR drop | 2% per rail | 1.11% VDD, 1.05% VSS (7.0 mV at `u_score_table`) | SO13 | met |
-| round overhead | under 320 cycles | 291 cycles | SO13 (bench) | met |
-| read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F14 (`make reports`) | met |
-| last tap to score registers | at most 6 cycles | 2 in every lane | F14 (`make reports`) | met |
-| stage use | at least 60% of the period | 93.5% to 96.6% | F14 (`make reports`) | met |
-| bank read timing | reported (design review, finding 8) | setup slack of the four banks' read paths 160.3 to 274.5 ps at SS, 364.9 to 426.6 ps at FF | F14 (`make reports`) | met; the banks differ by up to 114.2 ps |
-| lane-control fanout | at most 24 sinks | 22 at most; 80 clones inside their lanes | F14 (`make reports`) | met |
-| clock insertion and skew | reported (no target) | clk at SS 298.2 to 340.7 ps, skew 42.5 ps over 4,715 pins, 11.9 ps over the 83 port registers; pclk skew 3.4 ps; clk at FF 167.2 to 197.9 ps | F14 (`make reports`) | reported |
-| clocks | clock-pin slew at TT at most 60 ps, port skew | 33.8 ps worst; port skew 8.4 ps on clk at SS against 44.4 | SO13 | met |
-| DRC | no error class beyond a stock block's, over the whole die | none; 22,479 markers in 14 rules that stock blocks also break, not judged (SO13). All 187 windows checked: 153 drawn by SO12 (the same layout) and twelve more seeds, each passing, and the 34 that the draw never picks by the project's own stand-in, 0 violations | SO13, SO12, D75 to D86, W03 | met; 34 windows by the own check (see *What is open*) |
-| LVS, routing, grid | clean | clean; antenna not applicable (the kit states no antenna rules) | SO13 | met |
-| netlist against RTL | equal | final equal to synthesized (`equiv`); 4,575 of 5,053 registers proved equal to the RTL, 0 differences in 64 random runs of 20,000 cycles (`rtl`) | SO13 | met |
-| testbench | every run passes, 90% coverage | 11 of 11 runs on the synthesized and final netlists; lines 99.2%, branches 97.9%; mutants 29 of 30 and 16 of 20 (control) | SO13 | met |
-| planted faults | each fails the bench | 6 of 6 design-review hazards fail `bench` | SO14 | met |
-| scan | every chain shifts | 16 chains of 4,799 flops, longest 337, on the final netlist | F14 (`make checks`) | met |
-| four-state reset | no unknown control output after reset | none in 2,091 samples | F14 (`make checks`) | met |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC | 10 views in `build/handoff`; the LEF, both Liberty models and both SDCs committed in `views/` and equal to the built ones (`rebuilt`, SO14; SO13 failed it on the order of the SDC views' derate lines) | F14 (`make handoff`), SO14 | met |
+| core clock at SS | 888.9 ps, setup slack >= 0 | +8.3 ps worst (lane 0 multiply-accumulate), 0 of 20,155 timed endpoints failing | SO15 | met |
+| hold, both modes | no violation at any corner | worst +4.3 ps at FF in the shift mode, on `scan_in[4]` to a lane 8 scan input; functional +5.8 ps at FF (`u_delay_tap.digits_real[2][3]`); shift +7.0 ps at SS (`scan_in[10]`) | SO15 | met |
+| shift mode at 200 MHz | setup and hold met | setup +99.1 ps at SS, hold +7.0 ps at SS and +4.3 ps at FF | SO15 | met |
+| cells | about 52,000 | 47,112 synthesized, 52,653 routed (with taps, the clock tree, the scan enable tree and repair buffers) | SO15, F15 (`make reports`) | met; nothing padded |
+| outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2, the `die_area_um2` goal); 53.5% starting, 60.1% routed | SO15, F15 (`make reports`) | met, frozen in the flow |
+| SLVT share | at most 35% of cells | 20.4% of 52,653 (18.0% in release 1.1, before the Vt swaps at global route) | F15 (`make reports`) | met |
+| idle power | at most 15% of full load | 12.3% (2.5536 of 20.8088 mW standard-cell power); release 1.1 read 11.8% (F14). Of the 0.133 mW more in idle, 0.132 mW is leakage, from the cells swapped to a faster Vt at global route | F15 (`make checks`) | met |
+| static IR drop | 2% per rail | 1.11% VDD, 1.05% VSS (7.0 mV at `u_score_table`) | SO15 | met |
+| round overhead | under 320 cycles | 291 cycles | SO15 (bench) | met |
+| read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F15 (`make reports`) | met |
+| last tap to score registers | at most 6 cycles | 2 in every lane | F15 (`make reports`) | met |
+| stage use | at least 60% of the period | 91.1% to 95.0% | F15 (`make reports`) | met |
+| bank read timing | reported (design review, finding 8) | setup slack of the four banks' read paths 161.1 to 274.4 ps at SS, 365.2 to 426.6 ps at FF | F15 (`make reports`) | met; the banks differ by up to 113.3 ps |
+| lane-control fanout | at most 24 sinks | 22 at most; 80 clones inside their lanes | F15 (`make reports`) | met |
+| clock insertion and skew | reported (no target) | clk at SS 298.4 to 340.4 ps, skew 42.0 ps over 4,715 pins, 11.9 ps over the 83 port registers; pclk skew 3.0 ps; clk at FF 167.3 to 197.8 ps | F15 (`make reports`) | reported |
+| clocks | clock-pin slew at TT at most 60 ps, port skew | 32.2 ps worst; port skew 8.5 ps on clk at SS against 44.4 | SO15 | met |
+| DRC | no error class beyond a stock block's, over the whole die | none; 22,498 markers in 14 rules that stock blocks also break, not judged (SO15). All 187 windows checked on the same layout: 153 drawn by thirteen runs of the `drc` check (D87 to D99), each passing, and the 34 that the draw never picks by the project's own stand-in, 0 violations (W04) | SO15, D87 to D99, W04 | met; 34 windows by the own check (see *What is open*) |
+| LVS, routing, grid | clean | clean; antenna not applicable (the kit states no antenna rules) | SO15 | met |
+| netlist against RTL | equal | final equal to synthesized (`equiv`); 4,575 of 5,053 registers proved equal to the RTL, 0 differences in 64 random runs of 20,000 cycles (`rtl`) | SO15 | met |
+| testbench | every run passes, 90% coverage | 11 of 11 runs on the synthesized and final netlists; lines 99.2%, branches 97.9%; mutants 29 of 30 and 16 of 20 (control) | SO15 | met |
+| planted faults | each fails the bench | 6 of 6 design-review hazards fail `bench` | SO16 | met |
+| scan | every chain shifts | 16 chains of 4,799 flops, longest 337, on the final netlist | F15 (`make checks`) | met |
+| four-state reset | no unknown control output after reset | none in 2,091 samples | F15 (`make checks`) | met |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC | 10 views in `build/handoff`; the LEF, both Liberty models and both SDCs committed in `views/` and equal to the built ones (`rebuilt`, SO15) | F15 (`make handoff`), SO15 | met |
 
-The stage-balance and idle-power reports of F14 are excerpted in
-`runs/excerpts/f14_stages.txt` and `runs/excerpts/f14_idle_power.txt`, and
-the worst paths of SO13 in `runs/excerpts/so13_*.txt`.
+The stage-balance and idle-power reports of F15 are excerpted in
+`runs/excerpts/f15_stages.txt` and `runs/excerpts/f15_idle_power.txt`, and
+the worst paths of SO15 in `runs/excerpts/so15_*.txt`.
 
 ### What is closed
 
@@ -92,35 +90,46 @@ the worst paths of SO13 in `runs/excerpts/so13_*.txt`.
 - The outline is frozen in the flow settings (core 161.190 x 107.460 um), the
   locked limits hold it as the `die_area_um2` goal, and the floorplan check
   fails on any other outline (record *outline-frozen*, run K01).
+- Most setup repair happens before detailed routing: the `global_route`
+  stage repairs every failing endpoint on its global-route parasitics by Vt
+  swaps, sizing and pin swaps, then repairs hold. It takes setup there from
+  -47.6 to -21.4 ps and TNS from -5,821.7 to -222.7 ps, and the routed
+  database meets setup before the ECO (+4.3 ps, against -22.0 ps in release
+  1.1). The ECO's repair then changes 19 cells and 4 Vt, touching 70 nets
+  instead of 508, and no Vt swap follows its route (record
+  *eco-incremental*, runs E06, E07 and F15).
 - The routed ECO is incremental and is the flow's `eco` stage. It reroutes
   only the nets of the cells that it added, resized, moved or reconnected,
   and the nets whose wire ends on a pin exactly on a gcell line: such a cut
   end, away from the pin's access points, was the cause of the DRT-1231
-  stops (runs Q01 to Q03). In the release build it rerouted 1,233 nets with
-  no violation, and setup moved from +12.0 ps after the repair to -1.9 ps
-  after the route, before 12 Vt swaps (record *eco-incremental*, E05 and
-  F14). The full reroute of F07 to F12 stays selectable as `ECO_STAGE=eco`.
+  stops (runs Q01 to Q03). In the release build it rerouted 171 nets with
+  no violation, and setup moved from +12.3 ps after the repair to +8.3 ps
+  after the route (record *eco-incremental*, E07 and F15; release 1.1
+  rerouted 1,233 nets and needed 12 Vt swaps after its route). The full
+  reroute of F07 to F12 stays selectable as `ECO_STAGE=eco`.
 - Hold repair after routing reads both modes: a shift-mode session on the
   routed database plans the hold buffers on scan-only paths, and the ECO
   inserts and routes them with its own edits. Shift-mode hold after routing
-  rose from +2.5 to +5.6 ps in the flow's reading (record
-  *eco-incremental*, runs H01 and E05).
-- DRC covers the whole die of the release 1.1 layout: twelve further seeds
-  of the `drc` check (D75 to D86, on E05, whose GDS F14 repeated) and SO12's
-  own draw checked 153 of the 187 windows, and the project's own check ran
-  the flow's deck on the other 34 (W03). It was seen failing on a planted M2
-  spacing error (W01, record *drc-cover*,
-  `runs/excerpts/e05_drc_cover.txt`).
+  rose from +2.5 to +5.6 ps in the flow's reading when it first ran (record
+  *eco-incremental*, runs H01 and E05); in F15 the plan found nothing under
+  its margin (+5.8 ps at FF) and added no buffer.
+- DRC covers the whole die of the release 1.2 layout: thirteen runs of the
+  `drc` check on E07's final database (D87 with the default seed, which draws
+  SO15's windows, and D88 to D99 with twelve further seeds; F15's GDS differs
+  from E07's only in date records) checked 153 of the 187 windows, and the
+  project's own check ran the flow's deck on the other 34 (W04). It was seen
+  failing on a planted M2 spacing error (W01, record *drc-cover*,
+  `runs/excerpts/e07_drc_cover.txt`).
 - The abstract LEF, both Liberty models and both SDCs are committed in
   `views/`, and sign-off holds them to the ones that `make handoff` builds
   (`[[rebuilt]]`). `make handoff` checks each view's pins, obstructions,
   straps, arcs, capacitances, area and that each SDC stands alone. The
   Liberty arcs carry the block's derates, and all 26 arcs of
-  `runs/excerpts/f14_so13_views.txt` agree with SO13's timing of the same
+  `runs/excerpts/f15_so15_views.txt` agree with SO15's timing of the same
   paths (record *views*). The SDC views list the macros' derates sorted, since
   `write_sdc` gave them in another order from one session to the next.
 - Six design-review hazards are planted as `[[fault]]` entries with
-  `release = true`, and each fails `bench` (SO11, SO14). The mutants ran at seeds
+  `release = true`, and each fails `bench` (SO11, SO14, SO16). The mutants ran at seeds
   2 and 3 (B04, B05), and the idle-power check catches mutant 106's fault,
   a lane clock gate held open (B03, record *bench*).
 - The idle-power report names its activity windows and splits idle power by
@@ -129,36 +138,30 @@ the worst paths of SO13 in `runs/excerpts/so13_*.txt`.
 
 ### What is open
 
-Nothing fails in SO13 or SO14, and these weaknesses remain:
+Nothing fails in SO15 or SO16, and these weaknesses remain:
 
-- SO13, the sign-off run of the clean build F14, failed `rebuilt` on the
-  order of the SDC views' derate lines; SO14 passes on F14's build with the
-  views that the sorted writer of 5a2f68c wrote on it. No `make signoff`
-  from a fresh clone of 5a2f68c or later has run yet (record *release-1.1*).
-- The comment above the shift-mode buffers in `flow/eco_incremental.tcl`
-  says that the functional mode does not time the scan inputs; it does.
-  The stage's work is not affected, and the comment waits for the next
-  change to the flow.
-- Setup at SS (+1.6 ps) passes by a small margin. The ECO repaired setup to
-  +12.0 ps on the routed extraction, its incremental route took 13.9 ps of
-  it, and 12 Vt swaps after it (`eco_vt`) brought it back to +1.6 ps
-  (record *eco-incremental*, E05 and F14).
-- Most setup repair still waits for the routed database. A repair on
-  global-route parasitics by Vt swaps, sizing and pin swaps alone finished in
-  41 s on the worst endpoint (G03) but broke hold by 30.7 ps. One over all
-  443 failing endpoints in the `global_route` stage (E06, a trial commit)
-  took setup on global-route parasitics from -47.6 to -21.4 ps with hold
-  kept at +5.05 ps, and the block then met setup after detailed routing
-  (+4.3 ps, TNS 0, against -22.0 ps in F14). E06 has no ECO or sign-off
-  run and is not in the flow, so this part of the ECO work is open.
+- The worst hold in sign-off, +4.3 ps at FF in the shift mode from
+  `scan_in[4]` to a lane 8 scan input, is 1.5 ps under the flow's own
+  shift-mode reading of the same database (+5.8 ps in `eco_shift`). The
+  input delay of that port counts from the mean clock arrival at the
+  registers; where the two readings part was not traced, and the shift
+  plan, which works on the flow's reading, saw nothing under its margin
+  (record *release-1.2*).
+- The ECO's route takes about as long for 171 nets (1,868 s in F15) as for
+  1,233 (2,204 s in F14), since the router's first iteration walks every
+  window of the die; a small ECO is small in what it changes, not in time
+  (record *eco-incremental*).
+- The repair at global route swapped 1,560 cells to a faster Vt and sized
+  up 281. The SLVT share rose from 18.0 to 20.4% (limit 35%), cell area by
+  7.45 um2 and workload power from 57.5 to 57.8 mW (record *release-1.2*).
 - The `drc` check's draw never picks a window that lies mostly over a
-  black-box macro, in 90 draws over F07, F10 and E05. On the release 1.1
+  black-box macro, in 103 draws over F07, F10, E05 and E07. On the release 1.2
   layout those 34 windows rest on the project's own stand-in (`make
-  drc-own`, W03), not on sign-off. This is a
+  drc-own`, W04), not on sign-off. This is a
   limit of the `signoff` command; it cannot stand as a row in
   `signoff/pending`, because a row must name a check under which something
   fails, and `drc` passes.
-- The `rtl` check proves 4,576 of 5,053 registers; the other 477 compare
+- The `rtl` check proves 4,575 of 5,053 registers; the other 478 compare
   points rest on random simulation. The mutant check passes with five
   survivors at the default seed (12, 90, 96, 106, 107) and nine more at
   seeds 2 and 3, each with a reason and none with a test.
@@ -168,8 +171,20 @@ Nothing fails in SO13 or SO14, and these weaknesses remain:
 - The SRAM macros have typical views only, timed with a 10% derate, so every
   figure through them is an estimate, and their power is the specification's
   figure.
-- The four bank macros differ in read-path setup slack by up to 115.0 ps
-  at SS (158.8 ps at the worst bank), though each meets setup.
+- The four bank macros differ in read-path setup slack by up to 113.3 ps
+  at SS (161.1 ps at the worst bank, F15), though each meets setup.
+
+### Release 1.2
+
+Release 1.2 is commit 22745bc's design: `make signoff` from a fresh clone
+with an empty build folder on 8 threads (F15, SO15), then `signoff run
+signoff/cde.toml --release` on the same build (SO16) on commit 3d82a92,
+which adds SO15's figures in `runs/signoff.csv` and records. SO15 ended in
+SIGNOFF PASS with 29 checks passed, `rebuilt` 5 of 5 and `goals` 3 of 3;
+SO16 ended in SIGNOFF PASS with 31 checks passed, `faults` 6 of 6 and
+`record` 20 of 20 (record *release-1.2*, `runs/excerpts/so15_verdict.txt` and
+`so16_verdict.txt`). The commits after 3d82a92 add records, documents and
+the picture, and change no input of the flow or of the design.
 
 ### Release 1.1
 
@@ -181,8 +196,8 @@ SO13's figures in `runs/signoff.csv`. SO13 passed 28 checks and failed
 `rebuilt` alone, on the order of the derate lines; SO14 ended in SIGNOFF
 PASS with 31 checks passed, `rebuilt` 5 of 5, `faults` 6 of 6 and `record`
 20 of 20 (record *release-1.1*, `runs/excerpts/so13_verdict.txt` and
-`so14_verdict.txt`). No `make signoff` of 5a2f68c or later has run from a
-fresh clone. The commits after 3307351 add records, documents and the
+`so14_verdict.txt`). No `make signoff` of 5a2f68c or later had run from a
+fresh clone then; F15 of release 1.2 is one. The commits after 3307351 add records, documents and the
 picture, and change no input of the flow or of the design.
 
 ### Release 1.0
