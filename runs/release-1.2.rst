@@ -118,6 +118,16 @@ in F14), within the limit of 15%. Of the 0.133 mW more in idle, 0.132 mW is
 leakage (1.5218 against 1.3898 mW), which the faster Vt of the repair at
 global route brings (``runs/excerpts/f15_idle_power.txt``).
 
+Against SO7 (flow run F07), the first SIGNOFF PASS, setup rose from +1.0 to
++8.3 ps, the worst hold from +2.1 to +4.3 ps, and cell area fell from
+7,151.75 to 7,102.47 um2 and wire length from 238,847 to 237,374 um
+(``runs/signoff.csv`` then and now). Two figures read worse than in SO7: the
+workload power, 57.51 to 57.77 mW, from the leakage of the faster Vt above,
+and the idle power, 11.6% (F07) to 12.3% of full load, of which the balanced
+clock tree's delay buffers on the free-running clocks add about 0.04 mW
+(0.039 mW in F12, record *release*) and the Vt swaps at global route 0.13 mW of
+leakage.
+
 SO16
 ----
 

@@ -57,7 +57,7 @@ figures and records), at the frozen RTL of commit f584d9a. Run records are in
 | cells | about 52,000 | 47,112 synthesized, 52,653 routed (with taps, the clock tree, the scan enable tree and repair buffers) | SO15, F15 (`make reports`) | met; nothing padded |
 | outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2, the `die_area_um2` goal); 53.5% starting, 60.1% routed | SO15, F15 (`make reports`) | met, frozen in the flow |
 | SLVT share | at most 35% of cells | 20.4% of 52,653 (18.0% in release 1.1, before the Vt swaps at global route) | F15 (`make reports`) | met |
-| idle power | at most 15% of full load | 12.3% (2.5536 of 20.8088 mW standard-cell power); release 1.1 read 11.8% (F14). Of the 0.133 mW more in idle, 0.132 mW is leakage, from the cells swapped to a faster Vt at global route | F15 (`make checks`) | met |
+| idle power | at most 15% of full load | 12.3% (2.5536 of 20.8088 mW standard-cell power); release 1.1 read 11.8% (F14) and F07 11.6%. Of the 0.133 mW more in idle than in F14, 0.132 mW is leakage, from the cells swapped to a faster Vt at global route; since the balanced tree (F10, F12) the clock tree on the free clocks draws about 0.04 mW more in idle than in F07 | F15 (`make checks`) | met |
 | static IR drop | 2% per rail | 1.11% VDD, 1.05% VSS (7.0 mV at `u_score_table`) | SO15 | met |
 | round overhead | under 320 cycles | 291 cycles | SO15 (bench) | met |
 | read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F15 (`make reports`) | met |
