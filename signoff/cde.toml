@@ -26,6 +26,32 @@ sdc = ["constraints/func.sdc"]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
 
+# Supply feed of the integration guide
+# The top level joins each M9 strap by V9 to Pad stripes 5.4 um apart, VSS at
+# y = 2.7 + 10.8 k and VDD at y = 8.1 + 10.8 k um, so the drop is measured from those
+# crossings alone and not over the straps' whole length.
+[power]
+sources.VDD = [
+  ["M9", 6.68, 8.1], ["M9", 6.68, 18.9], ["M9", 6.68, 29.7], ["M9", 6.68, 40.5], ["M9", 6.68, 51.3], ["M9", 6.68, 62.1], ["M9", 6.68, 72.9], ["M9", 6.68, 83.7], ["M9", 6.68, 94.5], ["M9", 6.68, 105.3],
+  ["M9", 28.28, 8.1], ["M9", 28.28, 18.9], ["M9", 28.28, 29.7], ["M9", 28.28, 40.5], ["M9", 28.28, 51.3], ["M9", 28.28, 62.1], ["M9", 28.28, 72.9], ["M9", 28.28, 83.7], ["M9", 28.28, 94.5], ["M9", 28.28, 105.3],
+  ["M9", 49.88, 8.1], ["M9", 49.88, 18.9], ["M9", 49.88, 29.7], ["M9", 49.88, 40.5], ["M9", 49.88, 51.3], ["M9", 49.88, 62.1], ["M9", 49.88, 72.9], ["M9", 49.88, 83.7], ["M9", 49.88, 94.5], ["M9", 49.88, 105.3],
+  ["M9", 71.48, 8.1], ["M9", 71.48, 18.9], ["M9", 71.48, 29.7], ["M9", 71.48, 40.5], ["M9", 71.48, 51.3], ["M9", 71.48, 62.1], ["M9", 71.48, 72.9], ["M9", 71.48, 83.7], ["M9", 71.48, 94.5], ["M9", 71.48, 105.3],
+  ["M9", 93.08, 8.1], ["M9", 93.08, 18.9], ["M9", 93.08, 29.7], ["M9", 93.08, 40.5], ["M9", 93.08, 51.3], ["M9", 93.08, 62.1], ["M9", 93.08, 72.9], ["M9", 93.08, 83.7], ["M9", 93.08, 94.5], ["M9", 93.08, 105.3],
+  ["M9", 114.68, 8.1], ["M9", 114.68, 18.9], ["M9", 114.68, 29.7], ["M9", 114.68, 40.5], ["M9", 114.68, 51.3], ["M9", 114.68, 62.1], ["M9", 114.68, 72.9], ["M9", 114.68, 83.7], ["M9", 114.68, 94.5], ["M9", 114.68, 105.3],
+  ["M9", 136.28, 8.1], ["M9", 136.28, 18.9], ["M9", 136.28, 29.7], ["M9", 136.28, 40.5], ["M9", 136.28, 51.3], ["M9", 136.28, 62.1], ["M9", 136.28, 72.9], ["M9", 136.28, 83.7], ["M9", 136.28, 94.5], ["M9", 136.28, 105.3],
+  ["M9", 157.88, 8.1], ["M9", 157.88, 18.9], ["M9", 157.88, 29.7], ["M9", 157.88, 40.5], ["M9", 157.88, 51.3], ["M9", 157.88, 62.1], ["M9", 157.88, 72.9], ["M9", 157.88, 83.7], ["M9", 157.88, 94.5], ["M9", 157.88, 105.3],
+]
+sources.VSS = [
+  ["M9", 3.48, 2.7], ["M9", 3.48, 13.5], ["M9", 3.48, 24.3], ["M9", 3.48, 35.1], ["M9", 3.48, 45.9], ["M9", 3.48, 56.7], ["M9", 3.48, 67.5], ["M9", 3.48, 78.3], ["M9", 3.48, 89.1], ["M9", 3.48, 99.9],
+  ["M9", 25.08, 2.7], ["M9", 25.08, 13.5], ["M9", 25.08, 24.3], ["M9", 25.08, 35.1], ["M9", 25.08, 45.9], ["M9", 25.08, 56.7], ["M9", 25.08, 67.5], ["M9", 25.08, 78.3], ["M9", 25.08, 89.1], ["M9", 25.08, 99.9],
+  ["M9", 46.68, 2.7], ["M9", 46.68, 13.5], ["M9", 46.68, 24.3], ["M9", 46.68, 35.1], ["M9", 46.68, 45.9], ["M9", 46.68, 56.7], ["M9", 46.68, 67.5], ["M9", 46.68, 78.3], ["M9", 46.68, 89.1], ["M9", 46.68, 99.9],
+  ["M9", 68.28, 2.7], ["M9", 68.28, 13.5], ["M9", 68.28, 24.3], ["M9", 68.28, 35.1], ["M9", 68.28, 45.9], ["M9", 68.28, 56.7], ["M9", 68.28, 67.5], ["M9", 68.28, 78.3], ["M9", 68.28, 89.1], ["M9", 68.28, 99.9],
+  ["M9", 89.88, 2.7], ["M9", 89.88, 13.5], ["M9", 89.88, 24.3], ["M9", 89.88, 35.1], ["M9", 89.88, 45.9], ["M9", 89.88, 56.7], ["M9", 89.88, 67.5], ["M9", 89.88, 78.3], ["M9", 89.88, 89.1], ["M9", 89.88, 99.9],
+  ["M9", 111.48, 2.7], ["M9", 111.48, 13.5], ["M9", 111.48, 24.3], ["M9", 111.48, 35.1], ["M9", 111.48, 45.9], ["M9", 111.48, 56.7], ["M9", 111.48, 67.5], ["M9", 111.48, 78.3], ["M9", 111.48, 89.1], ["M9", 111.48, 99.9],
+  ["M9", 133.08, 2.7], ["M9", 133.08, 13.5], ["M9", 133.08, 24.3], ["M9", 133.08, 35.1], ["M9", 133.08, 45.9], ["M9", 133.08, 56.7], ["M9", 133.08, 67.5], ["M9", 133.08, 78.3], ["M9", 133.08, 89.1], ["M9", 133.08, 99.9],
+  ["M9", 154.68, 2.7], ["M9", 154.68, 13.5], ["M9", 154.68, 24.3], ["M9", 154.68, 35.1], ["M9", 154.68, 45.9], ["M9", 154.68, 56.7], ["M9", 154.68, 67.5], ["M9", 154.68, 78.3], ["M9", 154.68, 89.1], ["M9", 154.68, 99.9],
+]
+
 # Committed hand-off views, held to the ones that make handoff has just built
 [[rebuilt]]
 committed = "views/cde.lef"
