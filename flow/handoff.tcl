@@ -112,12 +112,28 @@ set die_height [microns [$die yMax]]
 
 # Write and check the abstract
 if {$view eq "lef"} {
+  # Cut the abstract from the routed block's shapes in a Python session of OpenROAD
+  # The odb Tcl commands give no wire shapes, so flow/abstract_lef.py reads the database
+  # again. Writing it also checks the new file against the block.
+  proc abstract {mode} {
+    global database output tech_lef
+    set ::env(DATABASE) $database
+    set ::env(OUTPUT) $output
+    set ::env(TECH_LEF) $tech_lef
+    set ::env(ABSTRACT_MODE) $mode
+    if {[catch {exec [info nameofexecutable] -python -exit -no_init flow/abstract_lef.py >@ stdout 2>@ stdout}]} {
+      stop "flow/abstract_lef.py failed in $mode mode on $output"
+    }
+  }
   if {!$check_only} {
     puts "Writing $output"
-    write_abstract_lef -bloat_occupied_layers $output
+    abstract write
     stamp $output #
+  } else {
+    puts "Checking $output against the block's shapes"
+    abstract check
   }
-  puts "Checking $output"
+  puts "Checking $output against the placed pins"
 
   # Read the macro's pins and obstructions
   set pins {}
@@ -236,28 +252,6 @@ if {$view eq "lef"} {
     stop "$output has $placed signal pins for $ports ports"
   }
 
-  # Find the routing layers that the block's wires use
-  set def [file rootname $database].def
-  set routed [read_text $def]
-  set used {}
-  foreach layer [[ord::get_db_tech] getLayers] {
-    if {[$layer getType] eq "ROUTING" && [regexp "(ROUTED|NEW|FIXED|COVER) [$layer getName] " $routed]} {
-      lappend used [$layer getName]
-    }
-  }
-  unset routed
-  if {[llength $used] == 0} {
-    stop "no routed layer found in $def"
-  }
-
-  # Require an obstruction over the whole block on each of them
-  set whole [list 0.000 0.000 [format %.3f $die_width] [format %.3f $die_height]]
-  foreach layer $used {
-    if {[lsearch -exact $obstructions [list $layer {*}$whole]] < 0} {
-      stop "$output does not obstruct $layer over the block, although the block routes on it"
-    }
-  }
-
   # Require the M8 and M9 mesh as supply pins or obstructions, and the M9 straps as pins
   proc inside {rect shapes layer} {
     lassign $rect x0 y0 x1 y1
@@ -301,7 +295,7 @@ if {$view eq "lef"} {
   if {$straps == 0} {
     stop "no M8 or M9 supply strap in $database"
   }
-  puts "PASS handoff_lef $placed signal pins on their planned edges and layers, obstructions on [join $used {, }], $straps M8 and M9 straps covered"
+  puts "PASS handoff_lef $placed signal pins on their planned edges and layers, $straps M8 and M9 straps covered"
   exit
 }
 
