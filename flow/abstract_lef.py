@@ -420,11 +420,11 @@ for layer, rects in lef_obstructions.items():
         index.add(rect, rect)
     obstruction_index[layer] = index
 
-failures = []
+failures = {}
 
 
-def fail(message):
-    failures.append(message)
+def fail(kind, message):
+    failures.setdefault(kind, []).append(message)
 
 
 def uncovered(layer, pieces):
@@ -440,13 +440,13 @@ def uncovered(layer, pieces):
 
 
 # Require every pin and supply strap free of an obstruction on its own layer
-for pin in pins:
+for pin in sorted(pins, key=lambda pin: pin["use"] in ("POWER", "GROUND")):
     for layer, rect in pin["shapes"]:
         index = obstruction_index.get(layer)
         hits = [item for item in index.near(rect) if overlaps(item, rect)] if index else []
         if hits:
             kind = "supply strap" if pin["use"] in ("POWER", "GROUND") else "signal pin"
-            fail(f"{kind} {pin['name']} on {layer} at {box_text(rect)} lies under an obstruction at {box_text(hits[0])}")
+            fail(f"{kind} under an obstruction", f"{kind} {pin['name']} on {layer} at {box_text(rect)} lies under an obstruction at {box_text(hits[0])}")
 
 # Require every block shape on a routing layer under an obstruction grown by the rule
 # The pins and straps themselves are left open, whatever lies near them.
@@ -466,7 +466,7 @@ for layer in routing:
         checked += 1
         left = uncovered(layer, pieces)
         if left:
-            fail(f"{net} on {layer} at {box_text(rect)} is not obstructed {microns(rules[layer][0])} um around it: {box_text(left[0])} is open")
+            fail("shape not obstructed", f"{net} on {layer} at {box_text(rect)} is not obstructed {microns(rules[layer][0])} um around it: {box_text(left[0])} is open")
 
 # Hold each pin's opening clear of the block and land a wire on it from outside
 # A pin closer to another net than the layer's largest rule is boxed in: it is reported,
@@ -486,7 +486,7 @@ for pin, layer, rect in signal_pins:
     for shape, net in neighbours:
         for piece in keep_out(layer, shape, net):
             if any(overlaps(piece, part) for part in opening):
-                fail(f"opening of pin {pin['name']} on {layer} reaches {net} at {box_text(shape)}, closer than {microns(amount)} um")
+                fail("opening reaches block", f"opening of pin {pin['name']} on {layer} reaches {net} at {box_text(shape)}, closer than {microns(amount)} um")
                 break
     foreign = [(shape, net) for shape, net in neighbours
                if net != pin["net"] and not any(inside(shape, own) for own in pin_rects.get((net, layer), []))]
@@ -505,10 +505,10 @@ for pin, layer, rect in signal_pins:
     index = obstruction_index.get(layer)
     blocked = [item for item in index.near(landing) if overlaps(item, landing)] if index else []
     if blocked:
-        fail(f"a {microns(width)} um wire on {layer} cannot land on pin {pin['name']} from the {side}: obstruction at {box_text(blocked[0])}")
+        fail("landing blocked", f"a {microns(width)} um wire on {layer} cannot land on pin {pin['name']} from the {side}: obstruction at {box_text(blocked[0])}")
     for shape, net in foreign:
         if distance(shape, landing) < narrow:
-            fail(f"a {microns(width)} um wire landing on pin {pin['name']} on {layer} passes {microns(distance(shape, landing))} um from {net} at {box_text(shape)}, under {microns(narrow)} um")
+            fail("landing too close", f"a {microns(width)} um wire landing on pin {pin['name']} on {layer} passes {microns(distance(shape, landing))} um from {net} at {box_text(shape)}, under {microns(narrow)} um")
             break
     if not uncovered(layer, [box]) == [box]:
         narrowed.append(pin["name"])
@@ -519,12 +519,14 @@ for pin, layer, rect in signal_pins:
     number = routing.index(layer)
     for other in routing[max(number - 1, 0):number] + routing[number + 1:number + 2]:
         if other in lef_obstructions and uncovered(other, [rect]):
-            fail(f"{other} is open over pin {pin['name']} on {layer}, although no via reaches it")
+            fail("layer open over pin", f"{other} is open over pin {pin['name']} on {layer}, although no via reaches it")
 
-for message in failures[:12]:
-    print(f"FAIL handoff {message}")
+for kind, messages in failures.items():
+    for message in messages[:3]:
+        print(f"FAIL handoff {message}")
+    print(f"FAIL handoff {len(messages)} of kind '{kind}'")
 if failures:
-    stop(f"{output} has {len(failures)} faults against {database}")
+    stop(f"{output} has {sum(len(messages) for messages in failures.values())} faults against {database}")
 print(f"Checked {checked} block shapes against the obstructions, {len(signal_pins)} pins landed: "
       f"{full} with a full opening, {len(narrowed)} narrowed by a neighbouring shape")
 for message in boxed:
