@@ -72,9 +72,8 @@ def distance(a, b):
     return (dx * dx + dy * dy) ** 0.5
 
 
+# Bin rectangles on a coarse grid
 class Index:
-    """Rectangles binned on a coarse grid for neighbourhood queries"""
-
     step = 2000
 
     def __init__(self):
