@@ -100,14 +100,14 @@ proc boundary_check {port kind rf clock_port} {
   return $worst
 }
 
-# Time the latest clock-to-output of one output edge
-proc boundary_output {port rf clock_port} {
+# Time the latest or earliest clock-to-output of one output edge
+proc boundary_output {port rf clock_port {side max}} {
   set clock [boundary_clock $clock_port]
-  set arrival [boundary_arrival [sta::get_port_pin_error port $port] max $rf $clock]
+  set arrival [boundary_arrival [sta::get_port_pin_error port $port] $side $rf $clock]
   if {$arrival eq ""} {
     return ""
   }
-  expr {$arrival - [boundary_stage $clock_port max rise]}
+  expr {$arrival - [boundary_stage $clock_port $side rise]}
 }
 
 # List the clock pins of the tree's sinks, flops and macros, without the clock gates

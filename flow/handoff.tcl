@@ -311,7 +311,7 @@ if {[info exists ::env(SPEF)]} {
 }
 
 # Write the views from one corner with its own parasitics and the constraints on the built tree
-# The timing model is written from a copy of the functional SDC without set_driving_cell,
+# A timing model is written from a copy of its mode's SDC without set_driving_cell,
 # because write_timing_model would count the clock port's driver into every arc.
 if {!$check_only} {
   if {![file exists $spef]} {
@@ -374,13 +374,53 @@ if {$view eq "sdc"} {
   exit
 }
 
+# Name the model's mode and side
+# The late model serves setup and the early model hold. OpenSTA takes a check's margin from
+# the library of its data path's side, so a setup arc is read from the -max library and a
+# hold arc from the -min one. Both models still carry the same setup and hold values (late
+# data against the early capture clock for setup, early data against the late clock for
+# hold), and the same insertion (earliest sink for the min arc, latest for the max), so a
+# check is right whichever library is read for it. Only the clock-to-output differs.
+set mode func
+if {[info exists ::env(MODE)]} {
+  set mode $::env(MODE)
+}
+set side late
+if {[info exists ::env(SIDE)]} {
+  set side $::env(SIDE)
+}
+if {$mode ni {func shift} || $side ni {late early}} {
+  stop "MODE must be func or shift and SIDE late or early, not $mode and $side"
+}
+set library [file rootname [file tail $output]]
+if {$library ne "cde_${mode}_${corner}_$side"} {
+  stop "$output must be named cde_${mode}_${corner}_$side.lib"
+}
+set views [file dirname $output]
+
+# Interpolate a table along its load axis
+proc at_load {index values load} {
+  if {[llength $index] < 2} {
+    return [lindex $values 0]
+  }
+  set last [expr {[llength $index] - 2}]
+  for {set i 0} {$i <= $last} {incr i} {
+    if {$load <= [lindex $index [expr {$i + 1}]] || $i == $last} {
+      break
+    }
+  }
+  lassign [lrange $index $i [expr {$i + 1}]] x0 x1
+  lassign [lrange $values $i [expr {$i + 1}]] y0 y1
+  expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
+}
+
 # Write the timing model
 if {!$check_only} {
   puts "Writing $output"
-  write_timing_model -library_name cde_$corner -cell_name cde $output
+  write_timing_model -library_name $library -cell_name cde $output
 }
 
-# Retime every arc with the block's own derates and the functional SDC's port drivers
+# Retime every arc with the block's own derates and the mode's port drivers
 # write_timing_model sets the derates aside and times each port from an ideal edge, so
 # each arc is timed again here at its operating point (the driving cell's slew, the
 # SDC's output load), and its table is shifted to that value. Uncertainty stays out,
@@ -400,22 +440,7 @@ if {!$check_only} {
   }
   source flow/boundary_timing.tcl
   set sinks [boundary_sinks]
-
-  # Interpolate a table along its load axis
-  proc at_load {index values load} {
-    if {[llength $index] < 2} {
-      return [lindex $values 0]
-    }
-    set last [expr {[llength $index] - 2}]
-    for {set i 0} {$i <= $last} {incr i} {
-      if {$load <= [lindex $index [expr {$i + 1}]] || $i == $last} {
-        break
-      }
-    }
-    lassign [lrange $index $i [expr {$i + 1}]] x0 x1
-    lassign [lrange $values $i [expr {$i + 1}]] y0 y1
-    expr {$y0 + ($y1 - $y0) * ($load - $x0) / ($x1 - $x0)}
-  }
+  set output_side [expr {$side eq "late" ? "max" : "min"}]
 
   # Find each arc's value and shift its table
   set retimed {}
@@ -438,7 +463,7 @@ if {!$check_only} {
       switch -- $type {
         setup_rising { set value [boundary_check $pin setup $rf $related] }
         hold_rising { set value [boundary_check $pin hold $rf $related] }
-        rising_edge { set value [boundary_output $pin $rf $related] }
+        rising_edge { set value [boundary_output $pin $rf $related $output_side] }
         min_clock_tree_path { set value [boundary_insertion $pin min $rf $sinks] }
         max_clock_tree_path { set value [boundary_insertion $pin max $rf $sinks] }
         default { stop "$pin has a $type arc, which is not retimed" }
@@ -455,19 +480,20 @@ if {!$check_only} {
   set file [open $output w]
   puts -nonewline $file [join $retimed \n]
   close $file
-  puts "Retimed $arcs tables with the derates, the driving cells and a $model_load fF load"
+  puts "Retimed $arcs tables of the $side model with the derates, the driving cells and a $model_load fF load"
   stamp $output /* */
 }
 puts "Checking $output"
 
-# Read the model's pins, capacitances, arcs and area
+# Read the model's pins, capacitances, arcs, tables and area
+# Each table is kept under its arc's type, related pin and table name.
 proc liberty_pins {path} {
   set pins {}
   set area ""
   set pin ""
   foreach line [split [read_text $path] \n] {
     if {[regexp {^\s*pin\s*\(\s*"?([^")]+)"?\s*\)} $line -> pin]} {
-      dict set pins $pin {capacitance "" arcs {}}
+      dict set pins $pin {capacitance "" arcs {} tables {} index {}}
     } elseif {[regexp {^\s*bus\s*\(} $line]} {
       set pin ""
     } elseif {[regexp {^\s*area\s*:\s*([-0-9.eE+]+)} $line -> value]} {
@@ -476,28 +502,41 @@ proc liberty_pins {path} {
       continue
     } elseif {[regexp {^\s*capacitance\s*:\s*([-0-9.eE+]+)} $line -> value]} {
       dict set pins $pin capacitance $value
+    } elseif {[regexp {^\s*timing\s*\(} $line]} {
+      set related ""
     } elseif {[regexp {^\s*related_pin\s*:\s*"?([^";]+)"?} $line -> related]} {
     } elseif {[regexp {^\s*timing_type\s*:\s*"?([a-z_]+)"?} $line -> type]} {
       dict with pins $pin {
-        lappend arcs [list $type [expr {[info exists related] ? $related : ""}]]
+        lappend arcs [list $type $related]
       }
-      unset -nocomplain related
-    } elseif {[regexp {^\s*cell_rise\s*\(} $line]} {
-      set rise $pin
-    } elseif {[info exists rise] && [regexp {^\s*values\s*\(\s*"([^"]+)"} $line -> values]} {
-      dict set pins $rise rise [split [string map {" " ""} $values] ,]
-      unset rise
+    } elseif {[regexp {^\s*(\w+)\s*\(\s*\w+\s*\)\s*\{} $line -> table]} {
+    } elseif {[regexp {^\s*index_1\s*\(\s*"([^"]+)"} $line -> numbers]} {
+      dict set pins $pin index [list $type $related $table] [split [string map {" " ""} $numbers] ,]
+    } elseif {[regexp {^\s*values\s*\(\s*"([^"]+)"} $line -> values]} {
+      dict set pins $pin tables [list $type $related $table] [split [string map {" " ""} $values] ,]
     }
   }
   return [list $pins $area]
 }
-lassign [liberty_pins $output] pins area
-if {![regexp {cell\s*\(\s*"?cde"?\s*\)} [read_text $output]]} {
-  stop "$output has no cell cde"
+
+# Give the first clock-to-output rise value of a pin, or nothing
+proc output_delay {pin} {
+  dict for {key values} [dict get $pin tables] {
+    if {[lindex $key 0] eq "rising_edge" && [lindex $key 2] eq "cell_rise"} {
+      return [lindex $values 0]
+    }
+  }
+  return ""
 }
 
-# Find the ports, the clocks' source ports and the budgeted inputs of the functional SDC
-set sdc [file dirname $output]/cde_func.sdc
+lassign [liberty_pins $output] pins area
+set text [read_text $output]
+if {![regexp {cell\s*\(\s*"?cde"?\s*\)} $text] || ![regexp "library\\s*\\(\\s*\"?$library\"?\\s*\\)" $text]} {
+  stop "$output has no library $library with a cell cde"
+}
+
+# Find the ports, the clocks' source ports and the budgeted inputs of the mode's SDC view
+set sdc $views/cde_$mode.sdc
 set constraints [read_text $sdc]
 set budgets {}
 foreach {line clock port} [regexp -all -inline -line {^set_input_delay .*-clock \[get_clocks \{(\S+)\}\].*\[get_ports \{(\S+)\}\]$} $constraints] {
@@ -508,11 +547,13 @@ foreach {line clock port} [regexp -all -inline -line {^create_clock -name (\S+) 
   dict set sources $clock $port
 }
 
-# Set aside the inputs whose paths are all false in this mode, such as the scan inputs
+# Set aside the inputs whose paths are all false in this mode, such as the functional scan inputs
+set false_inputs {}
 foreach line [split [string map [list \\\n " "] $constraints] \n] {
   if {[regexp {^set_false_path\s+-from\s} $line] && ![regexp {\s-(setup|hold|to|through)\s} $line]} {
     foreach {match port} [regexp -all -inline {get_ports \{(\S+)\}} $line] {
       dict unset budgets $port
+      lappend false_inputs $port
     }
   }
 }
@@ -524,6 +565,7 @@ if {[dict size $budgets] == 0 || [dict size $sources] != 2} {
 set inputs 0
 set outputs 0
 set unread {}
+set free {}
 foreach term [$block getBTerms] {
   if {[$term getSigType] in {POWER GROUND}} {
     continue
@@ -538,6 +580,11 @@ foreach term [$block getBTerms] {
   set read [expr {$net ne "NULL" && [llength [$net getITerms]] > 0}]
   if {$capacitance eq "" || ([$term getIoType] eq "INPUT" && $read && $capacitance <= 0)} {
     stop "pin $name in $output has capacitance '$capacitance'"
+  }
+
+  # List the inputs that carry no budget in this mode, and their arcs
+  if {[$term getIoType] eq "INPUT" && ![dict exists $budgets $name] && $name ni [dict values $sources] && $name ni $false_inputs} {
+    lappend free "$name ([expr {[llength $arcs] ? [join [lsort -unique [lmap arc $arcs {lindex $arc 0}]] /] : "no arc"}])"
   }
 
   # Require setup and hold against the budget's clock on every input that a cell reads
@@ -569,6 +616,9 @@ foreach term [$block getBTerms] {
 if {$unread ne ""} {
   puts "Skipped [llength $unread] budgeted inputs that no cell reads: [join $unread {, }]"
 }
+if {$free ne ""} {
+  puts "No budget in $mode on [llength $free] inputs: [join $free {, }]"
+}
 
 # Require an area between the macros' and the outline's
 set macros 0
@@ -584,17 +634,167 @@ if {$area eq "" || $area <= $macros || $area > $die_width * $die_height} {
 # Hold the fast model's clock-to-output under the slow one's at every output
 # A fast model written with both corners loaded carries the slow corner's clock-to-output.
 if {$corner eq "FF"} {
-  set slow [file dirname $output]/cde_SS.lib
+  set slow $views/cde_${mode}_SS_$side.lib
   lassign [liberty_pins $slow] slow_pins
   dict for {name pin} $pins {
-    if {![dict exists $pin rise]} {
+    set fast_delay [output_delay $pin]
+    if {$fast_delay eq ""} {
       continue
     }
-    set fast_delay [lindex [dict get $pin rise] 0]
-    set slow_delay [expr {[dict exists $slow_pins $name rise] ? [lindex [dict get $slow_pins $name rise] 0] : ""}]
+    set slow_delay [expr {[dict exists $slow_pins $name] ? [output_delay [dict get $slow_pins $name]] : ""}]
     if {$slow_delay eq "" || $fast_delay >= 0.9 * $slow_delay} {
       stop "output $name has a clock-to-output of $fast_delay ps in $output against '$slow_delay' ps in [file tail $slow]"
     }
   }
 }
-puts "PASS handoff_liberty_$corner $inputs inputs with setup and hold, $outputs outputs with clock-to-output, capacitance on [dict size $pins] pins, area $area um2"
+
+# Hold the early model to the late one, table by table
+# Both must hold the same arcs, or OpenSTA cannot pair them as one cell's min and max
+# library. Clock-to-output must be strictly earlier on every output, insertion no later,
+# and setup and hold the same.
+if {$side eq "early"} {
+  set late $views/cde_${mode}_${corner}_late.lib
+  lassign [liberty_pins $late] late_pins
+  set earlier 0
+  dict for {name pin} $pins {
+    if {![dict exists $late_pins $name] || [lsort [dict get $pin arcs]] ne [lsort [dict get $late_pins $name arcs]]} {
+      stop "pin $name has arcs [lsort [dict get $pin arcs]] in $output, not those of [file tail $late]"
+    }
+    dict for {key values} [dict get $pin tables] {
+      lassign $key type related table
+      if {$table in {rise_transition fall_transition}} {
+        continue
+      }
+      set late_values [dict get $late_pins $name tables $key]
+      foreach early_value $values late_value $late_values {
+        if {$type eq "rising_edge" && !($early_value < $late_value)} {
+          stop "$type $table of $name against $related is $early_value ps in $output, not below $late_value ps in [file tail $late]"
+        }
+        if {$type in {min_clock_tree_path max_clock_tree_path} && $early_value > $late_value + 0.001} {
+          stop "$type $table of $name is $early_value ps in $output, later than $late_value ps in [file tail $late]"
+        }
+        if {$type in {setup_rising hold_rising} && abs($early_value - $late_value) > 0.001} {
+          stop "$type $table of $name against $related is $early_value ps in $output, $late_value ps in [file tail $late]"
+        }
+      }
+      if {$type eq "rising_edge"} {
+        incr earlier
+      }
+    }
+  }
+  puts "PASS handoff_liberty_early $earlier clock-to-output tables below [file tail $late], insertion no later, setup and hold the same"
+
+  # Time a wrapper of the block in OpenSTA with the late model as its max library and the early one as its min
+  # The clocks are propagated, because with ideal clocks OpenSTA takes the model's
+  # insertion out of every clock-to-output.
+  set proof $views/work/$library
+  file mkdir $proof
+  set ports {}
+  foreach term [$block getBTerms] {
+    if {[$term getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set base [$term getName]
+    set width 0
+    if {[regexp {^(.*)\[(\d+)\]$} $base -> base bit]} {
+      set width [expr {$bit + 1}]
+      if {[dict exists $ports $base]} {
+        set width [expr {max($width, [lindex [dict get $ports $base] 1])}]
+      }
+    }
+    dict set ports $base [list [string tolower [$term getIoType]] $width]
+  }
+  set file [open $proof/wrapper.v w]
+  puts $file "module cde_proof ([join [dict keys $ports] {, }]);"
+  dict for {base port} $ports {
+    lassign $port direction width
+    puts $file "  $direction [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]$base;"
+  }
+  puts $file "  cde u_cde ([join [lmap base [dict keys $ports] {format ".%s(%s)" $base $base}] {, }]);"
+  puts $file "endmodule"
+  close $file
+
+  # Constrain every clocked output at its load and every checked input, and note the model's figures
+  set loads {}
+  foreach {line load port} [regexp -all -inline -line {^set_load -pin_load (\S+) \[get_ports \{(\S+)\}\]$} $constraints] {
+    dict set loads $port $load
+  }
+  set clock_of {}
+  dict for {clock port} $sources {
+    dict set clock_of $port $clock
+  }
+  set script [list "read_liberty -max $late" "read_liberty -min $output" "read_verilog $proof/wrapper.v" "link_design cde_proof"]
+  lappend script {*}[regexp -all -inline -line {^create_clock .*$} $constraints] "set_propagated_clock \[all_clocks\]"
+  lappend script "proc ps {time} { sta::time_sta_ui \$time }"
+  set expected {}
+  dict for {name pin} $pins {
+    set clocked [lsearch -inline -index 0 [dict get $pin arcs] rising_edge]
+    if {$clocked ne ""} {
+      set related [lindex $clocked 1]
+      if {![dict exists $loads $name]} {
+        stop "$sdc sets no load on output $name"
+      }
+      set load [expr {[dict get $loads $name] + [dict get $pin capacitance]}]
+      set figures {}
+      foreach model [list $late_pins $pins] {
+        set values {}
+        foreach table {cell_rise cell_fall} {
+          set key [list rising_edge $related $table]
+          lappend values [at_load [dict get $model $name index $key] [dict get $model $name tables $key] $load]
+        }
+        lappend figures [expr {[llength $figures] ? [tcl::mathfunc::min {*}$values] : [tcl::mathfunc::max {*}$values]}]
+      }
+      dict set expected output $name $figures
+      lappend script "set_output_delay 0 -clock [dict get $clock_of $related] \[get_ports {$name}\]" \
+        "set_load [dict get $loads $name] \[get_ports {$name}\]" \
+        "puts \"output {$name} \[ps \[\[find_timing_paths -to \[get_ports {$name}\] -path_delay max\] data_arrival_time\]\] \[ps \[\[find_timing_paths -to \[get_ports {$name}\] -path_delay min\] data_arrival_time\]\]\""
+    }
+    if {[dict exists $budgets $name] && [llength [dict keys [dict get $budgets $name]]] == 1 && [llength [dict get $pin arcs]] > 0} {
+      set clock [dict keys [dict get $budgets $name]]
+      set related [dict get $sources $clock]
+      set figures {}
+      foreach type {setup_rising hold_rising} model [list $late_pins $pins] {
+        set values {}
+        foreach table {rise_constraint fall_constraint} {
+          lappend values [lindex [dict get $model $name tables [list $type $related $table]] 0]
+        }
+        lappend figures [tcl::mathfunc::max {*}$values]
+      }
+      dict set expected input $name $figures
+      lappend script "set_input_delay 0 -clock $clock \[get_ports {$name}\]" \
+        "puts \"input {$name} \[ps \[\[find_timing_paths -from \[get_ports {$name}\] -path_delay max\] margin\]\] \[ps \[\[find_timing_paths -from \[get_ports {$name}\] -path_delay min\] margin\]\]\""
+    }
+  }
+  set file [open $proof/proof.tcl w]
+  puts $file [join $script \n]
+  close $file
+  puts "Timing $proof/wrapper.v in OpenSTA with both models"
+  if {[catch {exec sta -no_init -no_splash -exit $proof/proof.tcl 2>@1} report]} {
+    stop "OpenSTA could not time the wrapper with both models: [lindex [split $report \n] end]"
+  }
+  set file [open $proof/proof.log w]
+  puts $file $report
+  close $file
+
+  # Require the late figure on every setup path and the early one on every hold path
+  set compared {}
+  foreach line [split $report \n] {
+    if {![regexp {^(output|input) \{(\S+)\} (\S+) (\S+)$} $line -> kind name max min]} {
+      continue
+    }
+    lassign [dict get $expected $kind $name] late_figure early_figure
+    if {abs($max - $late_figure) > 0.01 || abs($min - $early_figure) > 0.01} {
+      stop "OpenSTA times $kind $name at [format %.2f $max] ps on setup and [format %.2f $min] ps on hold with both models, the models give [format %.2f $late_figure] and [format %.2f $early_figure] ps"
+    }
+    dict set compared $kind $name [list $max $min]
+  }
+  foreach kind {output input} {
+    if {[dict size [dict get $expected $kind]] != [expr {[dict exists $compared $kind] ? [dict size [dict get $compared $kind]] : 0}]} {
+      stop "OpenSTA timed [expr {[dict exists $compared $kind] ? [dict size [dict get $compared $kind]] : 0}] of [dict size [dict get $expected $kind]] ${kind}s with both models, see $proof/proof.log"
+    }
+  }
+  set sample [expr {[dict exists $compared output res_valid] ? "res_valid" : [lindex [dict keys [dict get $compared output]] 0]}]
+  lassign [dict get $compared output $sample] max min
+  puts "PASS handoff_liberty_min_max OpenSTA reads [dict size [dict get $compared output]] outputs' clock-to-output from the late model on setup and the early one on hold ($sample [format %.1f $max] and [format %.1f $min] ps), [dict size [dict get $compared input]] inputs' setup and hold as modelled"
+}
+puts "PASS handoff_liberty_${mode}_${corner}_$side $inputs inputs with setup and hold, $outputs outputs with clock-to-output, capacitance on [dict size $pins] pins, area $area um2"

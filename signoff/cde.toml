@@ -32,12 +32,36 @@ committed = "views/cde.lef"
 built = "build/handoff/cde.lef"
 
 [[rebuilt]]
-committed = "views/cde_SS.lib"
-built = "build/handoff/cde_SS.lib"
+committed = "views/cde_func_SS_late.lib"
+built = "build/handoff/cde_func_SS_late.lib"
 
 [[rebuilt]]
-committed = "views/cde_FF.lib"
-built = "build/handoff/cde_FF.lib"
+committed = "views/cde_func_SS_early.lib"
+built = "build/handoff/cde_func_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/cde_func_FF_late.lib"
+built = "build/handoff/cde_func_FF_late.lib"
+
+[[rebuilt]]
+committed = "views/cde_func_FF_early.lib"
+built = "build/handoff/cde_func_FF_early.lib"
+
+[[rebuilt]]
+committed = "views/cde_shift_SS_late.lib"
+built = "build/handoff/cde_shift_SS_late.lib"
+
+[[rebuilt]]
+committed = "views/cde_shift_SS_early.lib"
+built = "build/handoff/cde_shift_SS_early.lib"
+
+[[rebuilt]]
+committed = "views/cde_shift_FF_late.lib"
+built = "build/handoff/cde_shift_FF_late.lib"
+
+[[rebuilt]]
+committed = "views/cde_shift_FF_early.lib"
+built = "build/handoff/cde_shift_FF_early.lib"
 
 [[rebuilt]]
 committed = "views/cde_func.sdc"
