@@ -3,13 +3,15 @@
 
 Usage: liberty_excerpt.py VIEWS TIMING RUN SIGNOFF_RUN OUT
 
-VIEWS holds cde_SS.lib and cde_FF.lib, and TIMING is the timing folder of a
-sign-off run (func/SS and func/FF, each with sta.tsv). For one input and one
-output of each interface, and for both clocks, the excerpt gives the model's
-arc and the figure that sign-off timed for the same path, both in ps from the
-block's pins, and whether they agree within 1% or 0.5 ps. A missing file,
-port, arc or slack, and any slack or sink latency that the timing session
-does not reproduce, is an error.
+VIEWS holds the late and early models cde_MODE_CORNER_SIDE.lib of both modes
+and corners, and TIMING is the timing folder of a sign-off run (func/SS,
+func/FF, shift/SS and shift/FF, each with sta.tsv). For one input and one
+output of each interface, the scan chains in shift mode, and both clocks, the
+excerpt gives the model's arc and the figure that sign-off timed for the same
+path, both in ps from the block's pins, and whether they agree within 1% or
+0.5 ps. A missing file, port, arc or slack, any slack or sink latency that the
+timing session does not reproduce, and any arc that does not agree, is an
+error.
 """
 import os
 import re
@@ -17,19 +19,34 @@ import subprocess
 import sys
 
 CORNERS = ('SS', 'FF')
+MODES = ('func', 'shift')
 
 # One input and one output of each interface, with the arcs and clock port of each
-TIMED = [
-    ('snap_i[0]', ('setup', 'hold'), 'clk'),
-    ('res_ready', ('setup', 'hold'), 'clk'),
-    ('res_valid', ('clock-to-output',), 'clk'),
-    ('apb_paddr[8]', ('setup', 'hold'), 'pclk'),
-    ('apb_prdata[0]', ('clock-to-output',), 'pclk'),
-    ('irq', ('clock-to-output',), 'pclk'),
-]
+# The late model serves setup and the early model hold, so each arc is read from the
+# model that OpenSTA reads for its check.
+TIMED = {
+    'func': [
+        ('snap_i[0]', ('setup', 'hold'), 'clk'),
+        ('res_ready', ('setup', 'hold'), 'clk'),
+        ('res_valid', ('clock-to-output', 'clock-to-output-early'), 'clk'),
+        ('apb_paddr[8]', ('setup', 'hold'), 'pclk'),
+        ('apb_prdata[0]', ('clock-to-output', 'clock-to-output-early'), 'pclk'),
+        ('irq', ('clock-to-output', 'clock-to-output-early'), 'pclk'),
+    ],
+    'shift': [
+        ('scan_in[0]', ('setup', 'hold'), 'clk'),
+        ('scan_out[0]', ('clock-to-output', 'clock-to-output-early'), 'clk'),
+        ('scan_in[14]', ('setup', 'hold'), 'pclk'),
+        ('scan_out[14]', ('clock-to-output', 'clock-to-output-early'), 'pclk'),
+        ('res_valid', ('clock-to-output', 'clock-to-output-early'), 'clk'),
+        ('apb_prdata[0]', ('clock-to-output', 'clock-to-output-early'), 'pclk'),
+    ],
+}
 INTERFACES = {'snap_i[0]': 'snapshot', 'res_ready': 'result', 'res_valid': 'result',
-              'apb_paddr[8]': 'APB', 'apb_prdata[0]': 'APB', 'irq': 'interrupt'}
-SCAN = [('scan', 'input', 'scan_in[0]'), ('scan', 'output', 'scan_out[0]')]
+              'apb_paddr[8]': 'APB', 'apb_prdata[0]': 'APB', 'irq': 'interrupt',
+              'scan_in[0]': 'scan', 'scan_out[0]': 'scan', 'scan_in[14]': 'scan', 'scan_out[14]': 'scan'}
+SIDES = {'setup': 'late', 'clock-to-output': 'late', 'insertion max': 'late',
+         'hold': 'early', 'clock-to-output-early': 'early', 'insertion min': 'early'}
 
 
 def fail(message):
@@ -94,6 +111,7 @@ def arc(pins, pin, kind, load):
     names = {'setup': ('setup_rising', ('rise_constraint', 'fall_constraint')),
              'hold': ('hold_rising', ('rise_constraint', 'fall_constraint')),
              'clock-to-output': ('rising_edge', ('cell_rise', 'cell_fall')),
+             'clock-to-output-early': ('rising_edge', ('cell_rise', 'cell_fall')),
              'insertion min': ('min_clock_tree_path', ('cell_rise',)),
              'insertion max': ('max_clock_tree_path', ('cell_rise',))}
     timing_type, tables = names[kind]
@@ -101,7 +119,7 @@ def arc(pins, pin, kind, load):
         if entry['type'] == timing_type:
             found = [at_load(entry['tables'][t], load) for t in tables if t in entry['tables']]
             if found:
-                return min(found) if kind == 'insertion min' else max(found), entry['related']
+                return min(found) if SIDES[kind] == 'early' and kind != 'hold' else max(found), entry['related']
     return None, None
 
 
@@ -119,19 +137,27 @@ def slacks(folder):
     return found, sinks
 
 
-def terms(run, corner, scratch):
-    """Path terms of the excerpt's ports, timed on the sign-off run's own database and parasitics."""
-    path = '%s/%s_terms.tsv' % (scratch, corner)
-    ports = ' '.join('{%s} {%s} %s' % (port, ' '.join(kinds), clock) for port, kinds, clock in TIMED)
-    env = dict(os.environ, CORNER=corner, DATABASE=run + '/layout/final.odb',
+def terms(run, mode, corner, scratch):
+    """Start the timing session of the excerpt's ports on the sign-off run's own database and parasitics."""
+    path = '%s/%s_%s_terms.tsv' % (scratch, mode, corner)
+    ports = ' '.join('{%s} {%s} %s' % (port, ' '.join(kinds), clock) for port, kinds, clock in TIMED[mode])
+    env = dict(os.environ, MODE=mode, CORNER=corner, DATABASE=run + '/layout/final.odb',
                SPEF='%s/parasitics/%s.spef' % (run, corner), TERMS=path, PORTS=ports)
-    log = '%s/%s_terms.log' % (scratch, corner)
-    print('liberty_excerpt: timing the paths at %s on %s, log in %s' % (corner, run, log))
+    log = '%s/%s_%s_terms.log' % (scratch, mode, corner)
+    if os.path.exists(path):
+        os.remove(path)
+    print('liberty_excerpt: timing the %s paths at %s on %s, log in %s' % (mode, corner, run, log))
     with open(log, 'w') as f:
-        status = subprocess.call(['openroad', '-exit', '-no_init', '-threads', '2', 'scripts/liberty_excerpt.tcl'],
-                                 stdout=f, stderr=subprocess.STDOUT, env=env)
-    if status != 0 or not os.path.exists(path):
-        fail('the timing session at %s failed, see %s' % (corner, log))
+        process = subprocess.Popen(['openroad', '-exit', '-no_init', '-threads', '2', 'scripts/liberty_excerpt.tcl'],
+                                   stdout=f, stderr=subprocess.STDOUT, env=env)
+    return process, path, log
+
+
+def read_terms(session, mode, corner):
+    """Path terms, clock stages and sink latencies that a timing session wrote."""
+    process, path, log = session
+    if process.wait() != 0 or not os.path.exists(path):
+        fail('the %s timing session at %s failed, see %s' % (mode, corner, log))
     paths, stages, sinks = {}, {}, {}
     for line in read(path).splitlines():
         fields = line.split('\t')
@@ -156,10 +182,12 @@ def timed(found, paths, port, kind):
     the same slack for the same port, and its required time and stages then
     turn that slack into the delay from the block's pins.
     """
-    side = 'min' if kind == 'hold' else 'max'
     if kind == 'clock-to-output':
         listed = [s for (m, t, s, end, start) in found if m == 'max' and t == 'output setup' and end == port]
+    elif kind == 'clock-to-output-early':
+        listed = [s for (m, t, s, end, start) in found if m == 'min' and t == 'output hold' and end == port]
     else:
+        side = 'min' if kind == 'hold' else 'max'
         listed = [s for (m, t, s, end, start) in found if m == side and t == kind and start == port]
     if not listed:
         fail('sign-off lists no %s slack for %s' % (kind, port))
@@ -180,9 +208,11 @@ def timed(found, paths, port, kind):
             arrival = edge['required'] + edge['slack']
             figures.append(edge['capture'] - edge['clock_stage'] - (arrival - edge['start'] - edge['data_stage'])
                            + edge['margin'])
-        else:
+        elif kind == 'clock-to-output':
             figures.append(edge['required'] - edge['slack'] - edge['clock_stage'])
-    return max(figures), slack
+        else:
+            figures.append(edge['required'] + edge['slack'] - edge['clock_stage'])
+    return (min(figures) if kind == 'clock-to-output-early' else max(figures)), slack
 
 
 def insertion(listed, stages, sinks, clock):
@@ -211,60 +241,76 @@ def main(argv):
     if len(argv) != 6:
         sys.exit(__doc__)
     views, timing, run, signoff_run, out = argv[1:]
-    models = {c: liberty('%s/cde_%s.lib' % (views, c)) for c in CORNERS}
+    models = {(mode, corner, side): liberty('%s/cde_%s_%s_%s.lib' % (views, mode, corner, side))
+              for mode in MODES for corner in CORNERS for side in ('late', 'early')}
     signoff_run_folder = os.path.dirname(os.path.normpath(timing))
     scratch = os.path.join(views, 'work')
     os.makedirs(scratch, exist_ok=True)
     load = 4.0
     rows = []
-    for corner in CORNERS:
-        found, listed = slacks('%s/func/%s' % (timing, corner))
-        paths, stages, sinks = terms(signoff_run_folder, corner, scratch)
-        for port, kinds, clock in TIMED:
-            for kind in kinds:
-                model, related = arc(models[corner], port, kind, load)
-                if model is None or related != clock:
-                    fail('%s has no %s arc against %s at %s' % (port, kind, clock, corner))
-                figure, slack = timed(found, paths, port, kind)
-                rows.append((INTERFACES[port], port, related, kind, corner, model, figure, slack))
-        print('liberty_excerpt: %s ports compared' % corner)
+    for mode in MODES:
 
-        # Compare each clock's insertion with the sinks' early and late latency
-        for clock in ('clk', 'pclk'):
-            early, late, macros = insertion(listed, stages, sinks, clock)
-            for kind, figure in (('insertion min', early), ('insertion max', late)):
-                model, related = arc(models[corner], clock, kind, load)
-                if model is None:
-                    fail('no %s arc on %s at %s' % (kind, clock, corner))
-                rows.append(('clock', clock, clock, kind, corner, model, figure, None))
-        print('liberty_excerpt: %s clocks compared' % corner)
-    order = [port for port, kinds, clock in TIMED] + ['clk', 'pclk']
-    rows.sort(key=lambda row: (order.index(row[1]), CORNERS.index(row[4])))
+        # Time both corners side by side, two threads each
+        sessions = {corner: terms(signoff_run_folder, mode, corner, scratch) for corner in CORNERS}
+        for corner in CORNERS:
+            found, listed = slacks('%s/%s/%s' % (timing, mode, corner))
+            paths, stages, sinks = read_terms(sessions[corner], mode, corner)
+            for port, kinds, clock in TIMED[mode]:
+                for kind in kinds:
+                    side = SIDES[kind]
+                    model, related = arc(models[(mode, corner, side)], port, kind, load)
+                    if model is None or related != clock:
+                        fail('%s has no %s arc against %s in the %s %s %s model' % (port, kind, clock, mode, corner, side))
+                    figure, slack = timed(found, paths, port, kind)
+                    rows.append((mode, INTERFACES[port], port, related, kind, side, corner, model, figure, slack))
+            print('liberty_excerpt: %s %s ports compared' % (mode, corner))
+
+            # Compare each clock's insertion with the sinks' early and late latency
+            for clock in ('clk', 'pclk'):
+                early, late, macros = insertion(listed, stages, sinks, clock)
+                for kind, figure in (('insertion min', early), ('insertion max', late)):
+                    side = SIDES[kind]
+                    model, related = arc(models[(mode, corner, side)], clock, kind, load)
+                    if model is None:
+                        fail('no %s arc on %s in the %s %s %s model' % (kind, clock, mode, corner, side))
+                    rows.append((mode, 'clock', clock, clock, kind, side, corner, model, figure, None))
+            print('liberty_excerpt: %s %s clocks compared' % (mode, corner))
+
+    def order(row):
+        ports = [port for port, kinds, clock in TIMED[row[0]]] + ['clk', 'pclk']
+        return MODES.index(row[0]), ports.index(row[2]), CORNERS.index(row[6]), row[5] == 'early'
+    rows.sort(key=order)
 
     lines = ['Generated by scripts/liberty_excerpt.py (make views-excerpt) from the views of %s and the timing of %s'
              % (run, signoff_run), '',
-             'Mode func, every figure in ps from the block\'s pins. Liberty: the worse of rise and fall, clock-to-output',
-             'at %.0f fF, insertion on the rising edge. Sign-off: the same path\'s delay, taken from the worst slack that' % load,
-             '%s lists for the port. The slack is reproduced on %s\'s database and parasitics, and the path\'s required' % (signoff_run, signoff_run),
-             'time, check margin and stages then turn it back into the delay from the pins, without the budget, its',
-             'reference pin latency, the clock uncertainty and the stage from each port to its nearest load, which',
-             'the driving cell sets. Insertion: the earliest and latest rising clock latency at the sinks that',
-             '%s lists (flops) and at the SRAM clock pins, whose latency it does not list. Agreement: within 1%% or 0.5 ps.' % signoff_run, '',
-             '%-10s %-14s %-6s %-16s %-6s %10s %10s %8s %8s  %s'
-             % ('interface', 'port', 'clock', 'arc', 'corner', 'Liberty', 'sign-off', 'diff', 'slack', 'agree')]
+             'Modes func and shift, every figure in ps from the block\'s pins. The late model serves setup and the',
+             'early model hold, so setup, late clock-to-output and the latest insertion are read from the late model,',
+             'hold, early clock-to-output and the earliest insertion from the early one. Liberty: the worse of rise and',
+             'fall for the check, clock-to-output at %.0f fF, insertion on the rising edge. Sign-off: the same path\'s' % load,
+             'delay, taken from the worst slack that %s lists for the port (setup or output setup for the late' % signoff_run,
+             'model, hold or output hold for the early one). The slack is reproduced on %s\'s database and' % signoff_run,
+             'parasitics, and the path\'s required time, check margin and stages then turn it back into the delay from',
+             'the pins, without the budget, its reference pin latency, the clock uncertainty and the stage from each',
+             'port to its nearest load, which the driving cell sets. Insertion: the earliest and latest rising clock',
+             'latency at the sinks that %s lists (flops) and at the SRAM clock pins, whose latency it does not' % signoff_run,
+             'list. Agreement: within 1% or 0.5 ps.', '',
+             '%-5s %-9s %-13s %-5s %-15s %-5s %-6s %9s %9s %7s %8s  %s'
+             % ('mode', 'interface', 'port', 'clock', 'arc', 'model', 'corner', 'Liberty', 'sign-off', 'diff', 'slack', 'agree')]
     agreed = 0
-    for interface, port, related, kind, corner, model, figure, slack in rows:
+    for mode, interface, port, related, kind, side, corner, model, figure, slack in rows:
         same = agree(model, figure)
         agreed += same
-        lines.append('%-10s %-14s %-6s %-16s %-6s %10.1f %10.1f %8.1f %8s  %s'
-                     % (interface, port, related, kind, corner, model, figure, model - figure,
-                        '' if slack is None else '%.1f' % slack, 'yes' if same else 'no'))
-    for interface, direction, port in SCAN:
-        lines.append('%-10s %-14s not in the views: scan ports are timed in shift mode only' % (interface, port))
+        lines.append('%-5s %-9s %-13s %-5s %-15s %-5s %-6s %9.1f %9.1f %7.1f %8s  %s'
+                     % (mode, interface, port, related, kind.replace('-early', ''), side, corner, model, figure,
+                        model - figure, '' if slack is None else '%.1f' % slack, 'yes' if same else 'no'))
     lines += ['', '%d of %d arcs agree' % (agreed, len(rows))]
+    if agreed != len(rows):
+        lines.append('FAIL %d arcs differ from sign-off by more than 1%% or 0.5 ps' % (len(rows) - agreed))
     with open(out, 'w') as f:
         f.write('\n'.join(lines) + '\n')
     print('liberty_excerpt: %d of %d arcs agree, written to %s' % (agreed, len(rows), out))
+    if agreed != len(rows):
+        fail('%d arcs differ from sign-off by more than 1%% or 0.5 ps' % (len(rows) - agreed))
 
 
 if __name__ == '__main__':

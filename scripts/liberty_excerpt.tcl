@@ -7,7 +7,7 @@ read_views [expr {$corner eq "SS" ? "slow" : "fast"}]
 read_db $::env(DATABASE)
 read_spef $::env(SPEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc constraints/$::env(MODE).sdc
 set_propagated_clock [all_clocks]
 source flow/boundary_timing.tcl
 set out [open $::env(TERMS) w]
@@ -17,9 +17,9 @@ set out [open $::env(TERMS) w]
 # search frees the paths that find_timing_paths returned.
 proc terms {port kind rf clock_port} {
   global out
-  set side [expr {$kind eq "hold" ? "min" : "max"}]
-  set direction [expr {$kind eq "clock-to-output" ? "to" : "from"}]
-  set clock_side [expr {$kind eq "setup" ? "min" : "max"}]
+  set side [expr {$kind in {hold clock-to-output-early} ? "min" : "max"}]
+  set direction [expr {[string match clock-to-output* $kind] ? "to" : "from"}]
+  set clock_side [expr {$kind in {setup clock-to-output-early} ? "min" : "max"}]
   set data_stage [expr {$direction eq "from" ? [boundary_stage $port $side $rf] : 0}]
   set clock_stage [boundary_stage $clock_port $clock_side rise]
   set clock [boundary_clock $clock_port]
