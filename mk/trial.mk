@@ -27,18 +27,22 @@ trial: $(TRIAL_NETLIST) $(foreach mode,$(TRIAL_MODES),$(TRIAL_CASE)/expected_arc
 	  THREADS=$(TRIAL_THREADS); \
 	failed=0; start=$$(date +%s); \
 	echo "trial: route (OpenROAD, $(TRIAL_THREADS) threads)"; \
-	openroad -exit -no_init -threads $(TRIAL_THREADS) $(TRIAL_CASE)/trial.tcl > $(TRIAL_OUT)/trial.log 2>&1 || failed=1; \
-	grep -E "^(PASS|FAIL) |^trial:|^\[INFO DRT-0199\]|^Error" $(TRIAL_OUT)/trial.log | tail -20; \
+	openroad -exit -no_init -threads $(TRIAL_THREADS) $(TRIAL_CASE)/trial.tcl > $(TRIAL_OUT)/trial.log 2>&1 \
+	  || { failed=1; echo "FAIL trial_route OpenROAD stopped" >> $(TRIAL_OUT)/trial.log; }; \
+	grep -E "^(PASS|FAIL) |^trial:|^Error|^\[ERROR" $(TRIAL_OUT)/trial.log; \
+	grep -E "DRT-0199|^Total wire length =|^Total number of vias =" $(TRIAL_OUT)/trial.log | tail -3; \
 	echo "trial: route took $$(( $$(date +%s) - start )) s"; \
 	if [ -s $(TRIAL_OUT)/trial.odb ]; then \
 	  echo "trial: checks"; \
-	  openroad -python -exit -threads $(TRIAL_THREADS) $(TRIAL_CASE)/trial_checks.py > $(TRIAL_OUT)/checks.log 2>&1 || failed=1; \
+	  openroad -python -exit -threads $(TRIAL_THREADS) $(TRIAL_CASE)/trial_checks.py > $(TRIAL_OUT)/checks.log 2>&1 \
+	    || { failed=1; grep -q "^FAIL " $(TRIAL_OUT)/checks.log || echo "FAIL trial_checks stopped" >> $(TRIAL_OUT)/checks.log; }; \
 	  grep -E "^(PASS|FAIL) |^trial_checks:|^  |Error" $(TRIAL_OUT)/checks.log; \
 	fi; \
 	if [ -s $(TRIAL_OUT)/trial.def ]; then \
 	  echo "trial: GDS with the block's layout and edge-band DRC"; \
 	  step=$$(date +%s); \
-	  $(PYTHON_EXE) $(TRIAL_CASE)/trial_gds.py > $(TRIAL_OUT)/gds.log 2>&1 || failed=1; \
+	  $(PYTHON_EXE) $(TRIAL_CASE)/trial_gds.py > $(TRIAL_OUT)/gds.log 2>&1 \
+	    || { failed=1; grep -q "^FAIL " $(TRIAL_OUT)/gds.log || echo "FAIL trial_gds stopped" >> $(TRIAL_OUT)/gds.log; }; \
 	  grep -E "^(PASS|FAIL) |^trial_|^  |Error" $(TRIAL_OUT)/gds.log; \
 	  echo "trial: GDS and DRC took $$(( $$(date +%s) - step )) s"; \
 	fi; \
@@ -53,7 +57,7 @@ trial: $(TRIAL_NETLIST) $(foreach mode,$(TRIAL_MODES),$(TRIAL_CASE)/expected_arc
 	    || { echo "FAIL trial_sta_$${mode}_$$corner gave no result"; failed=1; }; \
 	done; done; \
 	passes=$$(cat $(TRIAL_OUT)/*.log | grep -c "^PASS "); \
-	fails=$$(cat $(TRIAL_OUT)/*.log $(TRIAL_OUT)/bands/*.log 2>/dev/null | grep -c "^FAIL "); \
+	fails=$$(cat $(TRIAL_OUT)/*.log | grep -c "^FAIL "); \
 	echo "trial: $$passes passed, $$fails failed, $$(( $$(date +%s) - start )) s"; \
 	[ $$failed -eq 0 ] && [ $$fails -eq 0 ]
 

@@ -197,18 +197,25 @@ add_pdn_connect -grid top -layers {M9 Pad} -cut_pitch 0.114
 define_pdn_grid -name block -voltage_domains CORE -macro -instances u_cde
 add_pdn_connect -grid block -layers {M9 Pad} -cut_pitch 0.114
 pdngen
+set grid_failures 0
 foreach net {VDD VSS} {
   if {[catch {check_power_grid -net $net -error_file $out/trial_grid_$net.rpt} message]} {
     puts "FAIL trial_grid $net: $message"
-    exit 1
+    incr grid_failures
   }
 }
-puts "PASS trial_grid VDD and VSS reach every instance's supply pins"
+if {$grid_failures == 0} {
+  puts "PASS trial_grid VDD and VSS reach every instance's supply pins"
+}
 
 # Route the signals
+# A router that stops still leaves its database for the checks that follow.
 set_routing_layers -signal $signal_bottom-$signal_top
-global_route -guide_file $out/trial.guide -verbose
-detailed_route -output_drc $out/trial_drc.rpt -verbose 1
+if {[catch {global_route -guide_file $out/trial.guide -verbose} message]} {
+  puts "FAIL trial_route global route stopped: $message"
+} elseif {[catch {detailed_route -output_drc $out/trial_drc.rpt -verbose 1} message]} {
+  puts "FAIL trial_route detailed route stopped: $message"
+}
 write_db $out/trial.odb
 write_def $out/trial.def
 puts "trial: wrote $out/trial.odb and $out/trial.def"
