@@ -18,6 +18,7 @@ kit_deck = os.path.join(platform, "drc", "asap7.lydrc")
 band_um = float(os.environ.get("TRIAL_BAND", "3.0"))
 border_um = 1.0
 piece_um = 30.0
+reach_um = 0.1
 jobs = int(os.environ.get("TRIAL_DRC_JOBS", "4"))
 block_gds = os.path.join(views, "cde.gds")
 for path in (os.path.join(out, "trial.def"), block_gds, kit_deck):
@@ -166,8 +167,11 @@ if failed:
     sys.exit(1)
 
 # Compare the merged layout's markers with the block's own
-new_total = 0
-lines = []
+# A new marker farther than any spacing rule from the block's outline lies between top
+# shapes alone, which the band check does not judge.
+reach = block_box.enlarged(reach_um, reach_um)
+judged_total = 0
+top_total = 0
 for side in bands:
     merged = markers[(side, "merged")]
     alone = markers[(side, "block")]
@@ -178,14 +182,18 @@ for side in bands:
             remaining.remove(marker)
         else:
             new.append(marker)
-    new_total += len(new)
-    lines.append(f"{side}: merged {len(merged)}, block alone {len(alone)}, new {len(new)}")
-    print(f"trial_drc_bands: {lines[-1]}", flush=True)
-    for rule, x, y in new[:20]:
+    judged = [marker for marker in new if reach.contains(db.DPoint(marker[1], marker[2]))]
+    judged_total += len(judged)
+    top_total += len(new) - len(judged)
+    print(f"trial_drc_bands: {side}: merged {len(merged)}, block alone {len(alone)}, new {len(new)}, "
+          f"of them {len(judged)} at the block and {len(new) - len(judged)} between top shapes", flush=True)
+    for rule, x, y in judged[:12]:
         print(f"  new {rule} at {x:.3f} {y:.3f}")
+    for rule, x, y in [marker for marker in new if marker not in judged][:3]:
+        print(f"  top only {rule} at {x:.3f} {y:.3f}")
 merged_total = sum(len(markers[(side, "merged")]) for side in bands)
 alone_total = sum(len(markers[(side, "block")]) for side in bands)
-status = "PASS" if new_total == 0 else "FAIL"
-print(f"{status} trial_drc_bands {new_total} new markers in 4 edge bands "
-      f"(merged {merged_total}, block alone {alone_total})", flush=True)
-sys.exit(0 if new_total == 0 else 1)
+status = "PASS" if judged_total == 0 else "FAIL"
+print(f"{status} trial_drc_bands {judged_total} new markers at the block in 4 edge bands "
+      f"(merged {merged_total}, block alone {alone_total}, {top_total} more between top shapes)", flush=True)
+sys.exit(0 if judged_total == 0 else 1)
