@@ -24,74 +24,169 @@ the constraints are small and are also committed under ``views/``. The
 layout, the netlists and the parasitics are never committed, so you build
 them.
 
-============================== ========= ==========================================
-file                           where     contents
-============================== ========= ==========================================
-``cde.lef``                    views/    abstract with the outline, 204 signal
-                                         pins, the M9 supply pins and obstructions
-                                         on M1 to M9
-``cde_SS.lib``, ``cde_FF.lib`` views/    timing models at SS and at FF (0.77 V, 0 C)
-``cde_func.sdc``,              views/    constraints of the ``func`` and ``shift``
-``cde_shift.sdc``                        modes
-``cde.gds``                    built     the routed layout
-``cde.v``, ``cde_power.v``     built     the final netlist with its scan chains,
-                                         without and with supply pins
-``cde_SS.spef``,               built     routed parasitics of each corner
+================================== ========= ======================================
+file                               where     contents
+================================== ========= ======================================
+``cde.lef``                        views/    abstract with the outline, 204 signal
+                                             pins, the M9 supply pins and
+                                             obstructions on M1 to M8
+``cde_<mode>_<corner>_<side>.lib`` views/    eight timing models, for the modes
+                                             ``func`` and ``shift``, the corners SS
+                                             and FF (0.77 V, 0 C) and the sides
+                                             ``late`` and ``early``
+``cde_func.sdc``,                  views/    constraints of the ``func`` and
+``cde_shift.sdc``                            ``shift`` modes
+``cde.gds``                        built     the routed layout
+``cde.v``, ``cde_power.v``         built     the final netlist with its scan
+                                             chains, without and with supply pins
+``cde_SS.spef``,                   built     routed parasitics of each corner
 ``cde_FF.spef``
-============================== ========= ==========================================
+================================== ========= ======================================
 
-Each timing model is written in an OpenROAD session of its own corner, so the
-FF model carries the fast clock-to-output. ``make handoff`` checks each view as
-it is written and stops on a view that lacks one of these properties:
+``make handoff`` checks each view as it is written and stops on a view that
+lacks one of these properties:
 
 =========== ================================================================
 view        checked as it is written
 =========== ================================================================
 LEF         Every signal pin equals the placed pin and lies on the edge,
-            layer and span of the plan. Every routing layer that the block
-            uses is obstructed over the whole block. Every M9 strap is a
-            supply pin shape, and every M8 strap is a pin shape or
-            obstructed.
-Liberty     Every input that the functional SDC budgets and a cell reads has
+            layer and span of the plan. No signal pin and no M9 strap lies
+            under an obstruction of its own layer. Every block wire and via
+            on a routing layer lies under an obstruction grown by that
+            layer's largest spacing rule, no pin opening comes closer to a
+            block shape than that rule, and a wire of minimum width reaches
+            every pin from outside the die on its own layer. The layers over
+            and under each pin are obstructed.
+Liberty     Every input that the mode's SDC budgets and a cell reads has
             setup and hold against ``clk`` or ``pclk``. Every output has a
             clock-to-output arc, every pin a capacitance, and the cell an
-            area. The FF model's clock-to-output lies below the SS model's
-            on every output.
+            area. The FF model's clock-to-output lies below the SS model's.
+            The early model has the late model's arcs, a clock-to-output
+            below the late one in every table entry and the same setup,
+            hold and insertion. OpenSTA, with both models of a corner read
+            on one instance, times every output from the late model on
+            setup and from the early one on hold.
 SDC         Each is read again in a fresh session on the hand-off netlist
             alone, without a warning and without sourcing anything.
 =========== ================================================================
 
-Six budgeted inputs have no arc, because no cell reads them: ``apb_penable``
-and ``apb_pwdata`` bits 23 and 28 to 31. The models describe the ``func``
-mode only, so the scan ports carry no setup or hold arc. Sign-off holds the
-committed views to the ones just built (``[[rebuilt]]`` in
-``signoff/cde.toml``).
+Sign-off holds the committed views to the ones just built (``[[rebuilt]]``
+in ``signoff/cde.toml``). The Liberty area is the cell and macro area, not
+the outline.
 
-The Liberty models carry the block's own derates (5% on cells and nets, 10%
-on the SRAM macros' delays and checks). Each setup, hold and clock-to-output
-arc is the worst derated path from the block's pins, with no clock
-uncertainty, and the insertion arcs give the earliest and latest derated clock
-latency at the flops and SRAM clock pins. Keep your own derates off the
-block's instance, so that they are not applied twice, and apply your own
-uncertainty. Every arc is timed with the functional SDC's driving cell
+Abstract
+~~~~~~~~
+
+The abstract is cut from the routed block's own shapes. On every routing
+layer each wire and via of the block, signal or supply, is obstructed and
+grown by the largest spacing rule in the technology LEF that applies to a
+shape of its width. The spacing table's wide-wire row binds only a shape
+wider than the layer's minimum width, so a wire or via landing of minimum
+width is grown by the largest of its end-of-line, end-to-end, end-of-line
+keepout and corner rules instead:
+
+=========== ============ ============== =========================================
+layers      wide shapes  minimum width  rules
+=========== ============ ============== =========================================
+M1 to M3    0.031 um     0.031 um       end-of-line keepout (end-to-end 0.031 um
+                                        on M2 and M3)
+M4 to M7    0.072 um     0.048 um       spacing table, widest row; end-of-line
+                                        keepout 0.048 um, end-to-end 0.040 um
+M8          1.0 um       0.040 um       spacing table, widest row
+=========== ============ ============== =========================================
+
+M1 to M3, M6 to M8 and the cut layers V1 to V8 are obstructed over the whole
+outline. On M4 and M5 the obstruction is the outline less one opening at
+each signal pin. An opening is the pin grown by 0.072 um on every side,
+across its track and past its inner end 0.084 um inside the die, less every
+other net's shape grown as above. The pin's own wire is left open inside its
+opening, since your wire touches it on the same net, and is obstructed
+beyond. Because the obstruction already holds the grown shapes, it is
+declared with the layer's minimum width (``DESIGNRULEWIDTH 0.024``). A
+router that took it for wide metal would keep the wide-wire spacing from it
+as well and find no access point on the pins (run I02). Reach each pin
+straight in on its own layer from outside the die, on M4 at the west and
+east edges and on M5 at the north and south edges. No pin needs a via, so
+the layers over and under each pin stay obstructed.
+
+Of the 204 pins, 193 have the full opening. The other 11 are snapshot pins
+on the west edge whose opening is cut back by a neighbouring net's via on
+the track between two pins, 0.133 um inside the edge, or by a jog into an
+empty pin slot. Eight of them (``snap_i[2]``, ``snap_i[7]``, ``snap_i[8]``,
+``snap_i[30]``, ``snap_q[9]``, ``snap_q[10]``, ``snap_q[18]`` and
+``snap_q[28]``) lie 0.055 um from such a via, which meets every rule of a
+minimum-width wire but not the wide-wire rule of 0.072 um. Land only a wire
+of the pin's own width (0.024 um) on these pins. The figures are those of
+run L03 (``runs/excerpts/l03_lef_check.txt``).
+
+M9 carries nothing of the block but its supply straps, so it is not
+obstructed, and V9 is left open for your vias onto the straps. You may
+route over the block on M9 between straps, at the spacing table's distance
+from them (1.0 um beside a 1.6 um strap). The six threshold-voltage implant
+layers are not routing layers and are left out of the abstract. In the
+block's GDS every pin is drawn on its metal as well as on the pin purpose,
+so your wire meets the block's metal anywhere on the pin.
+
+Timing models
+~~~~~~~~~~~~~
+
+Each model is written in an OpenROAD session of its own corner, so the FF
+models carry the fast delays. Read the late and the early model of one mode
+and corner as the max and min library of the block's instance, in a
+session of that corner:
+
+.. code-block:: tcl
+
+   read_liberty -max views/cde_func_SS_late.lib
+   read_liberty -min views/cde_func_SS_early.lib
+
+======================== ====== ====== ===========================================
+file                     mode   corner read by
+======================== ====== ====== ===========================================
+``cde_func_SS_late``     func   SS     setup at SS (``-max``)
+``cde_func_SS_early``    func   SS     hold at SS (``-min``)
+``cde_func_FF_late``     func   FF     setup at FF (``-max``)
+``cde_func_FF_early``    func   FF     hold at FF (``-min``)
+``cde_shift_SS_late``    shift  SS     scan shift setup at SS (``-max``)
+``cde_shift_SS_early``   shift  SS     scan shift hold at SS (``-min``)
+``cde_shift_FF_late``    shift  FF     scan shift setup at FF (``-max``)
+``cde_shift_FF_early``   shift  FF     scan shift hold at FF (``-min``)
+======================== ====== ====== ===========================================
+
+The two models of a mode and corner differ only in their clock-to-output
+arcs. The late model holds the latest derated path from the clock pin to
+each output, and the early model the earliest. Their setup, hold and
+insertion arcs are the same, and each is the pessimistic value for its own
+check: setup takes the late data path against the early capture clock, and
+hold the early data path against the late clock. OpenSTA reads setup
+checks from the ``-max`` library and hold checks from the ``-min`` one. At
+FF the early clock-to-output of ``res_valid`` is 233.3 ps against 267.0 ps
+late, a spread of 33.7 ps that a late-only model would hide from your hold
+check (run N02).
+
+Propagate the clocks that reach the block. With an ideal clock OpenSTA
+takes the model's insertion arcs out of its clock-to-output.
+
+The models carry the block's own derates (5% on cells and nets, 10% on the
+SRAM macros' delays and checks) and no clock uncertainty. Keep your own
+derates off the block's instance, so that they are not applied twice, and
+apply your own uncertainty. Every arc is timed with the mode's driving cell
 (``BUFx2_ASAP7_75t_R``) on each input and a 4 fF load on each output. The
-stage from each port to its nearest load is left out of the arcs and belongs
-to your driver, which you time into the pin capacitance.
-``make views-excerpt`` sets a few arcs of each interface and both clocks
-beside the sign-off timing of the same paths, and fails when they differ by
-more than 1% or 0.5 ps (``runs/excerpts/``, record *views*).
+stage from each port to its nearest load is left out of the arcs and
+belongs to your driver, which you time into the pin capacitance.
 
-Note the following when you use the views:
+The shift models give ``scan_in`` setup and hold against ``clk`` on chains 0
+to 13 and against ``pclk`` on chains 14 and 15, and ``scan_out`` its
+clock-to-output. ``scan_en`` and ``test_mode`` carry no arc in either mode,
+because both are held constant while the shift is timed, and ``rst_n`` and
+``presetn`` carry a setup arc only, from the limit on their wire to the
+first synchronizer stage. Six budgeted inputs have no arc, because no cell
+reads them: ``apb_penable`` and ``apb_pwdata`` bits 23 and 28 to 31.
 
-- A clock-to-output arc has one table, which holds the late value. Your hold
-  checks on the block's outputs therefore see the late clock-to-output, which
-  is optimistic by the block's early and late spread on that path. That
-  spread has not been measured.
-- The obstructions cover the whole outline on M1 to M9, the signal pins
-  included. The pins lie on the block's edge and are reached from outside
-  it. If your router does not reach a pin that an obstruction covers, cut
-  the obstruction back around the pins.
-- The Liberty area is the cell and macro area, not the outline.
+``make views-excerpt`` sets the late arcs of a few ports of each interface
+and both clocks beside the sign-off setup timing of the same paths, and the
+early arcs beside its hold timing, in both modes. It fails when any differ
+by more than 1% or 0.5 ps (``runs/excerpts/``, record *views*).
 
 Outline and pins
 ----------------
@@ -124,23 +219,39 @@ Power
 The supply pins are the block's vertical M9 straps, VDD and VSS alternating,
 each 1.6 um wide and running the full height of the die. There are eight a
 net, every 21.6 um, with VSS from x = 2.68 um and VDD from x = 5.88 um (runs
-F07 and F15). Connect each strap to your grid at the north or south edge, where the
-strap ends. Under them the block has its own mesh on M8 and M5 to M7, and
+F07 and F15). Under them the block has its own mesh on M8 and M5 to M7, and
 rails on M1 and M2.
 
-Nothing of yours may route over the block. The abstract obstructs M1 to M9
-over the whole outline, because M2 to M7 carry the block's signals and M8 and
-M9 its mesh.
+Connect the straps from a grid of your own on the Pad layer, above V9:
 
-The static drop inside the block in sign-off run SO15 is 1.11% on VDD and
-1.05% on VSS (7.02 mV on VDD at ``u_score_table``), against the
-specification's limit of 2% per rail, 12.6 mV at 0.63 V. It is measured from
-the M9 pins at the power of SO15's simulated workload, 57.8 mW for the whole
-block, or about 91 mA per rail. In that figure each macro carries the
-specification's power (4 mW in each ``fakeram_256x64`` and 2 mW in each of
-the other two) on top of what its Liberty view gives. The drop of your grid down to those pins
-adds to the block's, so your grid must keep its share within the rest of the
-chip's IR budget.
+- horizontal Pad stripes 2.0 um wide that cross the whole block, one every
+  5.4 um, VSS and VDD alternating;
+- VSS stripes centred at y = 2.7 + 10.8 k um and VDD stripes at
+  y = 8.1 + 10.8 k um, for k = 0 to 9, measured from the block's lower left
+  corner;
+- a V9 array at every crossing of a stripe with a strap of its own net,
+  which gives 80 feed points a net.
+
+Do not feed the straps at their north and south ends alone. M9 would then
+carry the rail's current along 110 um of strap at 0.25 ohm a micrometre
+(0.401 ohm a square in the kit), and a hand estimate of that drop exceeds
+the whole budget. Even a feed of half the density above, with each net's
+stripes 21.6 um apart, fails the limit at 2.66% on VDD (run U01).
+
+Sign-off measures the block's static drop from those 80 crossings of each
+net alone (``[power] sources`` in ``signoff/cde.toml``), at the power of its
+simulated workload, 57.8 mW for the whole block, or about 92 mA a rail. The
+drop is 1.12% on VDD (7.0 mV at ``u_score_table``) and 1.25% on VSS
+(7.9 mV at ``u_dtap_table``), against the specification's limit of 2% a
+rail, 12.6 mV at 0.63 V, for the block and the chip together (run U02 on
+F15's database). In that figure each macro carries the specification's
+power (4 mW in each ``fakeram_256x64`` and 2 mW in each of the other two)
+on top of what its Liberty view gives.
+
+The drop of your grid from the bumps down to the crossings adds to the
+block's. The block uses 1.25% of the 2% on its worse rail, so your grid must
+hold its own drop at the crossings within 0.75% of the supply (4.7 mV at
+0.63 V) on each rail while it delivers the block's current.
 
 The block idles most of the time. Its standard cells then draw 2.55 mW, which
 is 12.3% of the 20.81 mW that they draw in a busy stretch of the same

@@ -177,21 +177,23 @@ for pin in pins:
         pin_rects.setdefault((pin["net"], layer), []).append(rect)
 
 
-# Give each signal pin the box that its opening may take: the pin grown by the rule across its track
+# Give each signal pin the box that its opening may take: the pin grown by the rule on every side
+# The router keeps its spacing from an obstruction even at the pin's inner end, so the
+# opening reaches past that end as well as across the track.
 def approach(layer, rect):
     amount = rules[layer][0]
     if rect[0] <= die[0]:
         side = "west"
-        box = (die[0], rect[1] - amount, rect[2], rect[3] + amount)
+        box = (die[0], rect[1] - amount, rect[2] + amount, rect[3] + amount)
     elif rect[2] >= die[2]:
         side = "east"
-        box = (rect[0], rect[1] - amount, die[2], rect[3] + amount)
+        box = (rect[0] - amount, rect[1] - amount, die[2], rect[3] + amount)
     elif rect[1] <= die[1]:
         side = "south"
-        box = (rect[0] - amount, die[1], rect[2] + amount, rect[3])
+        box = (rect[0] - amount, die[1], rect[2] + amount, rect[3] + amount)
     elif rect[3] >= die[3]:
         side = "north"
-        box = (rect[0] - amount, rect[1], rect[2] + amount, die[3])
+        box = (rect[0] - amount, rect[1] - amount, rect[2] + amount, die[3])
     else:
         stop(f"pin on {layer} at {box_text(rect)} does not reach the die edge")
     return side, clip(box, die)
@@ -261,22 +263,31 @@ if not any(shapes.get(layer) for layer in routing):
 print(f"Read {sum(len(items) for items in shapes.values())} shapes of wires, vias and macros in {time.time() - started:.0f} s", flush=True)
 
 
+# Take the largest rule that applies to a shape of this width
+# The spacing table's wide-wire row binds only a shape wider than the layer's minimum
+# width, so a minimum-width wire or via landing is grown by the largest of the rules
+# that bind it: end of line, end to end, end-of-line keepout and corner spacing.
+def rule_for(layer, rect):
+    if min(rect[2] - rect[0], rect[3] - rect[1]) > tech.findLayer(layer).getWidth():
+        return rules[layer][0]
+    return rules[layer][3]
+
+
 # Give each block shape the area that must stay obstructed
 # A shape within a pin of its own net is that pin, and spacing to a pin is the top
-# router's job. A shape of a pin's own net is not grown over that pin's box, so its
-# wire going inward is obstructed but leaves the pin open.
+# router's job. A shape of a pin's own net is left open inside that pin's opening, since a
+# top-level wire that touches it is on the same net, and is obstructed beyond it.
 def keep_out(layer, rect, net):
     own = pin_rects.get((net, layer), [])
     if any(inside(rect, pin) for pin in own):
         return []
-    grown = [clip(grow(rect, rules[layer][0]), die)]
+    grown = [clip(grow(rect, rule_for(layer, rect)), die)]
     if grown[0] is None:
         return []
+    bare = [rect]
     for box in approaches.get((net, layer), []):
         grown = subtract(grown, box)
-    bare = [rect]
-    for pin in own:
-        bare = subtract(bare, pin)
+        bare = subtract(bare, box)
     return grown + [piece for piece in (clip(item, die) for item in bare) if piece]
 
 
@@ -363,8 +374,17 @@ if mode == "write":
         if layer not in obstructions:
             continue
         opened = ", signal pins opened" if report[layer] else ""
-        lines.append(f"    # {layer}: block shapes grown by {microns(rules[layer][0])} um ({rules[layer][1]}){opened}")
-        lines.append(f"    LAYER {layer} ;")
+        if rules[layer][3] < rules[layer][0]:
+            lines.append(f"    # {layer}: block shapes grown by {microns(rules[layer][0])} um ({rules[layer][1]}), "
+                         f"or {microns(rules[layer][3])} um at minimum width{opened}")
+        else:
+            lines.append(f"    # {layer}: block shapes grown by {microns(rules[layer][0])} um ({rules[layer][1]}){opened}")
+        if report[layer]:
+            lines.append("    # The obstruction holds the grown shapes, so it spaces as a wire of minimum width. As wide")
+            lines.append("    # metal it would take the wide-wire rule a second time and shut the pins.")
+            lines.append(f"    LAYER {layer} DESIGNRULEWIDTH {microns(tech.findLayer(layer).getWidth())} ;")
+        else:
+            lines.append(f"    LAYER {layer} ;")
         for rect in obstructions[layer]:
             lines.append(f"      RECT  {' '.join(microns(value) for value in rect)} ;")
     unobstructed = [layer for layer in routing if layer not in obstructions]
@@ -395,6 +415,7 @@ if mode == "write":
 if not os.path.exists(output):
     stop(f"no view {output}")
 lef_obstructions = {}
+rule_widths = {}
 section = None
 layer = None
 for line in open(output):
@@ -405,6 +426,8 @@ for line in open(output):
         section = words[0]
     elif words[0] == "LAYER":
         layer = words[1]
+        if section == "OBS" and "DESIGNRULEWIDTH" in words:
+            rule_widths[layer] = words[words.index("DESIGNRULEWIDTH") + 1]
     elif words[0] == "RECT":
         try:
             rect = tuple(round(float(value) * 1000) for value in words[1:5])
@@ -438,6 +461,12 @@ def uncovered(layer, pieces):
     return pieces
 
 
+# Require the pin layers' obstructions to space as wires of minimum width
+for layer in sorted({layer for pin, layer, rect in signal_pins}):
+    width = microns(tech.findLayer(layer).getWidth())
+    if layer in lef_obstructions and rule_widths.get(layer) != width:
+        fail("obstruction spaces as wide metal", f"the {layer} obstruction has design rule width '{rule_widths.get(layer, '')}', not {width} um")
+
 # Require every pin and supply strap free of an obstruction on its own layer
 for pin in sorted(pins, key=lambda pin: pin["use"] in ("POWER", "GROUND")):
     for layer, rect in pin["shapes"]:
@@ -465,7 +494,7 @@ for layer in routing:
         checked += 1
         left = uncovered(layer, pieces)
         if left:
-            fail("shape not obstructed", f"{net} on {layer} at {box_text(rect)} is not obstructed {microns(rules[layer][0])} um around it: {box_text(left[0])} is open")
+            fail("shape not obstructed", f"{net} on {layer} at {box_text(rect)} is not obstructed {microns(rule_for(layer, rect))} um around it: {box_text(left[0])} is open")
 
 # Hold each pin's opening clear of the block and land a wire on it from outside
 # A pin closer to another net than the layer's largest rule is boxed in: it is reported,

@@ -44,6 +44,20 @@ result = db.Layout()
 result.dbu = layout.dbu
 result.create_cell(design).copy_tree(top)
 
+# Draw each pin on its metal as well
+# The DEF reader puts pin shapes on the pin purpose alone, which the rule deck does not
+# read, so a top-level wire that ends inside a pin would not reach the block's metal.
+block = result.cell(design)
+drawn = 0
+for index in list(result.layer_indexes()):
+    info = result.get_info(index)
+    if info.datatype == 251:
+        metal = result.layer(info.layer, 0)
+        pins = db.Region(block.shapes(index))
+        block.shapes(metal).insert(pins)
+        drawn += pins.count()
+print(f"gds: drew {drawn} pin shapes on their metal")
+
 # Check for cells without a layout
 # The SRAM macros are abstracts with no GDS, so they stay empty boxes.
 errors = 0

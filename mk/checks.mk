@@ -1,4 +1,4 @@
-# Scan shift, four-state reset and idle power checks
+# Scan shift, four-state reset, idle power and top-level trial checks
 
 CHECKS := $(BUILD)/checks
 CHECK_NETLIST ?= $(BUILD)/flow/final.v
@@ -8,7 +8,7 @@ CHECK_CHAINS ?= $(BUILD)/flow/scan_chains.rpt
 
 # The targets are phony and read the flow's files as they stand, so that a check
 # never starts the flow and a log left by an earlier run is never taken for a pass.
-.PHONY: checks check-scan check-reset check-power
+.PHONY: checks check-scan check-reset check-power check-trial
 
 check-scan:
 	@mkdir -p $(CHECKS)
@@ -24,11 +24,15 @@ check-power:
 	@set -o pipefail; python3 scripts/idle_power.py --database $(CHECK_DB) --netlist $(CHECK_NETLIST) \
 	  --spef $(CHECK_SPEF) --out $(CHECKS) 2>&1 | tee $(CHECKS)/idle_power.log
 
-# Run all three, then fail if any failed
+check-trial:
+	@mkdir -p $(CHECKS)
+	@set -o pipefail; $(MAKE) --no-print-directory trial 2>&1 | tee $(CHECKS)/trial.log
+
+# Run all four, then fail if any failed
 checks:
 	@failed=0; \
-	for check in check-reset check-scan check-power; do \
+	for check in check-reset check-scan check-power check-trial; do \
 	  $(MAKE) --no-print-directory $$check || failed=$$((failed + 1)); \
 	done; \
-	grep -h -E "^(PASS|FAIL) " $(CHECKS)/reset_four_state.log $(CHECKS)/scan_shift.log $(CHECKS)/idle_power.log; \
+	grep -h -E "^(PASS|FAIL) " $(CHECKS)/reset_four_state.log $(CHECKS)/scan_shift.log $(CHECKS)/idle_power.log $(CHECKS)/trial.log; \
 	[ $$failed -eq 0 ]

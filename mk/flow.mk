@@ -162,12 +162,13 @@ flow-gds: $(FLOW)/final.gds
 
 # Rebuild to GDS from a clean checkout, write the hand-off views, then sign off and run
 # the own checks and reports; the sign-off run writes its figures to runs/signoff.csv
-# The views come first, because sign-off holds the committed views to them.
+# The views come first, because sign-off holds the committed views to them. The models
+# are written four at a time, each in a session of two threads.
 signoff:
 	rm -rf $(FLOW) $(BUILD)/handoff
 	$(MAKE) flow-report flow-gds
 	@status=0; \
-	$(MAKE) handoff || status=1; \
+	$(MAKE) -j4 handoff || status=1; \
 	signoff run signoff/cde.toml -j $(THREADS) --record || status=1; \
 	$(MAKE) reports REPORT_DB=$(FLOW)/final.odb || status=1; \
 	$(MAKE) checks || status=1; \

@@ -173,20 +173,21 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Build the top's grid
 # Pad stripes cross the block at the integration guide's heights, so they are offset from
 # the block origin, and the top's own M9 straps keep the block's 21.6 um phase.
-set pad_pitch 21.6
+set pad_pitch 10.8
 set pad_width 2.0
-set vss_pad_offset [expr {[lindex $block_origin 1] + 5.4 - [lindex $core 1]}]
+set vss_pad_offset [expr {[lindex $block_origin 1] + 2.7 - [lindex $core 1]}]
 while {$vss_pad_offset > $pad_pitch} {
   set vss_pad_offset [expr {$vss_pad_offset - $pad_pitch}]
 }
+set m9_pitch 21.6
 set m9_offset [expr {[lindex $block_origin 0] + 2.68 + 0.8 - [lindex $core 0]}]
-while {$m9_offset > $pad_pitch} {
-  set m9_offset [expr {$m9_offset - $pad_pitch}]
+while {$m9_offset > $m9_pitch} {
+  set m9_offset [expr {$m9_offset - $m9_pitch}]
 }
 define_pdn_grid -name top -voltage_domains CORE -pins Pad
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $pad_pitch -offset $m9_offset -starts_with GROUND
+add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch $m9_pitch -offset $m9_offset -starts_with GROUND
 add_pdn_stripe -grid top -layer Pad -width $pad_width -spacing [expr {$pad_pitch / 2 - $pad_width}] \
   -pitch $pad_pitch -offset $vss_pad_offset -starts_with GROUND
 add_pdn_connect -grid top -layers {M1 M2}
