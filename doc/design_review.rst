@@ -202,6 +202,122 @@ against the plan as it was then written, and one did not.
      - bench run ``zero`` (alone and behind a waiting word) and the model's
        zero-sum check
 
+Hand-off and recovery plans
+---------------------------
+
+A reading of the plans for the hand-off views and for leakage recovery,
+against the block as released in 1.2, found five more cases. The IR figure
+of finding 19 is a hand estimate, not a run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 19
+     - The integration guide connected each M9 strap at the north or south
+       edge, while sign-off fed the straps over their whole length. Fed at
+       its ends, a strap carries its rail's current along 110 um of M9,
+       about 19 mV at mid-height against 12.6 mV for block and chip
+       together.
+     - serious
+     - The guide prescribes a Pad grid with V9 at every crossing of a
+       stripe with a strap of its net, sign-off measures the drop from
+       those crossings alone, and the guide gives the block's share of the
+       2%.
+     - the ``ir`` check with ``[power] sources`` (runs U01, U02 and the
+       release run), the trial's supply check
+   * - 20
+     - With pins every 0.096 um on 0.048 um tracks, an opening wider than
+       the spacing rule frees a track that the block's own wire may use in
+       the core margin, and a trial routed on the abstract alone cannot see
+       it.
+     - serious
+     - Openings are cut from the routed block's shapes grown by each
+       layer's spacing rule, and the trial is checked again with the
+       block's GDS over the four edge bands.
+     - the abstract check of ``make handoff`` (runs L01 to L03), the
+       trial's edge-band DRC (runs I01 to I03)
+   * - 21
+     - A recovery guard band equal to the flow's correlation with sign-off
+       (0.5 ps) would leave endpoints near +1 ps against a +5 ps target,
+       and recovery placed before ``eco_vt`` and ``eco_shift`` is taken back
+       by their swaps, while after them it could undo ``eco_shift``'s fix.
+     - serious
+     - Recovery runs after the shift-mode hold stage and before fill, and
+       accepts a swap only with setup of 5 ps plus the correlation and hold
+       of 4 ps plus the correlation in both modes at SS and FF, leaving the
+       clock tree and ``eco_shift``'s buffers alone.
+     - sign-off's slack check and the recovery log (release 1.4)
+   * - 22
+     - The idle split put the register file ``cde_regs``, on ``clk``, under
+       the APB bridge's unit, whose ``pclk`` domain has only 88 register
+       clock pins.
+     - minor
+     - The idle report splits that unit by clock, and the threshold plan
+       treats ``cde_regs`` as a ``clk`` unit.
+     - the idle-power report (release 1.4)
+   * - 23
+     - A link "with no missing arc" cannot hold, since six budgeted inputs
+       have no arc by design and the scan ports none in the functional
+       models. A one-third leakage cut on both windows gives 9.995%, the
+       floor of the 10% idle target rather than its size.
+     - minor
+     - The trial checks each mode against a list of expected arcs, and the
+       leakage third is stated as a floor.
+     - the trial's timing step (runs I01 to I03), the idle-power report
+       (release 1.4)
+
+Release 1.2 views
+-----------------
+
+Read as chip integration reads a block's views, the views of release 1.2
+had three more defects, besides findings 19 and 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 28 30
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 24
+     - The abstract obstructed M1 to M9 over the whole outline, the 204
+       signal pins and the 16 M9 supply straps included, and the six
+       threshold-voltage implant layers as well, so no top-level router
+       could reach a pin legally and no grid could join a strap.
+     - serious
+     - Pins open on their own layer, M9 and V9 open over the straps, the
+       implant layers left out, and the abstract check fails on a pin or
+       strap under an obstruction of its layer.
+     - the abstract check (runs L01 and L03), the trial's pin, obstruction
+       and supply checks (runs I01 and I03)
+   * - 25
+     - Each model held one clock-to-output table with the late value, so a
+       top-level hold check on the block's outputs was optimistic by the
+       block's early-to-late spread, about 25 ps at FF on a 263 ps arc.
+     - serious
+     - An early and a late model at each corner, read as the min and max
+       library of one instance, and the views excerpt sets the early arcs
+       beside sign-off's hold timing.
+     - the model checks of ``make handoff`` (runs N01 and N02), the views
+       excerpt (N02)
+   * - 26
+     - The models held the functional mode only, so ``scan_in`` and
+       ``scan_out`` carried no arc and chip-level scan shift at 200 MHz
+       could not be timed at the top.
+     - serious
+     - Early and late models of the shift mode at SS and FF, each checked
+       as it is written.
+     - the shift models' checks and excerpt rows (N02), the trial's shift
+       arcs (I03)
+
 Status
 ------
 
@@ -252,5 +368,30 @@ finding      what the covering test or run has shown
 18           run ``zero`` passes after the fix, and failed on the old
              result port; the planted fault fails ``bench`` (runs B10, SO11,
              SO14 and SO16)
+19           the block's drop fed at the Pad crossings alone is 1.12% on VDD
+             and 1.25% on VSS at 57.8 mW (run U02), against 2.66% on VDD with
+             the stripes twice as far apart (U01); the trial joins all 16
+             straps by ten V9 arrays each (I03)
+20           the abstract check fails release 1.2's abstract with 458 faults
+             (L01) and passes the released one (L03); the first abstract with
+             openings shut the pins to the router (I02), and the released one
+             routes every pin with no violation and no new marker at the block
+             in the four edge bands (I03)
+21, 22       open; they belong to the leakage recovery of release 1.4
+23           the trial links both modes at SS and FF with every expected arc
+             present and the six unread inputs without one (I03); the leakage
+             part belongs to release 1.4
+24           the abstract check fails release 1.2's abstract on 204 pins and
+             48 strap shapes under obstructions (L01) and passes the released
+             one (L03); the trial found 284 top-level shapes over release 1.2's
+             obstructions (I01) and none over the released one's (I03)
+25           64 of 64 excerpt arcs agree with SO15, early arcs against its hold
+             timing (N02); at FF the early clock-to-output of ``res_valid`` is
+             233.3 ps against 267.0 ps late; the check stops on an early
+             model replaced by the late one (N01)
+26           ``scan_in`` and ``scan_out`` arcs agree with SO15's shift timing
+             (N02), and the trial finds all 316 expected shift arcs (I03);
+             ``scan_en`` and ``test_mode`` carry no arc, because the shift
+             constraints hold them constant
 ============ ==================================================================
 

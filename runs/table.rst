@@ -91,6 +91,17 @@ W04    2026-12-25   own DRC        --       --        --        --       0     -
 F15    2026-12-25   GDS            +8.3     0.0       +5.8      0        0     7,102    *release-1.2*
 SO15   2026-12-25   sign-off       +8.3     0.0       +4.3      --       0     7,102    *release-1.2*
 SO16   2026-12-25   release bars   +8.3     0.0       +4.3      --       0     7,102    *release-1.2*
+U01    2026-12-25   IR feed        --       --        --        --       --    --       *supply-feed*
+U02    2026-12-25   IR feed        --       --        --        --       --    --       *supply-feed*
+L01    2026-12-25   LEF check      --       --        --        --       --    --       *views*
+L02    2026-12-25   LEF check      --       --        --        --       --    --       *views*
+N01    2026-12-25   model check    --       --        --        --       --    --       *views*
+N02    2026-12-25   models         --       --        --        --       --    --       *views*
+I01    2026-12-25   top trial      --       --        --        --       --    --       *top-trial*
+I02    2026-12-25   top trial      --       --        --        --       --    --       *top-trial*
+L03    2026-12-25   LEF check      --       --        --        --       --    --       *views*
+Y01    2026-12-25   DRC, LVS       --       --        --        --       0     --       *release-1.3*
+I03    2026-12-25   top trial      --       --        --        --       --    --       *top-trial*
 ====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -168,3 +179,12 @@ database, and W04 the project's DRC stand-in on the 34 windows that no draw
 picked. F15 is the release 1.2 build, a ``make signoff`` of commit 22745bc
 from a fresh clone, SO15 its sign-off run and SO16 the release run on the
 same build; ``runs/signoff.csv`` holds SO15's figures.
+U01 and U02 are the ``power`` and ``ir`` checks on F15's final database with
+the supply fed at the crossings of two Pad grids. L01 is the abstract check
+on release 1.2's abstract, L02 the first abstract with pin openings and L03
+the released one, each on F15's final database. N01 plants a bad early model
+in the model checks and the views excerpt, and N02 writes the eight models
+from F15's database and sets them beside SO15. I01 to I03 are the top-level
+trial on release 1.2's abstract, on L02's and on L03's. Y01 is the ``drc``
+and ``lvs`` checks on F15's database with the GDS streamed again with its
+pins drawn on metal.

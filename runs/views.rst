@@ -1,5 +1,5 @@
-Hand-off views (runs V01 and V02)
-=================================
+Hand-off views (runs V01, V02, L01 to L03, N01 and N02)
+=======================================================
 
 ``make handoff`` writes the abstract LEF, the Liberty models at SS and FF and
 one SDC for each mode, each in an OpenROAD session of its own and with one
@@ -121,14 +121,102 @@ commit, wrote all five views equal to the committed ones (SO15,
 set F15's Liberty arcs beside SO15's timing of the same paths: 26 of 26
 agree (``runs/excerpts/f15_so15_views.txt``).
 
+Release 1.3 views (L01 to L03, N01, N02)
+----------------------------------------
+
+Read as chip integration reads them, the views of release 1.2 had four
+defects: the abstract obstructed M1 to M9 over the whole outline, pins and
+supply straps included, and also the six threshold-voltage implant layers;
+each clock-to-output arc held only the late value; and the scan ports had no
+arc, since the models held the functional mode alone.
+
+The abstract is now written by ``flow/abstract_lef.py``, in an
+``openroad -python`` session that reads every wire and via of the routed
+block, signal and supply, and the macros' shapes. Each shape is obstructed,
+grown by the largest spacing rule of the technology LEF that binds a shape
+of its width, and each signal pin has an opening cut around it. M9, which
+holds only the supply straps, and V9 are left open, and the implant layers
+are left out. The check, run as the LEF is written and by ``make
+handoff-check``, fails when a pin or strap lies under an obstruction of its
+layer, when a block shape is not covered as its rule asks, when an opening
+comes closer to a block shape than the rule, when a wire of minimum width
+cannot land on a pin from outside the die, when a layer over or under a pin
+is open, or when the pin layers' obstructions lack their design rule width.
+On release 1.2's abstract it fails with 458 faults (run L01,
+``runs/excerpts/l01_lef_check_release12.txt``)::
+
+    FAIL handoff 2 of kind 'obstruction spaces as wide metal'
+    FAIL handoff 204 of kind 'signal pin under an obstruction'
+    FAIL handoff 48 of kind 'supply strap under an obstruction'
+    FAIL handoff 204 of kind 'landing blocked'
+
+The first abstract with openings (run L02) grew every shape by the spacing
+table's wide-wire row, 0.072 um on M4 and M5, and opened each pin only up to
+its inner end. It passed its own check, but the top-level trial's router
+found no access point on ``snap_i[2]`` (run I02, record *top-trial*): the
+router takes an obstruction for wide metal, so it kept 0.072 um from it as
+well, and the obstruction touched every pin at its inner end and 15 pins
+along their sides. The released abstract (run L03,
+``runs/excerpts/l03_lef_check.txt``) grows a shape of minimum width by the
+largest rule that binds it (0.048 um on M4 and M5), reaches 0.072 um past
+each pin's inner end, and declares the M4 and M5 obstructions with
+``DESIGNRULEWIDTH 0.024``. 193 of the 204 pins have the full opening and 11
+are narrowed by a neighbouring net's via or jog. Eight pins lie 0.055 um
+from such a via, which is under the wide-wire rule but meets the rules of a
+minimum-width wire; they are reported and not failed. The trial then routed
+every pin with no violation (run I03).
+
+The Liberty models are now eight, one for each mode (``func``, ``shift``),
+corner (SS, FF) and side (``late``, ``early``), each written in a session of
+its own corner from the mode's SDC without its driving cells. The two models
+of a mode and corner differ only in their clock-to-output arcs, the latest
+and the earliest derated path from the clock pin. Their setup, hold and
+insertion arcs are the same, each the pessimistic value of its own check, so
+OpenSTA's choice of library for a check does not matter. OpenSTA reads
+setup checks from the ``-max`` library and hold checks from the ``-min`` one,
+which was shown once by adding 100 ps to the early model's checks: the setup
+path kept -112.50 ps and the hold path moved from 189.02 to 289.02 ps. The
+shift models give ``scan_in`` setup and hold against the clock of its chain
+and ``scan_out`` its clock-to-output. ``scan_en`` and ``test_mode`` carry
+no arc, since the shift constraints hold both constant.
+
+Each model is checked as it is written. Besides the checks of release 1.2,
+the early model must have the late model's arcs, a clock-to-output below the
+late one in every table entry and the same setup, hold and insertion, and an
+OpenSTA session with both models on one instance must time every output from
+the late model on setup and from the early one on hold. The check stopped on
+an early model replaced by the late one and on an early model in the wrong
+time unit (run N01, ``runs/excerpts/n01_liberty_check_fail.txt``)::
+
+    FAIL handoff rising_edge cell_rise of apb_pready against pclk is 193.40658 ps in cde_func_SS_early.lib, not below 193.40658 ps in cde_func_SS_late.lib
+    FAIL handoff OpenSTA times output apb_pready at 106.67 ps on setup and 92031.14 ps on hold with both models, the models give 106.67 and 92.03 ps
+
+``make views-excerpt`` now sets the late arcs beside sign-off's setup timing
+and the early arcs beside its hold timing, in both modes. Run N02 set the
+eight models written from F15's database beside SO15: 64 of 64 arcs agree
+within 1% or 0.5 ps (``runs/excerpts/n02_so15_views.txt``). With the bad early
+model of N01 the excerpt found 3 arcs apart and failed
+(``runs/excerpts/n01_views_excerpt_fail.txt``).
+
+============================================ ========= ========= =========
+arc (ps, 4 fF)                               late SS   early SS  early FF
+============================================ ========= ========= =========
+``res_valid`` clock-to-output (func)         477.4     417.5     233.3
+``apb_prdata[0]`` clock-to-output (func)     198.6     167.6     89.9
+``scan_out[0]`` clock-to-output (shift)      474.3     408.6     228.6
+============================================ ========= ========= =========
+
+At FF the late clock-to-output of ``res_valid`` is 267.0 ps, so a late-only
+model overstated it by 33.7 ps on a hold check at the top.
+
 What is open
 ------------
 
-- A clock-to-output arc has one table, which holds the late value, so hold
-  checks at the top on the block's outputs are optimistic by the block's
-  early and late spread on those paths. That spread was not measured.
-- The obstructions cover the whole outline on M1 to M9, the signal pins
-  included. Cutting them back around the pins was not done.
-- The models hold the functional mode only. The scan ports have no arcs.
+- Eight west-edge pins lie 0.055 um from a via of a neighbouring net, so a
+  wire wider than the pin must not land on them.
+- ``scan_en`` has no arc. Its change between shift and capture belongs to
+  the capture cycle, which is not timed.
 - The ``rst_n`` and ``presetn`` setup arcs come from ``set_max_delay``
   paths without a capture clock and are not in the excerpt.
+- The check that the FF model's clock-to-output lies below the SS model's
+  compares the first table entry only.

@@ -120,14 +120,39 @@ the worst paths of SO15 in `runs/excerpts/so15_*.txt`.
   project's own check ran the flow's deck on the other 34 (W04). It was seen
   failing on a planted M2 spacing error (W01, record *drc-cover*,
   `runs/excerpts/e07_drc_cover.txt`).
-- The abstract LEF, both Liberty models and both SDCs are committed in
+- The abstract LEF, the eight Liberty models and both SDCs are committed in
   `views/`, and sign-off holds them to the ones that `make handoff` builds
-  (`[[rebuilt]]`). `make handoff` checks each view's pins, obstructions,
-  straps, arcs, capacitances, area and that each SDC stands alone. The
-  Liberty arcs carry the block's derates, and all 26 arcs of
-  `runs/excerpts/f15_so15_views.txt` agree with SO15's timing of the same
-  paths (record *views*). The SDC views list the macros' derates sorted, since
-  `write_sdc` gave them in another order from one session to the next.
+  (`[[rebuilt]]`, 11 entries). `make handoff` checks each view as it is
+  written. The SDC views list the macros' derates sorted, since `write_sdc`
+  gave them in another order from one session to the next (record *views*).
+- The abstract is cut from the routed block's own shapes: every wire and via
+  is obstructed, grown by the largest spacing rule that binds a shape of
+  its width, each signal pin has an opening that reaches past its inner
+  end, M9 and V9 are open over the supply straps, and the implant layers
+  are left out. Its check fails release 1.2's abstract with 458 faults
+  (L01) and passes the released one, with 193 of 204 pins fully open and 11
+  narrowed by a neighbouring via or jog (L03). The block's GDS now draws
+  every pin on its metal as well (Y01, record *views*).
+- Each mode (`func`, `shift`) has an early and a late model at SS and FF,
+  read as the min and max library of one instance. The early models carry
+  the earliest clock-to-output, so hold at the top is no longer optimistic
+  (at FF `res_valid` is 233.3 ps early against 267.0 ps late), and the
+  shift models time `scan_in` and `scan_out`. `make views-excerpt` sets the
+  early arcs beside sign-off's hold timing and the late ones beside its
+  setup timing: 64 of 64 agree with SO15 (N02), and each model check was
+  seen failing on a bad early model (N01).
+- The supply is fed as integration will feed it: a Pad grid with a stripe
+  every 5.4 um and a V9 array at every crossing with a strap of its net.
+  Sign-off measures the drop from those crossings alone (`[power] sources`):
+  1.12% on VDD and 1.25% on VSS (U02). Stripes twice as far apart failed at
+  2.66% (U01, record *supply-feed*).
+- `make trial`, part of `make checks`, places the block from its views in a
+  250 x 196 um top, routes a buffer to every pin and a Pad grid to every
+  strap, and checks the route, pins, obstructions, straps, the edge bands
+  with the block's GDS and the expected arcs in both modes at SS and FF. It
+  failed on release 1.2's abstract (I01) and on the first abstract with
+  openings (I02), and passes 14 of 14 checks on the released views (I03,
+  record *top-trial*).
 - Six design-review hazards are planted as `[[fault]]` entries with
   `release = true`, and each fails `bench` (SO11, SO14, SO16). The mutants ran at seeds
   2 and 3 (B04, B05), and the idle-power check catches mutant 106's fault,
@@ -165,9 +190,22 @@ Nothing fails in SO15 or SO16, and these weaknesses remain:
   points rest on random simulation. The mutant check passes with five
   survivors at the default seed (12, 90, 96, 106, 107) and nine more at
   seeds 2 and 3, each with a reason and none with a test.
-- The Liberty clock-to-output arcs hold the late value only, so hold at the
-  top on the block's outputs is optimistic by an early and late spread that
-  is not measured. The LEF obstructions cover the signal pins.
+- Eight west-edge pins of the abstract (`snap_i[2]`, `snap_i[7]`,
+  `snap_i[8]`, `snap_i[30]`, `snap_q[9]`, `snap_q[10]`, `snap_q[18]`,
+  `snap_q[28]`) lie 0.055 um from a neighbouring net's via, which meets the
+  rules of a minimum-width wire but not the wide-wire rule, so only a wire
+  of the pin's own width may land on them (run L03, integration guide).
+- `scan_en` and `test_mode` have no arc in the models, because the shift
+  constraints hold them constant; their change between shift and capture
+  belongs to the capture cycle, which is not timed.
+- The top-level trial judges DRC only in the four edge bands, and a new
+  marker only within 0.1 um of the block; eight M4.S.5 markers between two
+  top-level wires above the block are listed and not judged (I03). It reads
+  a run-time copy of the kit's technology LEF whose Pad-to-M9 via rule draws
+  40 nm cuts, because the kit's 32 nm cuts break the flow's deck. Its hold
+  figures come from a top without a clock tree and are not a top's.
+- The block's drop of 1.25% on VSS with the guide's feed leaves 0.75% of the
+  supply (4.7 mV) to the chip's grid down to the Pad crossings (U02).
 - The SRAM macros have typical views only, timed with a 10% derate, so every
   figure through them is an estimate, and their power is the specification's
   figure.
@@ -240,11 +278,12 @@ Other targets:
 | `make flow-report` | synthesis through detailed placement, reports and the floorplan check |
 | `make flow-gds` | the whole flow to the final database, views and GDS |
 | `make reports` | stage balance and latency, fanout and clone placement, SLVT share, outline, utilization and pin sides, clock insertion and skew, and the bank macros' read-path slack at SS and FF, on the final database |
-| `make checks` | scan shift through every chain, four-state reset simulation and idle power |
-| `make handoff` | GDS, abstract LEF, Liberty at SS and FF, netlists, SPEFs and SDCs in `build/handoff`, each LEF, Liberty and SDC checked as it is written |
+| `make checks` | scan shift through every chain, four-state reset simulation, idle power and the top-level trial |
+| `make handoff` | GDS, abstract LEF, eight Liberty models (both modes, SS and FF, early and late), netlists, SPEFs and SDCs in `build/handoff`, each LEF, Liberty and SDC checked as it is written |
 | `make handoff-check` | the same checks on the views in `build/handoff` as they stand |
-| `make views` | copies the abstract LEF, both Liberty models and both SDCs from `build/handoff` into `views/`, which sign-off holds to the ones just built |
-| `make views-excerpt RUN=name SIGNOFF_RUN=name` | the Liberty arcs of a few ports and both clocks beside the sign-off timing of the same paths, in `runs/excerpts/` |
+| `make views` | copies the abstract LEF, the eight Liberty models and both SDCs from `build/handoff` into `views/`, which sign-off holds to the ones just built |
+| `make views-excerpt RUN=name SIGNOFF_RUN=name` | the late Liberty arcs of a few ports and both clocks beside the sign-off setup timing of the same paths, and the early arcs beside its hold timing, in both modes, in `runs/excerpts/` |
+| `make trial` | the top-level integration trial: places the block from `build/handoff` in a larger die with a buffer at every port and a Pad grid on its straps, routes it, checks router violations, pins, obstructions and straps, the edge bands with the block's GDS, and the expected arcs at SS and FF in both modes (part of `make checks`) |
 | `make signoff` | all of the above from a clean build folder, and the whole sign-off run, which records its figures in `runs/signoff.csv`; `CTS_STAGE=cts` selects F07's clock tree and `ECO_STAGE=eco` the ECO that routes the whole block again |
 | `make excerpts RUN=name` | short excerpts of the worst setup and hold paths of both modes from the last sign-off run, in `runs/excerpts/` |
 | `make report-excerpts RUN=name` | short excerpts of the stage-balance and idle-power reports of the last flow run, in `runs/excerpts/` |
@@ -262,9 +301,9 @@ Other targets:
 | `sim/` | simulation models of the three SRAM macros and the clock gate cell |
 | `model/` | the bit-exact reference model in Python |
 | `tb/` | the self-checking top-level testbench |
-| `tests/cases/` | test cases written by the model |
+| `tests/cases/` | test cases written by the model, and the top-level trial's netlist, scripts and expected arcs (`top_trial/`) |
 | `constraints/` | one SDC per mode (`func`, `shift`) |
-| `views/` | the abstract LEF, the Liberty models at SS and FF and the SDCs of both modes, as handed to chip integration |
+| `views/` | the abstract LEF, the early and late Liberty models of both modes at SS and FF and the SDCs of both modes, as handed to chip integration |
 | `flow/` | Yosys and OpenROAD scripts, one per stage |
 | `signoff/` | sign-off configuration, the locked limits and open items |
 | `runs/` | run table, run records and the layout picture |
