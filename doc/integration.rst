@@ -354,6 +354,38 @@ them is an estimate. This covers the read paths of the banks (setup slack
 the block's own timing models that pass through a macro, and the power and
 IR drop, which take the macros' power from the specification.
 
+Top-level trial
+---------------
+
+``make trial`` (part of ``make checks``) uses the views as you would. It
+places ``cde`` from ``cde.lef`` at (43.2, 43.2) um in a 250 x 196 um top
+level, puts a ``BUFx2_ASAP7_75t_R`` outside each of the 204 signal pins on
+the pin's own edge with a top-level pin beyond it, and builds the Pad grid of
+*Power* over the block with pdngen. OpenROAD routes the signals on M2 to M7
+globally and in detail. The same top is then streamed with the block's GDS
+in place of the abstract and run through the flow's KLayout deck in four
+bands across the block's edges. OpenSTA finally reads the top with the
+block's early and late models at SS and FF in both modes. The netlist and
+scripts are in ``tests/cases/top_trial/`` (record *top-trial*).
+
+=================== =================================================== ==========
+check               result on the released views                        run
+=================== =================================================== ==========
+detailed route      0 violations                                        I03
+pins                204 of 204 have a top-level wire on the pin shape   I03
+obstructions        no top-level shape over an obstruction of its layer I03
+supply              16 of 16 straps joined by 10 V9 arrays each         I03
+edge bands          no new marker at the block (3,442 merged, 3,434     I03
+                    with the block alone, 8 between top-level wires)
+link and arcs       every pin linked, 268 expected arcs in ``func``     I03
+                    and 316 in ``shift`` at SS and FF, the six unread
+                    inputs without one
+=================== =================================================== ==========
+
+On release 1.2's abstract the same trial found 284 top-level shapes over
+the obstructions and 192 new markers at the block, where the top wires met
+pins that the block's GDS drew on the pin purpose alone (run I01).
+
 What is open
 ------------
 

@@ -1,5 +1,5 @@
 Top-level integration trial (runs I01 to I03)
-============================================
+=============================================
 
 ``make trial`` places the block as chip integration would, from its hand-off
 views alone, routes a small top around it with OpenROAD and checks the result.
