@@ -206,6 +206,13 @@ Nothing fails in SO15 or SO16, and these weaknesses remain:
   figures come from a top without a clock tree and are not a top's.
 - The block's drop of 1.25% on VSS with the guide's feed leaves 0.75% of the
   supply (4.7 mV) to the chip's grid down to the Pad crossings (U02).
+- The `eco_vt` and `eco_shift` stages pass their margins to
+  `find_timing_paths -slack_max` in seconds, where the command takes the
+  library's unit of ps, so they act only on paths below 0 ps and not below
+  their intended 6 and 2.5 ps. Their inputs in release 1.2 and 1.3 have no
+  path under the intended margins (+8.3 ps setup, +5.8 ps functional hold in
+  the flow's reading), so their results do not change, but the margins are
+  not in force.
 - The SRAM macros have typical views only, timed with a 10% derate, so every
   figure through them is an estimate, and their power is the specification's
   figure.
