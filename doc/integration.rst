@@ -4,9 +4,11 @@ Willet-CDE integration
 Willet-CDE is delivered as one hard block, ``cde``, for ASAP7. It runs on the
 core clock ``clk`` at 1.125 GHz and the APB clock ``pclk`` at 200 MHz, takes
 its samples from the front end at the west edge and sends its result east.
-This guide describes release 1.2, flow run F15 of commit 22745bc. Its
-sign-off run SO15 and the release run SO16 on the same build end in SIGNOFF
-PASS. Releases 1.1 (F14, SO13 and SO14) and 1.0 (F12, SO10 and SO11) are
+This guide describes release 1.3, flow run F16 of commit 1f0cce5. Its
+sign-off run SO17 and the release run SO18 on the same build end in SIGNOFF
+PASS. Release 1.3 has the design of release 1.2 (F15), byte for byte, with
+new hand-off views and the supply feed below. Releases 1.2 (F15, SO15 and
+SO16), 1.1 (F14, SO13 and SO14) and 1.0 (F12, SO10 and SO11) are
 superseded; their ports, pins and grid are the same. The ports and registers are specified in the
 interface document (*Willet-CDE interface*), and the design in the plan
 (*Willet-CDE plan*).
@@ -194,8 +196,8 @@ Outline and pins
 The block is a 3:2 rectangle, frozen since run F01. The die is 163.350 x
 109.620 um (17,906.4 um2) around a core of 161.190 x 107.460 um. Every signal
 pin is a shape 0.084 um deep on the die edge. The positions below are from
-the final database of run F07 and stand unchanged in F15 (the abstract LEF of
-F15 equals F07's), with x and y measured from the lower left
+the final database of run F07 and stand unchanged in F16, with x and y
+measured from the lower left
 corner of the die.
 
 ====== ===== ====================================================== ===================
@@ -219,7 +221,7 @@ Power
 The supply pins are the block's vertical M9 straps, VDD and VSS alternating,
 each 1.6 um wide and running the full height of the die. There are eight a
 net, every 21.6 um, with VSS from x = 2.68 um and VDD from x = 5.88 um (runs
-F07 and F15). Under them the block has its own mesh on M8 and M5 to M7, and
+F07 and F16). Under them the block has its own mesh on M8 and M5 to M7, and
 rails on M1 and M2.
 
 Connect the straps from a grid of your own on the Pad layer, above V9:
@@ -244,7 +246,7 @@ simulated workload, 57.8 mW for the whole block, or about 92 mA a rail. The
 drop is 1.12% on VDD (7.0 mV at ``u_score_table``) and 1.25% on VSS
 (7.9 mV at ``u_dtap_table``), against the specification's limit of 2% a
 rail, 12.6 mV at 0.63 V, for the block and the chip together (run U02 on
-F15's database). In that figure each macro carries the specification's
+F15's database, repeated by sign-off run SO17 on F16). In that figure each macro carries the specification's
 power (4 mW in each ``fakeram_256x64`` and 2 mW in each of the other two)
 on top of what its Liberty view gives.
 
@@ -255,7 +257,7 @@ hold its own drop at the crossings within 0.75% of the supply (4.7 mV at
 
 The block idles most of the time. Its standard cells then draw 2.55 mW, which
 is 12.3% of the 20.81 mW that they draw in a busy stretch of the same
-workload (flow run F15, ``make checks``). Of the idle power, 1.03 mW goes to
+workload (flow run F16, ``make checks``). Of the idle power, 1.03 mW goes to
 the registers, clock gates and clock tree on the free-running clocks, 0.17 mW
 to the cells behind the units' clock gates and 1.35 mW to the rest of the
 logic. Leakage makes up 1.52 mW of the whole. The split by unit is in
@@ -270,7 +272,7 @@ clock. Every port budget counts from the mean arrival of its clock at the
 block's registers on that port's paths (the port registers), not from the
 clock pin. Clock the registers on your side of each port at that mean
 arrival, and the budgets below hold as they were timed. The arrivals are from
-the clock reports of run F15 (``make reports``).
+the clock reports of run F16 (``make reports``).
 
 ======== ====== ============================== ============================
 clock    corner arrival at the port registers  skew over the port registers
@@ -323,7 +325,7 @@ Scan
 Every flip-flop is a scan flop on one of 16 chains, except the four flops of
 the two reset synchronizers, which ``test_mode`` bypasses. Each chain keeps
 to one clock, so no lockup latch is needed. The chains are stitched by
-location after placement. The lengths below are those of run F15, where
+location after placement. The lengths below are those of run F16, where
 ``make checks`` shifted a pattern through every chain of the final netlist.
 
 ======= ====================== ======== =========================
@@ -350,7 +352,7 @@ The six macros (``fakeram_256x64`` in ``u_bank_a0``, ``u_bank_a1``,
 ``fakeram7_128x64`` in ``u_score_table``) have typical Liberty views only.
 They are timed with a 10% derate at every corner, so every figure through
 them is an estimate. This covers the read paths of the banks (setup slack
-161.1 to 274.4 ps at SS and 365.2 to 426.6 ps at FF in run F15), the arcs of
+161.1 to 274.4 ps at SS and 365.2 to 426.6 ps at FF in run F16), the arcs of
 the block's own timing models that pass through a macro, and the power and
 IR drop, which take the macros' power from the specification.
 
@@ -391,17 +393,20 @@ What is open
 
 Nothing fails, and these limits remain:
 
-- Setup at SS has +8.3 ps inside lane 0 (SO15). The worst hold is +4.3 ps
+- Setup at SS has +8.3 ps inside lane 0 (SO17). The worst hold is +4.3 ps
   at FF in ``shift``, from ``scan_in[4]`` to a lane 8 scan input; in
   ``func`` it is +5.8 ps at FF on a scan input in the delay-tap unit, and
-  hold in ``shift`` at SS is +7.0 ps from ``scan_in[10]`` (SO15).
+  hold in ``shift`` at SS is +7.0 ps from ``scan_in[10]`` (SO17).
 - The capture cycle of a scan test, with ``test_mode`` high, is not timed.
   The ``func`` constraints hold ``test_mode`` low, and the ``shift``
   constraints time the shift alone.
 - Every figure through the SRAM macros is an estimate (see *SRAM macros*).
 - DRC has checked every one of the die's 187 windows of the released layout,
-  153 in the sign-off ``drc`` check (thirteen draws, D87 to D99, on run E07,
-  whose GDS F15 repeated but for date records) and the 34 that its draw
-  never picks, which lie mostly over the macros, with the project's own run
-  of the same deck (run W04, record *drc-cover*). The markers of rules that
-  stock blocks also break (22,498 in SO15's windows) are not judged.
+  153 in the sign-off ``drc`` check (thirteen draws, D100 to D112, on a GDS
+  that F16 repeated but for date records) and the 34 that its draw never
+  picks, which lie mostly over the macros, with the project's own run of
+  the same deck (run W05, record *drc-cover*). The markers of rules that
+  stock blocks also break (22,498 in SO17's windows) are not judged.
+- Eight west-edge pins take only a wire of the pin's own width (see
+  *Abstract*).
+- ``scan_en`` and ``test_mode`` carry no arc (see *Timing models*).

@@ -1,5 +1,5 @@
-DRC over the whole die (runs D01 to D99, W01 to W04)
-====================================================
+DRC over the whole die (runs D01 to D112, W01 to W05)
+======================================================
 
 The ``drc`` check of a sign-off run draws 38 of the die's 187 windows of
 about 10 um and runs the kit's deck on those alone (SO7: "the deck ran on 38
@@ -220,14 +220,60 @@ Both reports are in ``runs/excerpts/e07_drc_cover.txt``. The seeds took
 1,274 to 1,516 s each on 2 threads, and W04 28 minutes on 2 decks
 side by side.
 
+Release 1.3: the GDS with its pins on metal (runs D100 to D112 and W05)
+-----------------------------------------------------------------------
+
+Release 1.3 streams the same final database with every pin drawn on its
+metal as well (record *release-1.3*, run Y01), so the cover was run again on
+that GDS, written by ``make flow-gds`` in a copy of F15's build folder. F16,
+the release build, streams the same GDS from the same database. D100 to
+D112 are the ``drc`` check with the default seed and the same twelve seeds,
+three at a time on 2 threads each beside the release build.
+
+===== ======= ======== ============ ========== =========== =========
+run   seed    result   violations   stock      stock rules seconds
+                                    markers
+===== ======= ======== ============ ========== =========== =========
+D100  default pass     0            22,498     14          1,510
+D101  10      pass     0            24,047     15          1,529
+D102  13      pass     0            22,454     17          1,432
+D103  28      pass     0            22,733     16          1,569
+D104  55      pass     0            23,532     16          1,522
+D105  35      pass     0            23,343     15          1,578
+D106  16      pass     0            23,217     17          1,406
+D107  25      pass     0            22,913     16          1,421
+D108  14      pass     0            22,270     17          1,425
+D109  15      pass     0            22,219     15          1,674
+D110  30      pass     0            22,477     14          1,702
+D111  36      pass     0            22,040     16          1,655
+D112  59      pass     0            23,646     16          1,731
+===== ======= ======== ============ ========== =========== =========
+
+Every draw found the same stock markers as on E07's GDS (D87 to D99), so
+the pin shapes on metal added none in these windows. The draws again cover
+153 of the 187 windows and leave out the same 34.
+
+W05 runs ``make drc-own`` on the same GDS over those 34 windows, with D100
+to D112 as the stock runs. It found no violation, between 458 and 615
+markers a window, all of the 17 stock rules, as W04 found on release 1.2's
+layout::
+
+    Running /opt/orfs/flow/platforms/asap7/drc/asap7.lydrc on 34 of 187 windows of build/flow/final.gds, die 163.350 x 109.620 um; 17 stock rules from 13 runs
+    PASS drc_own_windows 34 windows, 0 violations
+
+Both reports are in ``runs/excerpts/r13_drc_cover.txt``. The seeds took
+1,406 to 1,731 s each on 2 threads, and W05 about 30 minutes on 2 decks.
+F16's GDS differs from this one only in its 193 date records (BGNLIB and
+BGNSTR), so the cover holds for the release build's layout.
+
 What is open
 ------------
 
-- Every window of the release 1.2 layout has been checked, 153 by the
-  sign-off ``drc`` check (D87 to D99) and 34 only by the project's own
-  stand-in (W04), because the check's draw never picks a window that lies
-  mostly over a black-box macro. For release 1.1 (E05, F14) the split was
-  the same (SO12, D75 to D86, W03), and for release 1.0 (F12) it was 152
-  and 35 (D63 to D74, W02).
+- Every window of the release 1.3 layout has been checked, 153 by the
+  sign-off ``drc`` check (D100 to D112) and 34 only by the project's own
+  stand-in (W05), because the check's draw never picks a window that lies
+  mostly over a black-box macro. The split was the same for release 1.2
+  (E07, F15; D87 to D99, W04) and release 1.1 (E05, F14; SO12, D75 to D86,
+  W03), and for release 1.0 (F12) it was 152 and 35 (D63 to D74, W02).
 - The macros themselves have no layout, so nothing inside their outlines is
   checked by either.

@@ -40,3 +40,86 @@ final database with the GDS streamed again (``runs/excerpts/y01_drc_lvs.txt``)::
 
 The 22,498 stock markers are the same count as SO15's in the same 38
 windows.
+
+Runs
+----
+
+- F16 is ``make signoff`` of commit 1f0cce5 from a fresh clone with an empty
+  build folder, on 8 threads (``THREADS=8``). SO17 is its sign-off run
+  (``--record``), and SO18 is ``signoff run signoff/cde.toml --release -j 8
+  --out build/signoff-release`` on the same build and commit, started once
+  SO17 had ended, beside F16's reports and checks.
+- D100 to D112 and W05 are the DRC cover of the release GDS (record
+  *drc-cover*).
+
+F16 repeats F15
+---------------
+
+F16's synthesized netlist, its placed, clock-tree, ``shift_hold``, global-
+and detailed-route and ECO databases, and its final DEF and netlist are the
+same files as F15's, byte for byte, and its SPEF differs only in the date
+line. Its ECO made F15's edits and rerouted the same 171 nets; the route took
+2,370 s against 1,868 s, since the DRC seeds ran beside it::
+
+    eco:            Routed func slow: setup 4.3 ps, hold 20.4 ps
+                    ECO cells new, resized, moved or reconnected: 19, Vt swaps in place: 4, nets touched: 70
+                    ECO nets rerouted: 171
+                    Rerouted func slow: setup 8.3 ps, hold 19.9 ps
+    eco_vt:         Vt swaps: 0
+    eco_shift:      Shift hold 5.8 ps, setup 99.1 ps, Vt swaps: 0
+    final:          worst slack max 8.29
+
+Its GDS differs from F15's by the pins on metal, and from the GDS of Y01 and
+of the DRC cover only in its 193 date records (BGNLIB and BGNSTR).
+
+SO17
+----
+
+SO17 ended in SIGNOFF PASS with 29 checks passed (``runs/excerpts/so17_verdict.txt``)::
+
+    PASS  rebuilt      11 of 11 items passed, 2 s
+    PASS  ir           2 of 2 items passed, 936 s
+            pass drop/VDD: 1.1152 % (at most 2), 7.03 mV at u_score_table.u_macro (153.89, 97.728)
+            pass drop/VSS: 1.2506 % (at most 2), 7.88 mV at u_dtap_table.u_macro (71.836, 6.528)
+            note: static, with ideal supplies: VDD at the 80 points of power.sources; VSS at the 80 points of power.sources
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS cde: 29 passed; not applicable: frozen, antenna, levels, faults, record
+
+``rebuilt`` held the eleven committed views, the abstract, the eight models
+and the two SDCs, to the ones that F16's ``make handoff`` wrote, and found
+them equal. Every other figure repeats SO15's: setup +8.3 ps at SS in lane 0,
+hold +4.3 ps at FF in ``shift`` from ``scan_in[4]``, 52,653 cells on
+7,102.47 um2, 57.8 mW on the workload, clock-pin slew 32.2 ps at TT and port
+skew 8.5 ps. ``--record`` wrote the same 18 figures to ``runs/signoff.csv``,
+so the file did not change. The worst paths are in
+``runs/excerpts/so17_*.txt``.
+
+==================== ===================== =====================
+figure               release 1.2 (SO15)    release 1.3 (SO17)
+==================== ===================== =====================
+setup at SS          +8.3 ps               +8.3 ps
+worst hold           +4.3 ps (shift, FF)   +4.3 ps (shift, FF)
+IR drop VDD          1.11%, whole straps   1.12%, Pad crossings
+IR drop VSS          1.05%, whole straps   1.25%, Pad crossings
+rebuilt              5 of 5                11 of 11
+committed views      LEF, 2 models, 2 SDCs LEF, 8 models, 2 SDCs
+==================== ===================== =====================
+
+The VSS drop rose by 0.2 points because the supply is now fed at 80 points
+a net instead of over the whole length of each strap. The block's grid is
+unchanged, and the new figure is the one that holds for the connection that
+the integration guide prescribes.
+
+SO18
+----
+
+SO18 ran the release bars on F16's build at the same commit and ended in
+SIGNOFF PASS with 31 checks passed (``runs/excerpts/so18_verdict.txt``)::
+
+    PASS  rebuilt      11 of 11 items passed, 1 s
+    PASS  faults       6 of 6 items passed, 139 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS cde: 31 passed; not applicable: frozen, antenna, levels
+
+Every planted design-review hazard failed ``bench``, and every recorded
+figure lies within 2% of ``runs/signoff.csv``.

@@ -7,102 +7,107 @@ uncertainty; before clock tree synthesis the clocks are ideal, so hold is
 shown only as a sanity figure. Area is standard-cell area without taps. A
 dash marks a figure that the stage does not produce.
 
-====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
-run    date         stage reached  WNS (ps) TNS (ps)  hold (ps) overflow DRC   area um2 record
-====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
-S01    2026-12-23   synthesis      --       --        --        --       --    5,242    *lanes*
-P01    2026-12-23   placement      -67.8    -1,594.0  11.6      --       --    6,036    *placement-lanes8*
-S02    2026-12-23   synthesis      --       --        --        --       --    6,072    *lanes*
-P02    2026-12-23   placement      -5.4     -65.5     12.1      --       --    6,679    *placement-lanes8*
-G01    2026-12-23   global route   -33.5    -5,091.5  --        0        --    6,679    *placement-clones*
-B01    2026-12-23   bench          --       --        --        --       --    --       *bench*
-P03    2026-12-23   placement      +0.04    0.0       11.7      --       --    6,681    *placement-clones*
-P04    2026-12-23   placement      0.0      0.0       11.9      --       --    6,738    *placement-clones*
-S03    2026-12-23   synthesis      --       --        --        --       --    6,054    *placement-clones*
-C01    2026-12-23   clock tree     +1.44    --        +2.91     --       --    --       *route-first*
-G02    2026-12-23   global route   -32.6    --        +5.02     0        --    --       *route-first*
-R01    2026-12-23   detailed route -9.6     --        -18.5     --       0     --       *route-first*
-B02    2026-12-23   bench          --       --        --        --       --    --       *bench*
-F01    2026-12-24   GDS            -3.9     -12.3     +4.2      0        0     --       *flow-full*
-SO1    2026-12-24   sign-off       -3.9     -12.3     +4.2      --       62    --       *flow-full*
-X01    2026-12-24   IR trial       --       --        --        --       --    --       *grid*
-S04    2026-12-24   synthesis      --       --        --        --       --    6,025    *rtl-names*
-F02    2026-12-24   GDS            -3.2     -7.3      +4.7      0        0     --       *flow-rebuild*
-SO2    2026-12-24   sign-off       -3.2     -7.2      +4.7      --       0     --       *flow-rebuild*
-F03    2026-12-24   GDS            -2.2     -4.5      +4.0      0        0     --       *flow-rebuild*
-SO3    2026-12-24   sign-off       -2.2     -4.5      -3.7      --       0     --       *flow-rebuild*
-F04    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     --       *flow-rebuild*
-SO4    2026-12-24   timing         +1.0     0.0       -3.7      --       --    --       *flow-rebuild*
-F05    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     --       *flow-rebuild*
-SO5    2026-12-24   sign-off       +1.0     0.0       -0.1      --       0     --       *flow-rebuild*
-F06    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     --       *flow-rebuild*
-SO6    2026-12-24   sign-off (cut) --       --        --        --       --    --       *flow-rebuild*
-F07    2026-12-24   GDS            +1.0     0.0       +4.0      0        0     7,152    *flow-rebuild*
-SO7    2026-12-24   sign-off       +1.0     0.0       +2.1      --       0     7,152    *flow-rebuild*
-SO8    2026-12-24   release bars   +1.0     0.0       +2.1      --       0     7,152    *flow-rebuild*
-B03    2026-12-24   idle power     --       --        --        --       --    --       *bench*
-B04    2026-12-24   mutants        --       --        --        --       --    --       *bench*
-B05    2026-12-24   mutants        --       --        --        --       --    --       *bench*
-B06    2026-12-24   faults         --       --        --        --       --    --       *bench*
-B07    2026-12-24   bench          --       --        --        --       --    --       *bench*
-B08    2026-12-24   mutants        --       --        --        --       --    --       *bench*
-B09    2026-12-24   mutants        --       --        --        --       --    --       *bench*
-B10    2026-12-24   release bars   +1.0     0.0       +2.1      --       0     7,152    *bench*
-K01    2026-12-24   floorplan chk  --       --        --        --       --    --       *outline-frozen*
-T01    2026-12-24   clock tree     --       --        --        --       --    --       *clock-tree*
-T02    2026-12-24   clock tree     --       --        --        --       --    --       *clock-tree*
-T03    2026-12-24   clock tree     -1.2     -1.2      +3.6      --       --    --       *clock-tree*
-T04    2026-12-24   clock tree     -1.2     -1.2      +3.3      --       --    --       *clock-tree*
-T05    2026-12-24   clock tree     -1.2     -1.2      +3.3      --       --    --       *clock-tree*
-E01    2026-12-24   routed ECO     -1.5     --        +4.8      --       0     --       *eco-incremental*
-E02    2026-12-24   routed ECO     --       --        --        --       --    --       *eco-incremental*
-V01    2026-12-24   views          --       --        --        --       --    --       *views*
-V02    2026-12-24   views          --       --        --        --       --    --       *views*
-D01-62 2026-12-24   DRC windows    --       --        --        --       --    --       *drc-cover*
-F08    2026-12-24   detail route   -26.1    --        +11.3     0        --    --       *eco-incremental*
-F09    2026-12-24   global route   -47.6    -5,822    +5.1      0        --    --       *clock-tree*
-Q01-03 2026-12-24   router probes  --       --        --        --       --    --       *eco-incremental*
-F10    2026-12-24   GDS            +1.5     0.0       +6.1      0        0     7,095    *clock-tree*
-E03    2026-12-24   routed ECO     +1.8     --        +11.6     --       0     --       *eco-incremental*
-F11    2026-12-24   ECO (stopped)  +1.0     0.0       +4.0      0        0     --       *release*
-SO9    2026-12-24   sign-off       +1.5     0.0       +2.4      --       0     7,095    *clock-tree*
-W01    2026-12-24   own DRC (bad)  --       --        --        --       1     --       *drc-cover*
-D63-74 2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
-W02    2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
-F12    2026-12-25   GDS            +1.5     0.0       +6.1      0        0     7,095    *release*
-SO10   2026-12-25   sign-off       +1.5     0.0       +2.4      --       0     7,095    *release*
-SO11   2026-12-25   release bars   +1.5     0.0       +2.4      --       0     7,095    *release*
-M01-02 2026-12-25   mode probes    --       --        --        --       --    --       *eco-incremental*
-H01    2026-12-25   shift plan     --       --        +7.6      --       --    --       *eco-incremental*
-E04    2026-12-25   ECO (stopped)  -22.0    --        +5.6      --       --    --       *eco-incremental*
-G03    2026-12-25   GR repair      -11.9    -56.2     -30.7     --       --    --       *eco-incremental*
-E05    2026-12-25   GDS            +1.6     0.0       +5.6      0        0     7,095    *eco-incremental*
-F13    2026-12-25   GPL (stopped)  --       --        --        --       --    --       *release-1.1*
-SO12   2026-12-25   sign-off       +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
-D75-86 2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
-W03    2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
-E06    2026-12-25   detail route   +4.3     0.0       +5.8      0        0     --       *eco-incremental*
-F14    2026-12-25   GDS            +1.6     0.0       +5.6      0        0     7,095    *release-1.1*
-SO13   2026-12-25   sign-off       +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
-SO14   2026-12-25   release bars   +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
-E07    2026-12-25   GDS            +8.3     0.0       +5.8      0        0     7,102    *eco-incremental*
-D87-99 2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
-W04    2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
-F15    2026-12-25   GDS            +8.3     0.0       +5.8      0        0     7,102    *release-1.2*
-SO15   2026-12-25   sign-off       +8.3     0.0       +4.3      --       0     7,102    *release-1.2*
-SO16   2026-12-25   release bars   +8.3     0.0       +4.3      --       0     7,102    *release-1.2*
-U01    2026-12-25   IR feed        --       --        --        --       --    --       *supply-feed*
-U02    2026-12-25   IR feed        --       --        --        --       --    --       *supply-feed*
-L01    2026-12-25   LEF check      --       --        --        --       --    --       *views*
-L02    2026-12-25   LEF check      --       --        --        --       --    --       *views*
-N01    2026-12-25   model check    --       --        --        --       --    --       *views*
-N02    2026-12-25   models         --       --        --        --       --    --       *views*
-I01    2026-12-25   top trial      --       --        --        --       --    --       *top-trial*
-I02    2026-12-25   top trial      --       --        --        --       --    --       *top-trial*
-L03    2026-12-25   LEF check      --       --        --        --       --    --       *views*
-Y01    2026-12-25   DRC, LVS       --       --        --        --       0     --       *release-1.3*
-I03    2026-12-25   top trial      --       --        --        --       --    --       *top-trial*
-====== ============ ============== ======== ========= ========= ======== ===== ======== =====================
+======= ============ ============== ======== ========= ========= ======== ===== ======== =====================
+run     date         stage reached  WNS (ps) TNS (ps)  hold (ps) overflow DRC   area um2 record
+======= ============ ============== ======== ========= ========= ======== ===== ======== =====================
+S01     2026-12-23   synthesis      --       --        --        --       --    5,242    *lanes*
+P01     2026-12-23   placement      -67.8    -1,594.0  11.6      --       --    6,036    *placement-lanes8*
+S02     2026-12-23   synthesis      --       --        --        --       --    6,072    *lanes*
+P02     2026-12-23   placement      -5.4     -65.5     12.1      --       --    6,679    *placement-lanes8*
+G01     2026-12-23   global route   -33.5    -5,091.5  --        0        --    6,679    *placement-clones*
+B01     2026-12-23   bench          --       --        --        --       --    --       *bench*
+P03     2026-12-23   placement      +0.04    0.0       11.7      --       --    6,681    *placement-clones*
+P04     2026-12-23   placement      0.0      0.0       11.9      --       --    6,738    *placement-clones*
+S03     2026-12-23   synthesis      --       --        --        --       --    6,054    *placement-clones*
+C01     2026-12-23   clock tree     +1.44    --        +2.91     --       --    --       *route-first*
+G02     2026-12-23   global route   -32.6    --        +5.02     0        --    --       *route-first*
+R01     2026-12-23   detailed route -9.6     --        -18.5     --       0     --       *route-first*
+B02     2026-12-23   bench          --       --        --        --       --    --       *bench*
+F01     2026-12-24   GDS            -3.9     -12.3     +4.2      0        0     --       *flow-full*
+SO1     2026-12-24   sign-off       -3.9     -12.3     +4.2      --       62    --       *flow-full*
+X01     2026-12-24   IR trial       --       --        --        --       --    --       *grid*
+S04     2026-12-24   synthesis      --       --        --        --       --    6,025    *rtl-names*
+F02     2026-12-24   GDS            -3.2     -7.3      +4.7      0        0     --       *flow-rebuild*
+SO2     2026-12-24   sign-off       -3.2     -7.2      +4.7      --       0     --       *flow-rebuild*
+F03     2026-12-24   GDS            -2.2     -4.5      +4.0      0        0     --       *flow-rebuild*
+SO3     2026-12-24   sign-off       -2.2     -4.5      -3.7      --       0     --       *flow-rebuild*
+F04     2026-12-24   GDS            +1.0     0.0       +4.0      0        0     --       *flow-rebuild*
+SO4     2026-12-24   timing         +1.0     0.0       -3.7      --       --    --       *flow-rebuild*
+F05     2026-12-24   GDS            +1.0     0.0       +4.0      0        0     --       *flow-rebuild*
+SO5     2026-12-24   sign-off       +1.0     0.0       -0.1      --       0     --       *flow-rebuild*
+F06     2026-12-24   GDS            +1.0     0.0       +4.0      0        0     --       *flow-rebuild*
+SO6     2026-12-24   sign-off (cut) --       --        --        --       --    --       *flow-rebuild*
+F07     2026-12-24   GDS            +1.0     0.0       +4.0      0        0     7,152    *flow-rebuild*
+SO7     2026-12-24   sign-off       +1.0     0.0       +2.1      --       0     7,152    *flow-rebuild*
+SO8     2026-12-24   release bars   +1.0     0.0       +2.1      --       0     7,152    *flow-rebuild*
+B03     2026-12-24   idle power     --       --        --        --       --    --       *bench*
+B04     2026-12-24   mutants        --       --        --        --       --    --       *bench*
+B05     2026-12-24   mutants        --       --        --        --       --    --       *bench*
+B06     2026-12-24   faults         --       --        --        --       --    --       *bench*
+B07     2026-12-24   bench          --       --        --        --       --    --       *bench*
+B08     2026-12-24   mutants        --       --        --        --       --    --       *bench*
+B09     2026-12-24   mutants        --       --        --        --       --    --       *bench*
+B10     2026-12-24   release bars   +1.0     0.0       +2.1      --       0     7,152    *bench*
+K01     2026-12-24   floorplan chk  --       --        --        --       --    --       *outline-frozen*
+T01     2026-12-24   clock tree     --       --        --        --       --    --       *clock-tree*
+T02     2026-12-24   clock tree     --       --        --        --       --    --       *clock-tree*
+T03     2026-12-24   clock tree     -1.2     -1.2      +3.6      --       --    --       *clock-tree*
+T04     2026-12-24   clock tree     -1.2     -1.2      +3.3      --       --    --       *clock-tree*
+T05     2026-12-24   clock tree     -1.2     -1.2      +3.3      --       --    --       *clock-tree*
+E01     2026-12-24   routed ECO     -1.5     --        +4.8      --       0     --       *eco-incremental*
+E02     2026-12-24   routed ECO     --       --        --        --       --    --       *eco-incremental*
+V01     2026-12-24   views          --       --        --        --       --    --       *views*
+V02     2026-12-24   views          --       --        --        --       --    --       *views*
+D01-62  2026-12-24   DRC windows    --       --        --        --       --    --       *drc-cover*
+F08     2026-12-24   detail route   -26.1    --        +11.3     0        --    --       *eco-incremental*
+F09     2026-12-24   global route   -47.6    -5,822    +5.1      0        --    --       *clock-tree*
+Q01-03  2026-12-24   router probes  --       --        --        --       --    --       *eco-incremental*
+F10     2026-12-24   GDS            +1.5     0.0       +6.1      0        0     7,095    *clock-tree*
+E03     2026-12-24   routed ECO     +1.8     --        +11.6     --       0     --       *eco-incremental*
+F11     2026-12-24   ECO (stopped)  +1.0     0.0       +4.0      0        0     --       *release*
+SO9     2026-12-24   sign-off       +1.5     0.0       +2.4      --       0     7,095    *clock-tree*
+W01     2026-12-24   own DRC (bad)  --       --        --        --       1     --       *drc-cover*
+D63-74  2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
+W02     2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
+F12     2026-12-25   GDS            +1.5     0.0       +6.1      0        0     7,095    *release*
+SO10    2026-12-25   sign-off       +1.5     0.0       +2.4      --       0     7,095    *release*
+SO11    2026-12-25   release bars   +1.5     0.0       +2.4      --       0     7,095    *release*
+M01-02  2026-12-25   mode probes    --       --        --        --       --    --       *eco-incremental*
+H01     2026-12-25   shift plan     --       --        +7.6      --       --    --       *eco-incremental*
+E04     2026-12-25   ECO (stopped)  -22.0    --        +5.6      --       --    --       *eco-incremental*
+G03     2026-12-25   GR repair      -11.9    -56.2     -30.7     --       --    --       *eco-incremental*
+E05     2026-12-25   GDS            +1.6     0.0       +5.6      0        0     7,095    *eco-incremental*
+F13     2026-12-25   GPL (stopped)  --       --        --        --       --    --       *release-1.1*
+SO12    2026-12-25   sign-off       +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
+D75-86  2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
+W03     2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
+E06     2026-12-25   detail route   +4.3     0.0       +5.8      0        0     --       *eco-incremental*
+F14     2026-12-25   GDS            +1.6     0.0       +5.6      0        0     7,095    *release-1.1*
+SO13    2026-12-25   sign-off       +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
+SO14    2026-12-25   release bars   +1.6     0.0       +5.6      --       0     7,095    *release-1.1*
+E07     2026-12-25   GDS            +8.3     0.0       +5.8      0        0     7,102    *eco-incremental*
+D87-99  2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
+W04     2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
+F15     2026-12-25   GDS            +8.3     0.0       +5.8      0        0     7,102    *release-1.2*
+SO15    2026-12-25   sign-off       +8.3     0.0       +4.3      --       0     7,102    *release-1.2*
+SO16    2026-12-25   release bars   +8.3     0.0       +4.3      --       0     7,102    *release-1.2*
+U01     2026-12-25   IR feed        --       --        --        --       --    --       *supply-feed*
+U02     2026-12-25   IR feed        --       --        --        --       --    --       *supply-feed*
+L01     2026-12-25   LEF check      --       --        --        --       --    --       *views*
+L02     2026-12-25   LEF check      --       --        --        --       --    --       *views*
+N01     2026-12-25   model check    --       --        --        --       --    --       *views*
+N02     2026-12-25   models         --       --        --        --       --    --       *views*
+I01     2026-12-25   top trial      --       --        --        --       --    --       *top-trial*
+I02     2026-12-25   top trial      --       --        --        --       --    --       *top-trial*
+L03     2026-12-25   LEF check      --       --        --        --       --    --       *views*
+Y01     2026-12-25   DRC, LVS       --       --        --        --       0     --       *release-1.3*
+I03     2026-12-25   top trial      --       --        --        --       --    --       *top-trial*
+D100-12 2026-12-25   DRC windows    --       --        --        --       0     --       *drc-cover*
+W05     2026-12-25   own DRC        --       --        --        --       0     --       *drc-cover*
+F16     2026-12-25   GDS            +8.3     0.0       +5.8      0        0     7,102    *release-1.3*
+SO17    2026-12-25   sign-off       +8.3     0.0       +4.3      --       0     7,102    *release-1.3*
+SO18    2026-12-25   release bars   +8.3     0.0       +4.3      --       0     7,102    *release-1.3*
+======= ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
 one at 10. P01 and P02 are the placed designs of each, and G01 is a trial
@@ -188,3 +193,9 @@ from F15's database and sets them beside SO15. I01 to I03 are the top-level
 trial on release 1.2's abstract, on L02's and on L03's. Y01 is the ``drc``
 and ``lvs`` checks on F15's database with the GDS streamed again with its
 pins drawn on metal.
+D100 to D112 are the ``drc`` check with the default
+seed and the twelve seeds on the release 1.3 GDS, and W05 the project's DRC
+stand-in on the 34 windows that no draw picked. F16 is the release 1.3
+build, a ``make signoff`` of commit 1f0cce5 from a fresh clone, SO17 its
+sign-off run and SO18 the release run on the same build;
+``runs/signoff.csv`` holds SO17's figures, which equal SO15's.

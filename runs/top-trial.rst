@@ -188,7 +188,7 @@ shift  FF     4,659.9      -144.5
 ====== ====== ============ ===========
 
 Excerpts: ``runs/excerpts/i01_trial.txt``, ``i02_trial.txt`` and ``i03_trial.txt``.
-``runs/trial_west_edge.png`` shows I01's west edge, the buffers on the left
+``runs/trial_west_edge.png`` shows I03's west edge with the block's GDS in place, the buffers on the left
 and their M4 wires to the pins.
 
 Not checked

@@ -9,20 +9,23 @@ the next on the lowest score at half the step. The winning hypothesis leaves
 on a valid/ready port with an interrupt. Firmware drives it over APB3.
 
 The block `cde` is hardened flat on ASAP7 at 1.125 GHz with six SRAM macros.
-Release 1.2 is the design of commit 22745bc, built by one `make signoff` of
-that commit from a fresh clone with an empty build folder on 8 threads (flow
-run F15), from the RTL to GDS. Its sign-off run SO15 ended in SIGNOFF PASS
-with 29 checks passed, `rebuilt` among them (the committed views equal the
+Release 1.3 is commit 1f0cce5, built by one `make signoff` of that commit
+from a fresh clone with an empty build folder on 8 threads (flow run F16),
+from the RTL to GDS. Its sign-off run SO17 ended in SIGNOFF PASS with 29
+checks passed, `rebuilt` 11 of 11 among them (the committed views equal the
 built ones), and `signoff run signoff/cde.toml --release` on the same build
-(SO16) ends in SIGNOFF PASS with 31 checks passed and every planted fault
-failing `bench`. The project's own reports and checks ran in F15's `make
-signoff` and all pass. `signoff/pending` has no rows.
+(SO18) ends in SIGNOFF PASS with 31 checks passed and every planted fault
+failing `bench`. The project's own reports and checks, the
+top-level trial among them, ran in F16's `make signoff` and all pass.
+`signoff/pending` has no rows.
 
-Release 1.2 repairs most of its setup before detailed routing, on
-global-route parasitics, so the routed database meets setup before the ECO
-(+4.3 ps); the routed ECO then touches 70 nets, reroutes 171 and needs no Vt
-swap after its route. Setup at SS passes by +8.3 ps, against +1.6 ps in
-release 1.1.
+Release 1.3 changes the hand-off, not the design: F16 builds the same final
+database as release 1.2 (F15), byte for byte. The abstract now opens every
+signal pin and the M9 supply straps, there are early and late timing models
+of both modes at SS and FF, the GDS draws every pin on its metal, sign-off
+feeds the supply at the Pad crossings that the integration guide
+prescribes, and `make checks` routes a small top level around the block
+from its views and checks it.
 
 RTL freeze is declared at commit f584d9a. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
@@ -42,38 +45,41 @@ the reset synchronizers are grey.
 ## Targets
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and the specification's clock
-uncertainty unless a corner is named, from flow run F15 (commit 22745bc) and
-its sign-off runs SO15 and SO16 (SO16 on commit 3d82a92, which adds SO15's
-figures and records), at the frozen RTL of commit f584d9a. Run records are in
-`runs/` (F15, SO15 and SO16 in the record *release-1.2*; E07 and the ECO in
-*eco-incremental*; the DRC cover in *drc-cover*; releases 1.1 and 1.0 in
-*release-1.1* and *release*), and the run table is `runs/table.rst`.
+uncertainty unless a corner is named, from flow run F16 (commit 1f0cce5) and
+its sign-off runs SO17 and SO18, at the frozen RTL of commit f584d9a. F16
+built the same final database as release 1.2's F15, so every figure of the
+design repeats F15's. Run records are in `runs/` (F16, SO17 and SO18 in the
+record *release-1.3*; the views in *views*, the supply feed in
+*supply-feed*, the top-level trial in *top-trial*; the DRC cover in
+*drc-cover*; the ECO in *eco-incremental*; earlier releases in
+*release-1.2*, *release-1.1* and *release*), and the run table is
+`runs/table.rst`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 888.9 ps, setup slack >= 0 | +8.3 ps worst (lane 0 multiply-accumulate), 0 of 20,155 timed endpoints failing | SO15 | met |
-| hold, both modes | no violation at any corner | worst +4.3 ps at FF in the shift mode, on `scan_in[4]` to a lane 8 scan input; functional +5.8 ps at FF (`u_delay_tap.digits_real[2][3]`); shift +7.0 ps at SS (`scan_in[10]`) | SO15 | met |
-| shift mode at 200 MHz | setup and hold met | setup +99.1 ps at SS, hold +7.0 ps at SS and +4.3 ps at FF | SO15 | met |
-| cells | about 52,000 | 47,112 synthesized, 52,653 routed (with taps, the clock tree, the scan enable tree and repair buffers) | SO15, F15 (`make reports`) | met; nothing padded |
-| outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2, the `die_area_um2` goal); 53.5% starting, 60.1% routed | SO15, F15 (`make reports`) | met, frozen in the flow |
-| SLVT share | at most 35% of cells | 20.4% of 52,653 (18.0% in release 1.1, before the Vt swaps at global route) | F15 (`make reports`) | met |
-| idle power | at most 15% of full load | 12.3% (2.5536 of 20.8088 mW standard-cell power); release 1.1 read 11.8% (F14) and F07 11.6%. Of the 0.133 mW more in idle than in F14, 0.132 mW is leakage, from the cells swapped to a faster Vt at global route; since the balanced tree (F10, F12) the clock tree on the free clocks draws about 0.04 mW more in idle than in F07 | F15 (`make checks`) | met |
-| static IR drop | 2% per rail | 1.11% VDD, 1.05% VSS (7.0 mV at `u_score_table`) | SO15 | met |
+| core clock at SS | 888.9 ps, setup slack >= 0 | +8.3 ps worst (lane 0 multiply-accumulate), 0 of 20,155 timed endpoints failing | SO17 | met |
+| hold, both modes | no violation at any corner | worst +4.3 ps at FF in the shift mode, on `scan_in[4]` to a lane 8 scan input; functional +5.8 ps at FF (`u_delay_tap.digits_real[2][3]`); shift +7.0 ps at SS (`scan_in[10]`) | SO17 | met |
+| shift mode at 200 MHz | setup and hold met | setup +99.1 ps at SS, hold +7.0 ps at SS and +4.3 ps at FF | SO17 | met |
+| cells | about 52,000 | 47,112 synthesized, 52,653 routed (with taps, the clock tree, the scan enable tree and repair buffers) | SO17, F16 (`make reports`) | met; nothing padded |
+| outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2, the `die_area_um2` goal); 53.5% starting, 60.1% routed | SO17, F16 (`make reports`) | met, frozen in the flow |
+| SLVT share | at most 35% of cells | 20.4% of 52,653 (18.0% in release 1.1, before the Vt swaps at global route) | F16 (`make reports`) | met |
+| idle power | at most 15% of full load | 12.3% (2.5536 of 20.8088 mW standard-cell power); release 1.1 read 11.8% (F14) and F07 11.6%. Of the 0.133 mW more in idle than in F14, 0.132 mW is leakage, from the cells swapped to a faster Vt at global route; since the balanced tree (F10, F12) the clock tree on the free clocks draws about 0.04 mW more in idle than in F07 | F16 (`make checks`) | met |
+| static IR drop | 2% per rail | 1.12% VDD (7.0 mV at `u_score_table`), 1.25% VSS (7.9 mV at `u_dtap_table`), fed at the 80 Pad crossings a net that the integration guide prescribes; release 1.2 fed the straps over their whole length and read 1.11% and 1.05% (SO15) | SO17, U02 | met; 0.75% left to the chip's grid |
 | round overhead | under 320 cycles | 291 cycles | SO15 (bench) | met |
-| read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F15 (`make reports`) | met |
-| last tap to score registers | at most 6 cycles | 2 in every lane | F15 (`make reports`) | met |
-| stage use | at least 60% of the period | 91.1% to 95.0% | F15 (`make reports`) | met |
-| bank read timing | reported (design review, finding 8) | setup slack of the four banks' read paths 161.1 to 274.4 ps at SS, 365.2 to 426.6 ps at FF | F15 (`make reports`) | met; the banks differ by up to 113.3 ps |
-| lane-control fanout | at most 24 sinks | 22 at most; 80 clones inside their lanes | F15 (`make reports`) | met |
-| clock insertion and skew | reported (no target) | clk at SS 298.4 to 340.4 ps, skew 42.0 ps over 4,715 pins, 11.9 ps over the 83 port registers; pclk skew 3.0 ps; clk at FF 167.3 to 197.8 ps | F15 (`make reports`) | reported |
-| clocks | clock-pin slew at TT at most 60 ps, port skew | 32.2 ps worst; port skew 8.5 ps on clk at SS against 44.4 | SO15 | met |
-| DRC | no error class beyond a stock block's, over the whole die | none; 22,498 markers in 14 rules that stock blocks also break, not judged (SO15). All 187 windows checked on the same layout: 153 drawn by thirteen runs of the `drc` check (D87 to D99), each passing, and the 34 that the draw never picks by the project's own stand-in, 0 violations (W04) | SO15, D87 to D99, W04 | met; 34 windows by the own check (see *What is open*) |
-| LVS, routing, grid | clean | clean; antenna not applicable (the kit states no antenna rules) | SO15 | met |
-| netlist against RTL | equal | final equal to synthesized (`equiv`); 4,575 of 5,053 registers proved equal to the RTL, 0 differences in 64 random runs of 20,000 cycles (`rtl`) | SO15 | met |
-| testbench | every run passes, 90% coverage | 11 of 11 runs on the synthesized and final netlists; lines 99.2%, branches 97.9%; mutants 29 of 30 and 16 of 20 (control) | SO15 | met |
-| planted faults | each fails the bench | 6 of 6 design-review hazards fail `bench` | SO16 | met |
-| scan | every chain shifts | 16 chains of 4,799 flops, longest 337, on the final netlist | F15 (`make checks`) | met |
-| four-state reset | no unknown control output after reset | none in 2,091 samples | F15 (`make checks`) | met |
+| read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F16 (`make reports`) | met |
+| last tap to score registers | at most 6 cycles | 2 in every lane | F16 (`make reports`) | met |
+| stage use | at least 60% of the period | 91.1% to 95.0% | F16 (`make reports`) | met |
+| bank read timing | reported (design review, finding 8) | setup slack of the four banks' read paths 161.1 to 274.4 ps at SS, 365.2 to 426.6 ps at FF | F16 (`make reports`) | met; the banks differ by up to 113.3 ps |
+| lane-control fanout | at most 24 sinks | 22 at most; 80 clones inside their lanes | F16 (`make reports`) | met |
+| clock insertion and skew | reported (no target) | clk at SS 298.4 to 340.4 ps, skew 42.0 ps over 4,715 pins, 11.9 ps over the 83 port registers; pclk skew 3.0 ps; clk at FF 167.3 to 197.8 ps | F16 (`make reports`) | reported |
+| clocks | clock-pin slew at TT at most 60 ps, port skew | 32.2 ps worst; port skew 8.5 ps on clk at SS against 44.4 | SO17 | met |
+| DRC | no error class beyond a stock block's, over the whole die | none; 22,498 markers in 14 rules that stock blocks also break, not judged (SO17). All 187 windows checked on the same layout: 153 drawn by thirteen runs of the `drc` check (D100 to D112), each passing, and the 34 that the draw never picks by the project's own stand-in, 0 violations (W05) | SO17, D100 to D112, W05 | met; 34 windows by the own check (see *What is open*) |
+| LVS, routing, grid | clean | clean; antenna not applicable (the kit states no antenna rules) | SO17 | met |
+| netlist against RTL | equal | final equal to synthesized (`equiv`); 4,575 of 5,053 registers proved equal to the RTL, 0 differences in 64 random runs of 20,000 cycles (`rtl`) | SO17 | met |
+| testbench | every run passes, 90% coverage | 11 of 11 runs on the synthesized and final netlists; lines 99.2%, branches 97.9%; mutants 29 of 30 and 16 of 20 (control) | SO17 | met |
+| planted faults | each fails the bench | 6 of 6 design-review hazards fail `bench` | SO18 | met |
+| scan | every chain shifts | 16 chains of 4,799 flops, longest 337, on the final netlist | F16 (`make checks`) | met |
+| four-state reset | no unknown control output after reset | none in 2,091 samples | F16 (`make checks`) | met |
 | hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC | 10 views in `build/handoff`; the LEF, both Liberty models and both SDCs committed in `views/` and equal to the built ones (`rebuilt`, SO15) | F15 (`make handoff`), SO15 | met |
 
 The stage-balance and idle-power reports of F15 are excerpted in
@@ -163,7 +169,7 @@ the worst paths of SO15 in `runs/excerpts/so15_*.txt`.
 
 ### What is open
 
-Nothing fails in SO15 or SO16, and these weaknesses remain:
+Nothing fails in SO17 or SO18, and these weaknesses remain:
 
 - The worst hold in sign-off, +4.3 ps at FF in the shift mode from
   `scan_in[4]` to a lane 8 scan input, is 1.5 ps under the flow's own
@@ -171,18 +177,20 @@ Nothing fails in SO15 or SO16, and these weaknesses remain:
   input delay of that port counts from the mean clock arrival at the
   registers; where the two readings part was not traced, and the shift
   plan, which works on the flow's reading, saw nothing under its margin
-  (record *release-1.2*).
+  (record *release-1.2*; F16 repeats it).
 - The ECO's route takes about as long for 171 nets (1,868 s in F15) as for
   1,233 (2,204 s in F14), since the router's first iteration walks every
   window of the die; a small ECO is small in what it changes, not in time
   (record *eco-incremental*).
 - The repair at global route swapped 1,560 cells to a faster Vt and sized
   up 281. The SLVT share rose from 18.0 to 20.4% (limit 35%), cell area by
-  7.45 um2 and workload power from 57.5 to 57.8 mW (record *release-1.2*).
+  7.45 um2, workload power from 57.5 to 57.8 mW and idle power from 11.8 to
+  12.3% of full load (record *release-1.2*); release 1.3 keeps the same
+  database.
 - The `drc` check's draw never picks a window that lies mostly over a
-  black-box macro, in 103 draws over F07, F10, E05 and E07. On the release 1.2
-  layout those 34 windows rest on the project's own stand-in (`make
-  drc-own`, W04), not on sign-off. This is a
+  black-box macro, in 116 draws over F07, F10, E05, E07 and the release 1.3
+  GDS. On the release 1.3 layout those 34 windows rest on the project's own
+  stand-in (`make drc-own`, W05), not on sign-off. This is a
   limit of the `signoff` command; it cannot stand as a row in
   `signoff/pending`, because a row must name a check under which something
   fails, and `drc` passes.
@@ -217,7 +225,20 @@ Nothing fails in SO15 or SO16, and these weaknesses remain:
   figure through them is an estimate, and their power is the specification's
   figure.
 - The four bank macros differ in read-path setup slack by up to 113.3 ps
-  at SS (161.1 ps at the worst bank, F15), though each meets setup.
+  at SS (161.1 ps at the worst bank, F16), though each meets setup.
+
+### Release 1.3
+
+Release 1.3 is commit 1f0cce5: `make signoff` from a fresh clone with an
+empty build folder on 8 threads (F16, SO17), then `signoff run
+signoff/cde.toml --release` on the same build and commit (SO18). SO17 ended
+in SIGNOFF PASS with 29 checks passed, `rebuilt` 11 of 11 and `goals` 3 of
+3; SO18 ended in SIGNOFF PASS with 31 checks passed, `faults` 6 of 6 and
+`record` 20 of 20 (record *release-1.3*,
+`runs/excerpts/so17_verdict.txt` and `so18_verdict.txt`). `--record` wrote
+the same 18 figures to `runs/signoff.csv` as SO15, so the file did not
+change. The commits after 1f0cce5 add records, documents and figures, and
+change no input of the flow, of the views or of the design.
 
 ### Release 1.2
 
