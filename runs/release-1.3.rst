@@ -123,3 +123,31 @@ SIGNOFF PASS with 31 checks passed (``runs/excerpts/so18_verdict.txt``)::
 
 Every planted design-review hazard failed ``bench``, and every recorded
 figure lies within 2% of ``runs/signoff.csv``.
+
+F16's reports and checks
+------------------------
+
+``make reports`` and ``make checks`` in F16's ``make signoff`` passed every
+item, and ``make signoff`` exited 0 (``runs/excerpts/f16_checks.txt``). The
+reports repeat F15's figures (52,653 cells, SLVT 20.4%, 60.1% utilization,
+clk skew 42.0 ps at SS). The checks now include the top-level trial on the
+views that F16's ``make handoff`` wrote, which repeated I03::
+
+    PASS idle_power idle 2.5536 mW, busy 20.8088 mW, 12.3% of full load
+    PASS reset_four_state 2091 samples of 5 control outputs, none unknown after reset
+    PASS scan_shift 16 chains, 4799 flops, longest 337
+    PASS trial_route 0 detailed-route violations
+    PASS trial_pins 204 of 204 block signal pins have a top-level wire on their pin shape
+    PASS trial_drc_bands 0 new markers at the block in 4 edge bands (merged 3442, block alone 3434, 8 more between top shapes)
+    trial: 14 passed, 0 failed, 992 s
+
+What is open
+------------
+
+- Idle power stays at 12.3% of full load and leakage at 1.52 mW, as in
+  release 1.2, because the design did not change.
+- The open points of the views (eight pins for a pin-width wire only,
+  ``scan_en`` and ``test_mode`` without arcs) are in record *views*, and
+  those of the trial in record *top-trial*.
+- ``make signoff`` took 3 h 37 min, 20 min more than release 1.2's, for the
+  eight models and the trial; the DRC seeds ran beside it.
