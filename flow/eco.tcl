@@ -1,15 +1,12 @@
 # Willet-CDE timing ECO on the routed database
 
 source flow/settings.tcl
-load_stage detail_route {slow fast} propagated
+load_stage detail_route {slow fast} propagated $out/detail_route.spef
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 
 # Time the routed design on extracted parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/detail_route.spef
-}
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "Routed setup %.1f ps, hold %.1f ps" [expr {1e12 * $setup_before}] [expr {1e12 * $hold_before}]]

@@ -2,14 +2,11 @@
 
 source flow/settings.tcl
 source flow/eco_route.tcl
-load_stage detail_route {slow fast} propagated
+load_stage detail_route {slow fast} propagated $out/detail_route.spef
 set_dont_use $dont_use
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Time the routed design on extracted parasitics
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/detail_route.spef
-}
 report_eco_slack "Routed func"
 set before [eco_snapshot]
 

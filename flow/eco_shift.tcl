@@ -3,12 +3,12 @@
 source flow/settings.tcl
 read_views {slow fast}
 read_db $out/eco_vt.odb
-set ::clock_tree_built 1
-read_constraints shift
-set_propagated_clock [all_clocks]
 foreach corner {slow fast} {
   read_spef -corner $corner $out/eco.spef
 }
+set ::clock_tree_built 1
+read_constraints shift
+set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 puts [format "Shift hold %.1f ps, setup %.1f ps" [expr {1e12 * [sta::worst_slack_cmd min]}] [expr {1e12 * [sta::worst_slack_cmd max]}]]
 

@@ -16,13 +16,13 @@ source flow/settings.tcl
 source flow/eco_route.tcl
 read_views {slow fast}
 read_db $out/detail_route.odb
+foreach corner {slow fast} {
+  read_spef -corner $corner $out/detail_route.spef
+}
 set ::clock_tree_built 1
 read_constraints shift
 set_propagated_clock [all_clocks]
 set_dont_use $dont_use
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/detail_route.spef
-}
 report_eco_slack "Routed shift"
 
 set block [ord::get_db_block]

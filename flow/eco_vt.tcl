@@ -1,13 +1,10 @@
 # Willet-CDE Vt-swap ECO on the rerouted database
 
 source flow/settings.tcl
-load_stage eco {slow fast} propagated
+load_stage eco {slow fast} propagated $out/eco.spef
 set block [ord::get_db_block]
 
 # Time the rerouted design on its own extraction
-foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco.spef
-}
 set setup_before [sta::worst_slack_cmd max]
 set hold_before [sta::worst_slack_cmd min]
 puts [format "Rerouted setup %.1f ps, hold %.1f ps" [expr {1e12 * $setup_before}] [expr {1e12 * $hold_before}]]

@@ -147,9 +147,134 @@ proc read_views {{corners slow}} {
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib [concat [set ${corner}_libs] $sram_libs] {
+      if {$corner eq "slow" && "fast" in $corners && ![string match *_SEQ_* $lib]} {
+        set late [with_fast_arcs $lib late]
+        if {$late ne $lib} {
+          read_liberty -corner slow -max $late
+          read_liberty -corner slow -min [with_fast_arcs $lib early]
+          continue
+        }
+      }
       read_liberty -corner $corner [mended $lib]
     }
   }
+}
+
+# Give a slow library the arcs that only its fast twin has, in a run-time copy
+# The kit's RVT FF SIMPLE library adds an unconditional non-unate arc to each XOR, XNOR and
+# half adder, which the SS library lacks. A session of both corners builds its timing graph
+# from the slow cells, so the fast corner would never time those arcs, while a session of
+# the fast corner alone times them (up to 5.8 ps less hold and 10 ps less setup in run K02).
+# The copies carry the arcs with delays that never win at the slow corner: zero on the
+# late side and 1 ns on the early side. A zero-delay arc still drives its wire as a step,
+# which lengthens the late wire delay behind these cells by up to 0.3 ps (run K03).
+proc with_fast_arcs {lib side} {
+  global out
+  set twin [string map {_SS_ _FF_} $lib]
+  set copy $out/lib/[string map {.lib.gz .lib} [file tail $lib]]
+  set copy [file rootname $copy]_$side.lib
+  if {[file exists $copy] && [file mtime $copy] >= [file mtime $lib] && [file mtime $copy] >= [file mtime $twin]} {
+    return $copy
+  }
+  if {[file exists $copy.none] && [file mtime $copy.none] >= [file mtime $lib] && [file mtime $copy.none] >= [file mtime $twin]} {
+    return $lib
+  }
+  set lines [split [liberty_text $lib] \n]
+  set own [unconditional_arcs $lines]
+  set extra {}
+  dict for {key groups} [unconditional_arcs [split [liberty_text $twin] \n]] {
+    foreach group $groups {
+      if {![dict exists $own $key] || $group ni [dict get $own $key]} {
+        dict lappend extra $key $group
+      }
+    }
+  }
+  file mkdir $out/lib
+  if {[dict size $extra] == 0} {
+    close [open $copy.none w]
+    return $lib
+  }
+
+  # Insert the arcs ahead of each pin's first timing group
+  set value [expr {$side eq "late" ? 0 : 1000}]
+  set places [dict create]
+  set cell ""
+  set pin ""
+  set index 0
+  foreach line $lines {
+    if {[regexp {^\s*cell \((.+)\) \{} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin \((\w+)\) \{} $line -> pin]} {
+    } elseif {[regexp {^\s*timing \(\) \{} $line] && [dict exists $extra [list $cell $pin]] && ![dict exists $places [list $cell $pin]]} {
+      dict set places [list $cell $pin] $index
+    }
+    incr index
+  }
+  if {[dict size $places] != [dict size $extra]} {
+    error "[expr {[dict size $extra] - [dict size $places]}] pins of $lib have no timing group to join"
+  }
+  set added {}
+  dict for {key at} $places {
+    foreach group [dict get $extra $key] {
+      lassign $group related sense type
+      set block [list "      timing () \{" "        related_pin : \"$related\";" "        timing_sense : $sense;" "        timing_type : $type;"]
+      foreach table {cell_rise cell_fall rise_transition fall_transition} {
+        lappend block "        $table (scalar) \{" "          values (\"$value\");" "        \}"
+      }
+      lappend block "      \}"
+      dict lappend added $at {*}$block
+    }
+  }
+  set text {}
+  set index 0
+  foreach line $lines {
+    if {[dict exists $added $index]} {
+      lappend text {*}[dict get $added $index]
+    }
+    if {$index == 0 || [regexp {^\s*library \(} $line]} {
+      regsub {library \(([^)]+)\)} $line "library (\\1_$side)" line
+    }
+    lappend text $line
+    incr index
+  }
+  # Sessions running side by side may write the same copy
+  set file [open $copy.[pid] w]
+  puts -nonewline $file [join $text \n]
+  close $file
+  file rename -force $copy.[pid] $copy
+  puts "Wrote $copy with [llength [concat {*}[dict values $extra]]] arcs of [file tail $twin]"
+  return $copy
+}
+
+proc liberty_text {lib} {
+  set file [open $lib rb]
+  if {[string match *.gz $lib]} {
+    zlib push gunzip $file
+  }
+  set text [read $file]
+  close $file
+  return $text
+}
+
+# List each cell pin's unconditional arcs: {cell pin} {{related sense type} ...}
+proc unconditional_arcs {lines} {
+  set found {}
+  set cell ""
+  set pin ""
+  set count [llength $lines]
+  for {set index 0} {$index < $count} {incr index} {
+    set line [lindex $lines $index]
+    if {[regexp {^\s*cell \((.+)\) \{} $line -> cell]} {
+      set pin ""
+    } elseif {[regexp {^\s*pin \((\w+)\) \{} $line -> pin]} {
+    } elseif {[regexp {^\s*timing \(\) \{} $line]} {
+      set head [join [lrange $lines [expr {$index + 1}] [expr {$index + 4}]] \n]
+      if {[regexp {^\s*related_pin : "(\w+)";\s*timing_sense : (\w+);\s*timing_type : (\w+);\s*(cell_|rise_|fall_)} $head -> related sense type]} {
+        dict lappend found [list $cell $pin] [list $related $sense $type]
+      }
+    }
+  }
+  return $found
 }
 
 # Mend the clock gates' falling arc in a run-time copy of the flop libraries
@@ -192,10 +317,17 @@ proc read_constraints {mode} {
 }
 
 # Stages after the clock tree read the SDC with the tree built and clocks propagated
-proc load_stage {stage {corners slow} {clocks ideal}} {
+# Routed stages read their parasitics ahead of the SDC, because its port budgets count from
+# the register nearest the mean clock arrival, which is measured as the SDC is read.
+proc load_stage {stage {corners slow} {clocks ideal} {spef ""}} {
   global out
   read_views $corners
   read_db $out/$stage.odb
+  if {$spef ne ""} {
+    foreach corner $corners {
+      read_spef {*}[expr {[llength $corners] > 1 ? [list -corner $corner] : {}}] $spef
+    }
+  }
   if {$clocks eq "propagated"} {
     set ::clock_tree_built 1
   }

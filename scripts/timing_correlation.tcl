@@ -8,12 +8,12 @@ set table $::env(TABLE)
 # Set up the session as the flow's ECO stages do
 read_views {slow fast}
 read_db $database
-set ::clock_tree_built 1
-read_constraints $mode
-set_propagated_clock [all_clocks]
 foreach {corner name} {slow SS fast FF} {
   read_spef -corner $corner [file rootname $database]_$name.spef
 }
+set ::clock_tree_built 1
+read_constraints $mode
+set_propagated_clock [all_clocks]
 
 # Write every endpoint's worst slack at both corners
 set file [open $table.tmp w]
