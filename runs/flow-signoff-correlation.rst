@@ -131,30 +131,40 @@ endpoint at SS agreed to 0.001 ps in K02.
 Effect on the flow
 ------------------
 
-The fix changes the timing that the following stages act on:
+The three short stages were run again from F15's own inputs, once at commit
+66a917c (K02) and once with the fix (K03), on 2 threads each
+(``runs/excerpts/k03_stages.txt``):
 
-* ``eco_incremental`` (or ``eco``): the functional repair reads port paths
-  0.7 ps differently at SS and 2 ps at FF, and paths through RVT XOR, XNOR and
-  half-adder cells up to 10 ps less setup and 5.8 ps less hold at FF.
-* ``eco_shift_plan``: the shift-mode hold repair to a 5 ps margin now reads
-  ``scan_in[4]`` and other scan inputs about 2.3 ps lower at FF, so it is
-  expected to plan more hold buffers on them.
-* ``eco_vt``: the setup slack that its swaps and the leaf-buffer room are
-  judged by moves on the same paths.
-* ``eco_shift``: its Vt swaps act below 2.5 ps of shift hold. On release
-  1.2's final database nothing falls below that with the fix (worst
-  +4.5 ps), so it is not expected to change there.
+==================== ========================= ====================================
+stage                K02                       K03
+==================== ========================= ====================================
+``eco_shift_plan``   FF shift hold +5.8 ps,    +4.5 ps at ``scan_in[4]``, one hold
+                     no buffer planned         buffer planned on ``scan_in[4]``
+``eco_vt``           setup +8.3 ps, 0 swaps    the same, the leaves' setup room
+                                               moves by less than 1 fs
+``eco_shift``        FF shift hold +5.8 ps,    +4.5 ps, no swap (it acts below
+                     no swap                   2.5 ps)
+==================== ========================= ====================================
 
-``flow/settings.tcl`` is in every stage's content stamp, so the next flow run
-rebuilds every stage. The single-corner sessions (hand-off views, stage and
-clock reports) already read the SPEF before the SDC and read one corner's
-libraries, so they do not change.
+So the fix changes one decision on release 1.2's data: the plan's hold buffer
+on ``scan_in[4]``, which the routed ECO (``eco_incremental``) then inserts and
+routes. The routed ECO itself was not run again. Its functional repair reads
+port paths 0.7 ps differently at SS and 2 ps at FF, and paths through RVT XOR,
+XNOR and half-adder cells up to 10 ps less setup and 5.8 ps less hold at FF,
+so its choices can change as well. ``eco_shift`` now reads +4.5 ps where
+sign-off read +4.3 ps.
+
+Writing the two library copies adds about 35 s to the first session of both
+corners in a build folder. ``flow/settings.tcl`` is in every stage's content
+stamp, so the next flow run rebuilds every stage. The single-corner sessions
+(hand-off views, stage and clock reports) already read the SPEF before the SDC
+and read one corner's libraries, so they do not change.
 
 Not checked
 -----------
 
-* No flow run was made with the fix, so the stages' new decisions are
-  expected, not seen.
+* No whole flow run was made with the fix. ``eco_incremental``, ``eco``,
+  ``fill`` and ``final`` were not run with it.
 * ``final`` still reads the SDC before its own extraction, so the port paths
   in its closing report keep the unloaded choice (up to 2.3 ps at FF). It
   makes no decision.
