@@ -1,7 +1,9 @@
 # Willet-CDE final views
 
 source flow/settings.tcl
-load_stage fill {slow fast} propagated
+# Load with the ECO's extraction ahead of the SDC
+# Fill changes no signal wire, so those parasitics serve until the final extraction.
+load_stage fill {slow fast} propagated $out/eco.spef
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Write the database and the views

@@ -103,7 +103,9 @@ untouched.
 * ``load_stage`` (``flow/settings.tcl``) takes the stage's SPEF and reads it
   at every corner before the SDC. ``eco_incremental``, ``eco`` and ``eco_vt``
   pass their SPEF to it, and ``eco_shift_plan`` and ``eco_shift`` read theirs
-  ahead of ``read_constraints``.
+  ahead of ``read_constraints``. ``final`` passes the ECO's SPEF, which holds
+  the same parasitics as its own extraction because fill changes no signal
+  wire.
 * ``read_views`` with both corners reads the RVT SS SIMPLE library as two
   run-time copies in the flow's ``lib`` folder, which carry the 14 FF-only
   arcs: the late copy (``-max``) with zero delay and slew, the early copy
@@ -131,7 +133,7 @@ endpoint at SS agreed to 0.001 ps in K02.
 Effect on the flow
 ------------------
 
-The three short stages were run again from F15's own inputs, once at commit
+The three short ECO stages were run again from F15's own inputs, once at commit
 66a917c (K02) and once with the fix (K03), on 2 threads each
 (``runs/excerpts/k03_stages.txt``):
 
@@ -145,6 +147,13 @@ stage                K02                       K03
 ``eco_shift``        FF shift hold +5.8 ps,    +4.5 ps, no swap (it acts below
                      no swap                   2.5 ps)
 ==================== ========================= ====================================
+
+``final``, run again from F15's fill database with the fix, writes the same
+database, DEF, netlist and SPEF as F15, byte for byte. Its SDC now names
+``u_delay_tap.delay_word[8][62]`` and ``bus_addr[8]`` as the reference
+registers, and its closing report reads the budgeted paths as sign-off does
+(``apb_pwdata[10]`` to ``bus_wdata[10]``, hold at FF: +8.7 ps, F15 +8.4 ps,
+SO15 +8.7 ps).
 
 So the fix changes one decision on release 1.2's data: the plan's hold buffer
 on ``scan_in[4]``, which the routed ECO (``eco_incremental``) then inserts and
@@ -163,11 +172,8 @@ and read one corner's libraries, so they do not change.
 Not checked
 -----------
 
-* No whole flow run was made with the fix. ``eco_incremental``, ``eco``,
-  ``fill`` and ``final`` were not run with it.
-* ``final`` still reads the SDC before its own extraction, so the port paths
-  in its closing report keep the unloaded choice (up to 2.3 ps at FF). It
-  makes no decision.
+* No whole flow run was made with the fix. ``eco_incremental`` and ``eco``
+  were not run with it.
 * The routed ECO extracts again inside its session and times the rerouted
   nets without choosing the reference register again.
 * The TT corner, recovery and removal beyond the 4 recovery endpoints that
