@@ -112,7 +112,7 @@ if {$step eq "check"} {
     }
   }
   if {$failed} {
-    error "leakage recovery breaks the $mode mode's targets"
+    error "leakage recovery fails its check in the $mode mode"
   }
   puts "Recovery keeps the $mode mode's targets"
   exit
