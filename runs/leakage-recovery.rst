@@ -1,4 +1,4 @@
-Leakage recovery on the routed database (runs Z01 to Z05)
+Leakage recovery on the routed database (runs Z01 to Z06)
 =========================================================
 
 Release 1.2 closed setup with SLVT cells, and the idle-power check of build
@@ -62,8 +62,8 @@ first gave its targets to the path search in seconds, found no path under
 them and was stopped. The second stopped giving back after 12 passes and
 then ended recovery: its second round did not settle, and it kept 2,058
 swaps (0.778 mW in the default states). Z03 is the stage as committed, on a
-copy of F15's ``eco_shift.odb``, ``eco.spef``,
-``eco_vt_leaves.txt`` and ``eco_shift.log`` in a build folder, all four
+copy of F15's ``eco_shift.odb``, ``eco.spef`` and ``eco_shift.log`` in a
+build folder, all four
 sessions on one thread. Z04 is the survey of Z03's database, with F15's idle
 states. Z05 is the check step on a bad input.
 
@@ -104,9 +104,28 @@ falls from 20.4% to 8.7% of the cells. By unit the lanes go from 1,106.0 to
 units from 77.1 to 51.9 uW together. The registers (118.2 uW) and the clock
 network (60.4 uW) are unchanged.
 
-If internal and switching power stayed as in F15, the idle window would draw
-1.95 mW, 9.4% of F15's busy window, or 9.6% if the busy window's leakage fell
-by the same share. This is arithmetic on F15's figures, not a measurement.
+Z06 ran the idle-power check's power sessions (``scripts/idle_power.tcl``) on
+Z03's database with the busy and idle activity of F15's check, and judged
+them with ``scripts/idle_power.py --reports``. The swaps change no logic and
+the netlist simulation that makes the activity has no cell delays, so F15's
+activity is Z03's. Every pin was annotated in both windows
+(``runs/excerpts/z06_idle_power.txt``):
+
+======== ========== ========== ==========
+window   figure     F15 (mW)   Z06 (mW)
+======== ========== ========== ==========
+busy     internal   13.3593    12.6700
+busy     leakage    1.0073     0.6203
+busy     total      20.8088    19.7030
+idle     internal   0.7158     0.7155
+idle     leakage    1.5218     0.9207
+idle     total      2.5536     1.9522
+ratio               12.3%      9.9%
+======== ========== ========== ==========
+
+The idle window meets the 10% target by a narrow margin. The slower cells
+also take 0.69 mW of internal power and 0.39 mW of leakage off the busy
+window, so the ratio falls less than the idle figure does.
 
 Worst slack before (F15's ``eco_shift.odb``) and after (Z03), in ps, from
 Z03's room, swap and check sessions:
@@ -153,10 +172,9 @@ Not checked
 -----------
 
 * Sign-off was not run on Z03's database, so the 0.3 ps correlation of K03
-  is assumed to hold for the swapped cells. The idle-power check was not run
-  either: it needs ``final.v`` from a full flow, so the idle leakage above
-  comes from F15's idle states on Z03's cells, and the internal and switching
-  power of the slower cells was not measured.
+  is assumed to hold for the swapped cells. The idle-power check was judged
+  on F15's activity and on the ECO's SPEF rather than on a rebuilt
+  ``final.v`` and ``final_SS.spef``.
 * DRC of the new threshold-implant boundaries was not checked. Fill, which
   puts a filler of its neighbours' threshold in every gap, was not run after
   recovery.
