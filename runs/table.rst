@@ -107,6 +107,14 @@ W05     2026-12-25   own DRC        --       --        --        --       0     
 F16     2026-12-25   GDS            +8.3     0.0       +5.8      0        0     7,102    *release-1.3*
 SO17    2026-12-25   sign-off       +8.3     0.0       +4.3      --       0     7,102    *release-1.3*
 SO18    2026-12-25   release bars   +8.3     0.0       +4.3      --       0     7,102    *release-1.3*
+K02     2026-12-25   timing compare --       --        --        --       --    --       *flow-signoff-correlation*
+K03     2026-12-25   timing compare --       --        --        --       --    --       *flow-signoff-correlation*
+Z01     2026-12-25   Vt survey      --       --        --        --       --    --       *leakage-recovery*
+Z02     2026-12-25   Vt recovery    --       --        --        --       --    --       *leakage-recovery*
+Z03     2026-12-25   Vt recovery    +5.3     --        --        --       --    --       *leakage-recovery*
+Z04     2026-12-25   Vt survey      --       --        --        --       --    --       *leakage-recovery*
+Z05     2026-12-25   Vt recovery    --       --        --        --       --    --       *leakage-recovery*
+Z06     2026-12-25   idle power     --       --        --        --       --    --       *leakage-recovery*
 ======= ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -199,3 +207,10 @@ stand-in on the 34 windows that no draw picked. F16 is the release 1.3
 build, a ``make signoff`` of commit 1f0cce5 from a fresh clone, SO17 its
 sign-off run and SO18 the release run on the same build;
 ``runs/signoff.csv`` holds SO17's figures, which equal SO15's.
+K02 and K03 set the flow's timing session beside SO15's on F15's final
+database, before and after the flow's fix. Z01 surveys leakage and slack by
+unit and threshold on F15's final database, Z02 two trial sessions of the
+recovery's swap step, Z03 the leakage recovery stage on a copy of F15's
+``eco_shift`` database, Z04 the survey of Z03's database, Z05 its check on a database
+that does not match its swap record, and Z06 the idle-power check on Z03's
+result with F15's activity.

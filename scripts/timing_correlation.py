@@ -145,9 +145,9 @@ def compare(mode, flow, flow_references, signoff_folder, args, lines):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--database", default="/var/cache/cde-F15/flow/final.odb",
+    parser.add_argument("--database", default="build/flow/final.odb",
                         help="final database, with its _SS.spef and _FF.spef beside it")
-    parser.add_argument("--signoff", default="/var/cache/cde-F15/signoff/cde/timing",
+    parser.add_argument("--signoff", default="build/signoff/cde/timing",
                         help="sign-off's timing folder of the same database")
     parser.add_argument("--out", default=os.path.join(ROOT, "build", "correlation"))
     parser.add_argument("--modes", nargs="+", default=["func", "shift"])

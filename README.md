@@ -237,8 +237,32 @@ in SIGNOFF PASS with 29 checks passed, `rebuilt` 11 of 11 and `goals` 3 of
 `record` 20 of 20 (record *release-1.3*,
 `runs/excerpts/so17_verdict.txt` and `so18_verdict.txt`). `--record` wrote
 the same 18 figures to `runs/signoff.csv` as SO15, so the file did not
-change. The commits after 1f0cce5 add records, documents and figures, and
-change no input of the flow, of the views or of the design.
+change. The commits from 1f0cce5 to 4740875 add records, documents and
+figures, and change no input of the flow, of the views or of the design.
+
+### After release 1.3
+
+The commits after 4740875 hold work toward leakage recovery that no `make
+signoff` has built yet, so they are not a release and the figures above
+stay those of 1f0cce5:
+
+- The flow's routed stages now read their parasitics before the
+  constraints, so a port budget counts from the register that sign-off
+  picks, and two-corner sessions time the FF library's 14 extra XOR, XNOR
+  and half-adder arcs. The flow then agrees with sign-off within 0.28 ps on
+  every endpoint of release 1.2's database (run K03; up to 10 ps apart
+  before, K02; record *flow-signoff-correlation*). Rerun from F15's inputs,
+  `eco_shift_plan` now plans one hold buffer on `scan_in[4]`, so the next
+  build will differ from release 1.3.
+- The plan's section on thresholds gives each unit and kind of cell its
+  starting threshold and the thresholds its repairs may use, from the
+  survey of run Z01; the flow does not follow it yet.
+- `flow/eco_leakage.tcl` is a leakage recovery stage for the routed
+  database after `eco_shift`, not yet in the make rules. On a copy of F15's
+  `eco_shift` database it took idle leakage at SS from 1.522 to 0.921 mW and
+  idle power to 9.9% of full load, with setup at +5.3 ps and hold unchanged
+  (runs Z03 to Z06, record *leakage-recovery*); sign-off and DRC have not
+  run on its result.
 
 ### Release 1.2
 
