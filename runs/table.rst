@@ -211,6 +211,6 @@ K02 and K03 set the flow's timing session beside SO15's on F15's final
 database, before and after the flow's fix. Z01 surveys leakage and slack by
 unit and threshold on F15's final database, Z02 two trial sessions of the
 recovery's swap step, Z03 the leakage recovery stage on a copy of F15's
-``eco_shift`` database, Z04 the survey of Z03's database, Z05 its check on a database
+``eco_shift`` database, Z04 the survey of Z03's database, Z05 the recovery's check on a database
 that does not match its swap record, and Z06 the idle-power check on Z03's
 result with F15's activity.
