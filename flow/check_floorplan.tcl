@@ -368,6 +368,9 @@ for {set index 0} {$index < $chains} {incr index} {
       fail "chain $index loops back to [$next getName]"
       break
     }
+    if {[regexp $first_stage [$next getName]]} {
+      fail "chain $index holds the synchronizer first stage [$next getName] at place [expr {$length + 1}]"
+    }
     dict set chained [$next getName] $index
     lappend domains [clock_port [[$next findITerm CLK] getNet]]
     set last $next
@@ -379,22 +382,28 @@ for {set index 0} {$index < $chains} {incr index} {
     fail "chain $index ends at '$end'"
   } elseif {$domains ne $wanted} {
     fail "chain $index is clocked by {$domains}, not $wanted"
-  } elseif {[regexp $first_stage [$last getName]]} {
-    fail "chain $index ends on the synchronizer first stage [$last getName]"
   } else {
     pass "chain $index: $length flops on $wanted"
   }
 }
 
-# Every flop is scanned but the reset synchronizers
+# Every flop is scanned but the synchronizers' first stages and the reset synchronizers
+set plain_flop {^u_(core|apb)_reset\.stage[12][^[:alnum:]_]}
 set unscanned 0
+set plain 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[string match SDF* $master] && ![dict exists $chained [$inst getName]]} {
-    set problem "[$inst getName] is in no chain"
-  } elseif {[regexp {^DFF} $master] && ![regexp {^u_(core|apb)_reset\.stage[12][^[:alnum:]_]} [$inst getName]]} {
-    set problem "[$inst getName] ($master) is not a scan flop"
+  set name [$inst getName]
+  if {[string match SDF* $master] && [regexp $first_stage $name]} {
+    set problem "$name ($master) is a synchronizer first stage but a scan flop"
+  } elseif {[string match SDF* $master] && ![dict exists $chained $name]} {
+    set problem "$name is in no chain"
+  } elseif {[regexp {^DFF} $master] && ![regexp $plain_flop $name] && ![regexp $first_stage $name]} {
+    set problem "$name ($master) is not a scan flop"
   } else {
+    if {[regexp {^DFF} $master]} {
+      incr plain
+    }
     continue
   }
   if {[incr unscanned] <= 5} {
@@ -405,9 +414,70 @@ if {$unscanned > 5} {
   fail "[expr {$unscanned - 5}] more flops outside the chains"
 }
 if {$unscanned == 0} {
-  pass "[dict size $chained] scan flops in $chains chains, reset synchronizers aside"
+  pass "[dict size $chained] scan flops in $chains chains, $plain plain flops (synchronizer first stages and reset synchronizers) aside"
 }
 figure "[dict size $chained] scan flops in $chains chains"
+
+# Each synchronizer's first stage drives nothing but its own second stage
+# Its output is followed through combinational cells to the flops, macros and ports that it reaches.
+proc reached_sinks {net depth} {
+  set sinks {}
+  if {[llength [$net getBTerms]] > 0} {
+    foreach bterm [$net getBTerms] {
+      lappend sinks "port [$bterm getName]"
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set mname [$master getName]
+    if {[$master isBlock] || [regexp {^(DFF|SDF|ASYNC|DHL|DLL|ICG)} $mname]} {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    } elseif {$depth >= 6} {
+      lappend sinks "[$inst getName] (too deep to follow)"
+    } else {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend sinks {*}[reached_sinks [$out getNet] [expr {$depth + 1}]]
+        }
+      }
+    }
+  }
+  return $sinks
+}
+
+set group synchronizers
+set stages 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![regexp $first_stage $name]} {
+    continue
+  }
+  incr stages
+  set second [regsub {\.stage1([^[:alnum:]_])} $name {.stage2\1}]
+  set others {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach sink [reached_sinks [$iterm getNet] 0] {
+      if {$sink ne "$second/D"} {
+        lappend others $sink
+      }
+    }
+  }
+  if {[llength $others] > 0} {
+    fail "$name drives [llength $others] loads besides $second/D: [lrange $others 0 3]"
+  } else {
+    pass "$name drives only $second"
+  }
+}
+if {$stages != 7} {
+  fail "$stages synchronizer first stages found, not 7 (five cde_sync, two reset synchronizers)"
+}
 
 # Sum up by group
 puts ""

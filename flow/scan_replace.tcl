@@ -12,11 +12,14 @@ set scan_enable [[$block findBTerm scan_en] getNet]
 # Swap every plain flop for its scan twin
 # Each DFFHQNxN has an SDFHxN of the same drive with D, CLK and QN, so only SE and SI are new.
 # The reset synchronizers have asynchronous resets, which no scan flop offers, and stay as they are.
+# The first stages of the cde_sync synchronizers stay plain flops outside the chains, so that
+# each drives nothing but its second stage.
 set swapped 0
 set kept {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> edge drive vt]} {
+  if {[regexp $first_stage [$inst getName]] || \
+      ![regexp {^DFF([HL])QNx([0-9])_ASAP7_75t_([A-Z]+)$} $master -> edge drive vt]} {
     if {[string match DFF* $master]} {
       lappend kept "[$inst getName] ($master)"
     }

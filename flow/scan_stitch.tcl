@@ -39,6 +39,9 @@ foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} {
     continue
   }
+  if {[regexp $first_stage [$inst getName]]} {
+    error "[$inst getName] is a synchronizer first stage, which must stay out of the chains"
+  }
   set port [clock_port [[$inst findITerm CLK] getNet]]
   if {![dict exists $domains $port]} {
     error "[$inst getName] is clocked from '$port', which has no chains"
@@ -68,18 +71,6 @@ proc split_chains {insts count} {
     lappend chains [lrange $insts $first $last]
   }
   return $chains
-}
-
-# Move a synchronizer's first stage off the end of its chain
-# Its output may feed nothing but the second stage, and scan_out would be a second load.
-proc clear_tail {chain} {
-  for {set index [expr {[llength $chain] - 1}]} {$index >= 0} {incr index -1} {
-    set inst [lindex $chain $index]
-    if {![regexp $::first_stage [$inst getName]]} {
-      return [concat [lreplace $chain $index $index] [list $inst]]
-    }
-  }
-  error "a chain holds only synchronizer first stages"
 }
 
 set band [ord::microns_to_dbu $scan_band]
@@ -125,7 +116,6 @@ proc output_net {inst} {
 set report [open $out/scan_chains.rpt w]
 set index 0
 foreach chain $chains {
-  set chain [clear_tail $chain]
   set previous [[$block findBTerm "scan_in\[$index\]"] getNet]
   foreach inst $chain {
     [$inst findITerm SI] connect $previous

@@ -98,6 +98,10 @@ module cde_regs #(
   logic        sweep_cmd;
   logic        search_cmd;
   logic        new_block;
+  logic        cap_armed_seen;
+  logic        cap_busy_seen;
+  logic        sweep_busy_seen;
+  logic        search_busy_seen;
   logic        capture_engaged;
   logic        arm_busy;
   logic        arm_bad_length;
@@ -139,15 +143,24 @@ module cde_regs #(
   assign search_cmd = ctrl_write & bus_wdata[2];
   assign new_block  = bus_wdata[3];
 
+  // Unit states as the commands and reads see them
+  // A unit's start strobe counts as armed or busy, and its done pulse as busy,
+  // so that the flag falls at the edge at which the state that follows it
+  // (CAP_WAITING, INT_STATUS) rises: no cycle lies between the two.
+  assign cap_armed_seen  = cap_armed | cap_arm;
+  assign cap_busy_seen   = cap_busy | cap_done;
+  assign sweep_busy_seen = sweep_busy | sweep_start | sweep_done;
+  assign search_busy_seen = search_busy | search_start;
+
   // check an arm on its own
-  assign capture_engaged = cap_armed | cap_busy;
+  assign capture_engaged = cap_armed_seen | cap_busy_seen;
   assign arm_busy        = arm_cmd & capture_engaged;
   assign arm_bad_length  = arm_cmd & ~capture_engaged & ((cap_len == 10'd0) | (cap_len > 10'd512));
   assign arm_accept      = arm_cmd & ~capture_engaged & ~arm_bad_length;
 
   // check a sweep or search: busy, then no block, then bad shape
   assign run_cmd       = sweep_cmd | search_cmd;
-  assign run_busy      = run_cmd & (sweep_busy | search_busy | (sweep_cmd & search_cmd));
+  assign run_busy      = run_cmd & (sweep_busy_seen | search_busy_seen | (sweep_cmd & search_cmd));
   assign run_no_block  = run_cmd & ~run_busy & (new_block ? ~cap_waiting : (read_len == 10'd0));
   assign run_len       = new_block ? fill_len : read_len;
   assign shape_span    = 13'(shape_n) + 13'(shape_t) - 13'd1;
@@ -264,8 +277,9 @@ module cde_regs #(
   always_comb begin
     case (index)
       INDEX_ID:         register_rdata = ID_VALUE;
-      INDEX_STATUS:     register_rdata = {21'd0, search_round, result[16], res_pending, search_busy,
-                                          sweep_busy, read_bank, cap_waiting, cap_busy, cap_armed};
+      INDEX_STATUS:     register_rdata = {21'd0, search_round, result[16], res_pending, search_busy_seen,
+                                          sweep_busy_seen, read_bank, cap_waiting, cap_busy_seen,
+                                          cap_armed_seen};
       INDEX_INT_STATUS: register_rdata = {28'd0, |error, int_status};
       INDEX_INT_ENABLE: register_rdata = {28'd0, int_enable};
       INDEX_ERROR:      register_rdata = {28'd0, error};

@@ -1,7 +1,7 @@
 # Willet-CDE: the specification's limits for the flat block cde
 kind = "block"
 kit = "asap7"
-cells = 104000                     # twice the planned 52,000
+cells = 52000                      # planned size
 
 [limits]
 ir_drop_pct = 2
