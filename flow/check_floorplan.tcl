@@ -457,22 +457,18 @@ foreach inst [$block getInsts] {
     continue
   }
   incr stages
-  set second [regsub {\.stage1([^[:alnum:]_])} $name {.stage2\1}]
-  set others {}
+  set sinks {}
   foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    foreach sink [reached_sinks [$iterm getNet] 0] {
-      if {$sink ne "$second/D"} {
-        lappend others $sink
-      }
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend sinks {*}[reached_sinks [$iterm getNet] 0]
     }
   }
-  if {[llength $others] > 0} {
-    fail "$name drives [llength $others] loads besides $second/D: [lrange $others 0 3]"
+  set second [lindex $sinks 0]
+  if {[llength $sinks] != 1 || ![string match */D $second]
+      || ![regexp {^(DFF|SDF)} [[[$block findInst [file dirname $second]] getMaster] getName]]} {
+    fail "$name drives [llength $sinks] loads, not one flop's D: [lrange $sinks 0 3]"
   } else {
-    pass "$name drives only $second"
+    pass "$name drives only [file dirname $second]"
   }
 }
 if {$stages != 7} {
