@@ -7,7 +7,7 @@ import math
 import os
 import random
 import sys
-from dataclasses import dataclass
+from dataclasses import dataclass, replace
 
 sys.dont_write_bytecode = True
 import cde_model as model
@@ -156,13 +156,22 @@ def workload_case(lanes):
     return known_dispersion_case("workload", 1, 512, 448, 64, 8, 420, 512, 5, lanes)
 
 
+# Keep the workload's block and first round, over 16 outputs. The testbench
+# times a short round on the bank that already holds that block.
+def short_round_case(workload):
+    config = replace(workload.config, outputs=16, rounds=1)
+    return Case("short_round", workload.words, config)
+
+
 def dispersed_case(lanes):
     return known_dispersion_case("dispersed", 2, 256, 200, 48, 6, -500, 256, 5, lanes)
 
 
 def build_cases(lanes):
+    workload = workload_case(lanes)
     return [
-        workload_case(lanes),
+        workload,
+        short_round_case(workload),
         dispersed_case(lanes),
         Case("zero", [0] * 64, model.Config(64, 32, 16, 2, 0x1234, 0x0400, lanes)),
         Case("fullscale", fullscale_block(512),
