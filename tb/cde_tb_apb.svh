@@ -7,11 +7,13 @@ class cde_tb_apb;
   virtual cde_tb_if vif;
   bit               reset_seen;
   int               transfers;
+  longint           done_pclk;
 
   function new(virtual cde_tb_if vif);
     this.vif = vif;
     reset_seen = 0;
     transfers = 0;
+    done_pclk = 0;
   endfunction
 
   task automatic start();
@@ -86,6 +88,7 @@ class cde_tb_apb;
     error = vif.pslverr;
     @(posedge vif.pclk);
     #1;
+    done_pclk = vif.pclk_cycles;
     release_bus();
     if (reset_seen) aborted = 1;
     transfers++;

@@ -15,6 +15,7 @@ class cde_tb_env;
   longint      core_release_pclk;
   int          lanes;
   bit          traffic_stop;
+  longint      start_gap_pclk;
 
   // bank state as the interface document defines it
   int exp_read_bank;
@@ -47,6 +48,7 @@ class cde_tb_env;
     core_release_pclk = 0;
     lanes = 0;
     traffic_stop = 0;
+    start_gap_pclk = 0;
     exp_read_bank = 0;
     exp_read_len = 0;
     exp_wait_len = 0;
@@ -116,6 +118,19 @@ class cde_tb_env;
     logic        aborted;
 
     access(1'b1, addr, data, rdata, error, aborted);
+    if (aborted) fail($sformatf("write of 0x%03h aborted by presetn", addr));
+    if (error) fail($sformatf("write of %08h to 0x%03h ended with pslverr", data, addr));
+  endtask
+
+  // Write with the setup phase in the pclk cycle right after the last access
+  // completed. Call it at once after that access returns.
+  task automatic write_reg_next(input logic [11:0] addr, input logic [31:0] data);
+    logic [31:0] rdata;
+    logic        error;
+    logic        aborted;
+    int          waits;
+
+    apb.transfer(1'b0, 1'b1, addr, data, rdata, error, aborted, waits);
     if (aborted) fail($sformatf("write of 0x%03h aborted by presetn", addr));
     if (error) fail($sformatf("write of %08h to 0x%03h ended with pslverr", data, addr));
   endtask
@@ -505,14 +520,22 @@ class cde_tb_env;
 
   // Start a search. The returned cycle is the count of clk edges at the pclk
   // edge that first samples apb_psel high for the CTRL write, the start of
-  // the round overhead in the plan.
-  task automatic search_start(input int slot, input logic new_block, input int rounds, output longint start_cycle);
+  // the round overhead in the plan. With back_to_back set, the CTRL write
+  // follows the STEP write with no idle pclk cycle between them.
+  task automatic search_start(input int slot, input logic new_block, input int rounds, output longint start_cycle,
+                              input logic back_to_back = 1'b0);
     logic [31:0] status;
     logic [31:0] flags;
+    longint      step_done_pclk;
 
     program_search(slot, rounds);
-    write_reg(AddrCtrl, CmdSearch | (new_block ? CmdNewBlock : 32'h0));
+    step_done_pclk = apb.done_pclk;
+    if (back_to_back)
+      write_reg_next(AddrCtrl, CmdSearch | (new_block ? CmdNewBlock : 32'h0));
+    else
+      write_reg(AddrCtrl, CmdSearch | (new_block ? CmdNewBlock : 32'h0));
     start_cycle = vif.setup_cycle;
+    start_gap_pclk = vif.setup_pclk - step_done_pclk;
     expect_reg(AddrError, 0, 32'hFFFF_FFFF, "ERROR after SEARCH");
     if (new_block) take_new_block();
     read_reg(AddrStatus, status);

@@ -56,8 +56,13 @@
     longint  start_cycle;
     longint  cycles_full;
     longint  cycles_one;
-    longint  overhead_first;
+    longint  cycles_short;
+    longint  gap_idle;
+    longint  gap_next;
+    longint  overhead_idle;
+    longint  overhead_next;
     longint  overhead_rest;
+    longint  overhead_worst;
     longint  work;
     logic [31:0] status;
     int      last_round;
@@ -102,20 +107,45 @@
     check_truth(0);
     check_banks("after the workload search");
 
-    // one round on the second capture
-    say("one-round search on the second capture");
+    // one round on the second capture, CTRL after an idle pclk cycle
+    say("one-round search on the second capture, CTRL after an idle bus");
     search(0, 1'b1, 1, cycles_one);
+    gap_idle = start_gap_pclk;
     check_banks("after the one-round search");
 
-    // Both figures count from the pclk edge that first samples apb_psel high
-    // for the CTRL write to the clk edge at which res_valid rises, so they
-    // include the request's crossing, the start checks and the result
-    // register. The first is the one-round search that bounds every round,
-    // the second the mean of the later rounds of the full search.
-    overhead_first = cycles_one - work;
+    // short round on the same block, CTRL back to back after STEP
+    load_case(1, "short_round");
+    check_lanes(1);
+    say("short one-round search, CTRL back to back after the STEP write");
+    search_start(1, 1'b0, 1, start_cycle, 1'b1);
+    gap_next = start_gap_pclk;
+    search_wait(1, 1, start_cycle, cycles_short);
+    search_check(1, 1);
+    check_banks("after the short round");
+
+    // Every figure counts from the pclk edge that first samples apb_psel high
+    // for the CTRL write to the clk edge at which res_valid rises, so it
+    // includes the request's crossing, the start checks and the result
+    // register. A CTRL write right after another access also waits for that
+    // access's acknowledge to fall through the bridge's synchronizer, which
+    // makes it the worst case of a one-round search. The later rounds of the
+    // full search are taken as their mean.
+    if (gap_idle < 2)
+      fail($sformatf("bench: CTRL setup edge %0d pclk edges after the STEP write completed, no idle cycle", gap_idle));
+    if (gap_next != 1)
+      fail($sformatf("bench: CTRL setup edge %0d pclk edges after the STEP write completed, not back to back", gap_next));
+    overhead_idle = cycles_one - work;
+    overhead_next = cycles_short - longint'(cfg_n[1]) * cfg_t[1];
     overhead_rest = (cycles_full - cycles_one + rounds - 2) / (rounds - 1) - work;
-    say($sformatf("round overhead: first round %0d, later rounds %0d on average", overhead_first, overhead_rest));
-    $display("FIGURE round_overhead_cycles %0d", overhead_first > overhead_rest ? overhead_first : overhead_rest);
+    say($sformatf("round overhead after an idle bus (CTRL setup %0d pclk edges after the STEP write completed): %0d",
+                  gap_idle, overhead_idle));
+    say($sformatf("round overhead back to back (CTRL setup %0d pclk edge after the STEP write completed): %0d",
+                  gap_next, overhead_next));
+    say($sformatf("round overhead of the later rounds of the full search: %0d on average", overhead_rest));
+    overhead_worst = overhead_idle;
+    if (overhead_next > overhead_worst) overhead_worst = overhead_next;
+    if (overhead_rest > overhead_worst) overhead_worst = overhead_rest;
+    $display("FIGURE round_overhead_cycles %0d", overhead_worst);
 
     // idle with both clocks running and nothing armed
     write_reg(AddrIntEnable, 0);
@@ -125,7 +155,7 @@
     $display("FIGURE idle_start_ns %0d", longint'($realtime));
     #(2500.0);
     $display("FIGURE idle_end_ns %0d", longint'($realtime));
-    expected_result(0, 1, word);
+    expected_result(1, 1, word);
     expect_reg(AddrResult, 32'(word), 32'hFFFF_FFFF, "RESULT after the idle window");
   endtask
 
