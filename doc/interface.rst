@@ -93,10 +93,13 @@ and has no effect, and a read of that kind returns zero. Writes to read-only
 registers are ignored and end with OKAY.
 
 Every access but one to ``BRIDGE`` is forwarded to the ``clk`` domain, so
-``apb_pready`` stays low for several ``pclk`` cycles. A typical access takes
-four to six ``pclk`` cycles from the setup phase. An access to a table window
-can take one or two ``clk`` cycles longer, because the datapath has priority
-on the table (see *Access conflicts*).
+``apb_pready`` stays low for several ``pclk`` cycles. A register access takes
+five ``pclk`` cycles, setup phase included, and a read of a table window six.
+Each takes one cycle more when its setup phase directly follows another
+forwarded access (run M04). In the layout, the delay of the crossing wires can
+add one more cycle to a register access. A table read takes one more ``clk``
+cycle when the datapath writes the table in the cycle in which the read would
+be issued (see *Access conflicts*), which leaves these counts unchanged.
 
 Register map
 ------------
