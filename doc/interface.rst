@@ -243,7 +243,12 @@ hypothesis on the result port, copies it to ``RESULT`` and sets
 ``INT_STATUS.RESULT``. A search without signal sends nothing (see below). A
 round of ``N`` outputs and ``T`` taps takes ``N * T`` cycles plus an overhead
 of under 320 cycles. The overhead is derived in the plan (section *Round
-overhead*).
+overhead*). A sweep of a block of ``len`` beats takes 32 ``len`` + 165 cycles,
+from the ``pclk`` edge that samples the setup phase of its ``CTRL`` write to
+the ``clk`` edge at which ``SWEEP_BUSY`` falls and ``SWEEP_DONE`` rises. It
+can take one cycle more, depending on when the write's request reaches the
+``clk`` domain. The count is derived in the plan (section *Sweep time*) and
+was measured in run M03.
 
 A hypothesis h filters frequencies up to about ``h T / 2^16`` cycles per
 sample. Above ``h = 2^15 / T`` the chirp sweeps past the band, so keep the
