@@ -194,7 +194,8 @@ Table windows
 
 Entry k - 1 of the delay-tap table (spacing k, 1 to 32) is read at
 ``0x400 + 8 (k - 1)`` (I, 23 bits sign-extended to 32) and at
-``0x404 + 8 (k - 1)`` (Q). A sweep writes entry k - 1 at the end of pass k.
+``0x404 + 8 (k - 1)`` (Q, 23 bits sign-extended to 32). A sweep runs the
+passes in order of k and writes entry k - 1 at the end of pass k.
 
 Entry a of the score table (0 to 127) is read at ``0x800 + 8a`` (bits 31 to 0)
 and ``0x804 + 8a`` (bits 63 to 32). Lane i of round r writes entry
