@@ -125,8 +125,10 @@ offset  name           access contents
 0x02C   ``BLOCK``      RO     [9:0] read bank's block length in beats
                               (0: no block), [25:16] length of the waiting
                               capture (0: none)
-0x0FC   ``BRIDGE``     mixed  [0] ``CORE_RESET`` (W1C), [1] ``CORE_IN_RESET``
-                              (RO); kept in the ``pclk`` domain
+0x0FC   ``BRIDGE``     mixed  [0] ``CORE_RESET`` (W1C, a write of 1 has no
+                              effect while ``CORE_IN_RESET`` is high),
+                              [1] ``CORE_IN_RESET`` (RO); kept in the
+                              ``pclk`` domain
 0x400   ``DTAP``       RO     delay-tap table window, 32 entries of 8 bytes
 0x800   ``SCORES``     RO     score table window, 128 entries of 8 bytes
 ======= ============== ====== ==============================================
@@ -172,8 +174,9 @@ bit name             set by
 0   ``BAD_LENGTH``   ``ARM`` with ``CAP_LEN`` 0 or over 512
 1   ``BAD_SHAPE``    ``SEARCH`` with ``N`` 0, ``T`` 0 or over 64, ``ROUNDS``
                      0 or over 8, or ``N + T - 1`` over the block's samples
-2   ``BUSY``         ``SWEEP`` or ``SEARCH`` while either runs, or ``ARM``
-                     while a capture is armed or busy
+2   ``BUSY``         ``SWEEP`` or ``SEARCH`` while ``SWEEP_BUSY`` or
+                     ``SEARCH_BUSY`` is set, or ``ARM`` while a capture is
+                     armed or busy
 3   ``NO_BLOCK``     ``NEW_BLOCK`` with no capture waiting, or ``SWEEP`` or
                      ``SEARCH`` without it while the read bank holds no block
 === ================ ========================================================
@@ -181,13 +184,14 @@ bit name             set by
 The checks are made in the order ``BUSY``, ``NO_BLOCK``, ``BAD_SHAPE``, and
 only the first failure is recorded. ``BAD_SHAPE`` is judged against the block
 that the search would read, so after a ``NEW_BLOCK`` swap it is the new one.
-``ARM`` is checked for ``BUSY`` and then ``BAD_LENGTH`` on its own, and its
-error is recorded besides any error of a ``SWEEP`` or ``SEARCH`` in the same
-write. When ``ARM`` comes in the same write as ``SWEEP`` or ``SEARCH`` with
-``NEW_BLOCK``, the swap is made first, so the waiting block becomes the read
-bank and the capture is armed into the other bank. ``NEW_BLOCK`` without
-``SWEEP`` or ``SEARCH`` has no effect. ``SWEEP`` and ``SEARCH`` together set
-``BUSY``.
+``ARM`` is checked for ``BUSY`` and then ``BAD_LENGTH`` on its own, even when
+the ``SWEEP`` or ``SEARCH`` of the same write is refused, and its error is
+recorded besides any error of theirs. When ``ARM`` comes in the same write as
+``SWEEP`` or ``SEARCH`` with ``NEW_BLOCK``, the swap is made first, so the
+waiting block becomes the read bank and the capture is armed into the other
+bank. When that ``SWEEP`` or ``SEARCH`` is refused, no swap is made, and the
+``ARM`` discards the waiting block. ``NEW_BLOCK`` without ``SWEEP`` or
+``SEARCH`` has no effect. ``SWEEP`` and ``SEARCH`` together set ``BUSY``.
 
 Table windows
 -------------
