@@ -272,8 +272,8 @@ Interrupt
 
 ``irq`` is high while any bit of ``INT_STATUS`` is high with its enable. It is
 formed in the ``clk`` domain and passed to ``pclk`` through a two-stage
-synchronizer, so it follows ``INT_STATUS`` by two to three ``pclk`` cycles
-after the write or the event that changed it.
+synchronizer, so it changes at the second or third ``pclk`` edge after the
+``clk`` edge at which ``INT_STATUS``, ``ERROR`` or ``INT_ENABLE`` changes.
 
 Access conflicts
 ----------------
@@ -321,22 +321,24 @@ after it rises:
   (``BLOCK`` reads zero and bank A is the read bank); the memories keep their
   contents, but nothing reads them before they are written again;
 - the APB bridge sets ``BRIDGE.CORE_RESET`` and ``CORE_IN_RESET``; an access
-  that the ``clk`` domain has not yet acknowledged ends with ``apb_pslverr``
-  and no effect, and one that it has acknowledged ends with OKAY and its
-  read data.
+  that the ``clk`` domain has not yet acknowledged ends with ``apb_pslverr``,
+  read data zero and no effect, and one that it has acknowledged ends with
+  OKAY and its read data.
 
-``CORE_IN_RESET`` rises two to three ``pclk`` cycles after ``rst_n`` falls.
-An access that starts before then ends with ``apb_pslverr`` and no effect, or
-with OKAY if the ``clk`` domain acknowledged it before the reset. An access
-that starts later, except one to ``BRIDGE``, ends at once with
-``apb_pslverr`` and no effect.
+``CORE_IN_RESET`` rises at the second or third ``pclk`` edge after ``rst_n``
+falls. An access whose setup phase is sampled at that edge or earlier ends
+with ``apb_pslverr``, read data zero and no effect, or with OKAY if the
+``clk`` domain acknowledged it before the reset. An access sampled at a later
+edge, except one to ``BRIDGE``, ends at once with ``apb_pslverr``, read data
+zero and no effect.
 
-``CORE_IN_RESET`` falls two to four ``pclk`` cycles after ``rst_n`` rises. An
-access that starts in that window may end either way: with ``apb_pslverr`` and
-no effect, or with OKAY and its effect. An access that starts later is
-served. After its reset the ``clk`` domain waits until an open request from
-the bridge has ended before it serves another, so no access is performed
-twice.
+``CORE_IN_RESET`` falls at the second to fourth ``pclk`` edge after ``rst_n``
+rises. An access whose setup phase is sampled at that edge or earlier, except
+one to ``BRIDGE``, ends at once with ``apb_pslverr``, read data zero and no
+effect, and one sampled at a later edge is served. From the fifth edge on,
+every access is served. After its reset the ``clk`` domain waits until an open
+request from the bridge has ended before it serves another, so no access is
+performed twice.
 
 From the first ``pclk`` edge after ``presetn`` falls until two ``pclk``
 edges after it rises:
