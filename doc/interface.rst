@@ -14,6 +14,7 @@ Ports
 -----
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
+``clk`` and ``pclk`` run at their rated periods, with any phase between them.
 
 =============================== ====== ===== ======= ====== =====================
 port                            dir    width clock   edge   budget in ``func``
