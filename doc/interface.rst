@@ -14,6 +14,7 @@ Ports
 -----
 
 Every input is driven by ``BUFx2_ASAP7_75t_R`` and every output drives 4 fF.
+``clk`` and ``pclk`` run at their rated periods, with any phase between them.
 
 =============================== ====== ===== ======= ====== =====================
 port                            dir    width clock   edge   budget in ``func``
@@ -93,10 +94,13 @@ and has no effect, and a read of that kind returns zero. Writes to read-only
 registers are ignored and end with OKAY.
 
 Every access but one to ``BRIDGE`` is forwarded to the ``clk`` domain, so
-``apb_pready`` stays low for several ``pclk`` cycles. A typical access takes
-four to six ``pclk`` cycles from the setup phase. An access to a table window
-can take one or two ``clk`` cycles longer, because the datapath has priority
-on the table (see *Access conflicts*).
+``apb_pready`` stays low for several ``pclk`` cycles. A register access takes
+five ``pclk`` cycles, setup phase included, and a read of a table window six.
+Each takes one cycle more when its setup phase directly follows another
+forwarded access (run M04). In the layout, the delay of the crossing wires can
+add one more cycle to a register access. A table read takes one more ``clk``
+cycle when the datapath writes the table in the cycle in which the read would
+be issued (see *Access conflicts*), which leaves these counts unchanged.
 
 Register map
 ------------
@@ -122,8 +126,10 @@ offset  name           access contents
 0x02C   ``BLOCK``      RO     [9:0] read bank's block length in beats
                               (0: no block), [25:16] length of the waiting
                               capture (0: none)
-0x0FC   ``BRIDGE``     mixed  [0] ``CORE_RESET`` (W1C), [1] ``CORE_IN_RESET``
-                              (RO); kept in the ``pclk`` domain
+0x0FC   ``BRIDGE``     mixed  [0] ``CORE_RESET`` (W1C, a write of 1 has no
+                              effect while ``CORE_IN_RESET`` is high),
+                              [1] ``CORE_IN_RESET`` (RO); kept in the
+                              ``pclk`` domain
 0x400   ``DTAP``       RO     delay-tap table window, 32 entries of 8 bytes
 0x800   ``SCORES``     RO     score table window, 128 entries of 8 bytes
 ======= ============== ====== ==============================================
@@ -169,8 +175,9 @@ bit name             set by
 0   ``BAD_LENGTH``   ``ARM`` with ``CAP_LEN`` 0 or over 512
 1   ``BAD_SHAPE``    ``SEARCH`` with ``N`` 0, ``T`` 0 or over 64, ``ROUNDS``
                      0 or over 8, or ``N + T - 1`` over the block's samples
-2   ``BUSY``         ``SWEEP`` or ``SEARCH`` while either runs, or ``ARM``
-                     while a capture is armed or busy
+2   ``BUSY``         ``SWEEP`` or ``SEARCH`` while ``SWEEP_BUSY`` or
+                     ``SEARCH_BUSY`` is set, or ``ARM`` while a capture is
+                     armed or busy
 3   ``NO_BLOCK``     ``NEW_BLOCK`` with no capture waiting, or ``SWEEP`` or
                      ``SEARCH`` without it while the read bank holds no block
 === ================ ========================================================
@@ -178,20 +185,22 @@ bit name             set by
 The checks are made in the order ``BUSY``, ``NO_BLOCK``, ``BAD_SHAPE``, and
 only the first failure is recorded. ``BAD_SHAPE`` is judged against the block
 that the search would read, so after a ``NEW_BLOCK`` swap it is the new one.
-``ARM`` is checked for ``BUSY`` and then ``BAD_LENGTH`` on its own, and its
-error is recorded besides any error of a ``SWEEP`` or ``SEARCH`` in the same
-write. When ``ARM`` comes in the same write as ``SWEEP`` or ``SEARCH`` with
-``NEW_BLOCK``, the swap is made first, so the waiting block becomes the read
-bank and the capture is armed into the other bank. ``NEW_BLOCK`` without
-``SWEEP`` or ``SEARCH`` has no effect. ``SWEEP`` and ``SEARCH`` together set
-``BUSY``.
+``ARM`` is checked for ``BUSY`` and then ``BAD_LENGTH`` on its own, even when
+the ``SWEEP`` or ``SEARCH`` of the same write is refused, and its error is
+recorded besides any error of theirs. When ``ARM`` comes in the same write as
+``SWEEP`` or ``SEARCH`` with ``NEW_BLOCK``, the swap is made first, so the
+waiting block becomes the read bank and the capture is armed into the other
+bank. When that ``SWEEP`` or ``SEARCH`` is refused, no swap is made, and the
+``ARM`` discards the waiting block. ``NEW_BLOCK`` without ``SWEEP`` or
+``SEARCH`` has no effect. ``SWEEP`` and ``SEARCH`` together set ``BUSY``.
 
 Table windows
 -------------
 
 Entry k - 1 of the delay-tap table (spacing k, 1 to 32) is read at
 ``0x400 + 8 (k - 1)`` (I, 23 bits sign-extended to 32) and at
-``0x404 + 8 (k - 1)`` (Q). A sweep writes entry k - 1 at the end of pass k.
+``0x404 + 8 (k - 1)`` (Q, 23 bits sign-extended to 32). A sweep runs the
+passes in order of k and writes entry k - 1 at the end of pass k.
 
 Entry a of the score table (0 to 127) is read at ``0x800 + 8a`` (bits 31 to 0)
 and ``0x804 + 8a`` (bits 63 to 32). Lane i of round r writes entry
@@ -240,7 +249,12 @@ hypothesis on the result port, copies it to ``RESULT`` and sets
 ``INT_STATUS.RESULT``. A search without signal sends nothing (see below). A
 round of ``N`` outputs and ``T`` taps takes ``N * T`` cycles plus an overhead
 of under 320 cycles. The overhead is derived in the plan (section *Round
-overhead*).
+overhead*). A sweep of a block of ``len`` beats takes 32 ``len`` + 165 cycles,
+from the ``pclk`` edge that samples the setup phase of its ``CTRL`` write to
+the ``clk`` edge at which ``SWEEP_BUSY`` falls and ``SWEEP_DONE`` rises. It
+can take one cycle more, depending on when the write's request reaches the
+``clk`` domain. The count is derived in the plan (section *Sweep time*) and
+was measured in run M03.
 
 A hypothesis h filters frequencies up to about ``h T / 2^16`` cycles per
 sample. Above ``h = 2^15 / T`` the chirp sweeps past the band, so keep the
@@ -259,8 +273,8 @@ Interrupt
 
 ``irq`` is high while any bit of ``INT_STATUS`` is high with its enable. It is
 formed in the ``clk`` domain and passed to ``pclk`` through a two-stage
-synchronizer, so it follows ``INT_STATUS`` by two to three ``pclk`` cycles
-after the write or the event that changed it.
+synchronizer, so it changes at the second or third ``pclk`` edge after the
+``clk`` edge at which ``INT_STATUS``, ``ERROR`` or ``INT_ENABLE`` changes.
 
 Access conflicts
 ----------------
@@ -308,22 +322,24 @@ after it rises:
   (``BLOCK`` reads zero and bank A is the read bank); the memories keep their
   contents, but nothing reads them before they are written again;
 - the APB bridge sets ``BRIDGE.CORE_RESET`` and ``CORE_IN_RESET``; an access
-  that the ``clk`` domain has not yet acknowledged ends with ``apb_pslverr``
-  and no effect, and one that it has acknowledged ends with OKAY and its
-  read data.
+  that the ``clk`` domain has not yet acknowledged ends with ``apb_pslverr``,
+  read data zero and no effect, and one that it has acknowledged ends with
+  OKAY and its read data.
 
-``CORE_IN_RESET`` rises two to three ``pclk`` cycles after ``rst_n`` falls.
-An access that starts before then ends with ``apb_pslverr`` and no effect, or
-with OKAY if the ``clk`` domain acknowledged it before the reset. An access
-that starts later, except one to ``BRIDGE``, ends at once with
-``apb_pslverr`` and no effect.
+``CORE_IN_RESET`` rises at the second or third ``pclk`` edge after ``rst_n``
+falls. An access whose setup phase is sampled at that edge or earlier ends
+with ``apb_pslverr``, read data zero and no effect, or with OKAY if the
+``clk`` domain acknowledged it before the reset. An access sampled at a later
+edge, except one to ``BRIDGE``, ends at once with ``apb_pslverr``, read data
+zero and no effect.
 
-``CORE_IN_RESET`` falls two to four ``pclk`` cycles after ``rst_n`` rises. An
-access that starts in that window may end either way: with ``apb_pslverr`` and
-no effect, or with OKAY and its effect. An access that starts later is
-served. After its reset the ``clk`` domain waits until an open request from
-the bridge has ended before it serves another, so no access is performed
-twice.
+``CORE_IN_RESET`` falls at the second to fourth ``pclk`` edge after ``rst_n``
+rises. An access whose setup phase is sampled at that edge or earlier, except
+one to ``BRIDGE``, ends at once with ``apb_pslverr``, read data zero and no
+effect, and one sampled at a later edge is served. From the fifth edge on,
+every access is served. After its reset the ``clk`` domain waits until an open
+request from the bridge has ended before it serves another, so no access is
+performed twice.
 
 From the first ``pclk`` edge after ``presetn`` falls until two ``pclk``
 edges after it rises:
