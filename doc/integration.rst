@@ -323,21 +323,24 @@ Scan
 ----
 
 Every flip-flop is a scan flop on one of 16 chains, except the four flops of
-the two reset synchronizers, which ``test_mode`` bypasses. Each chain keeps
-to one clock, so no lockup latch is needed. The chains are stitched by
-location after placement. The lengths below are those of run F16, where
-``make checks`` shifted a pattern through every chain of the final netlist.
+the two reset synchronizers, which ``test_mode`` bypasses, and the first
+stages of the five synchronizers (``u_request_sync``, ``u_apb_reset_sync``,
+``u_ack_sync``, ``u_core_reset_sync`` and ``u_irq_sync``), which drive only
+their second stages. Each chain keeps to one clock, so no lockup latch is
+needed. The chains are stitched by location after placement. The lengths
+below are those of run F17, where ``make checks`` shifted a pattern through
+every chain of the final netlist.
 
 ======= ====================== ======== =========================
 chains  ports                  clock    flops a chain
 ======= ====================== ======== =========================
 0 to 13 ``scan_in[13:0]``,     ``clk``  336 in 5 chains, 337 in 9
         ``scan_out[13:0]``
-14, 15  ``scan_in[15:14]``,    ``pclk`` 43
+14, 15  ``scan_in[15:14]``,    ``pclk`` 41 and 42
         ``scan_out[15:14]``
 ======= ====================== ======== =========================
 
-The chains hold 4,799 flops, and the longest takes 337 shift cycles. To
+The chains hold 4,794 flops, and the longest takes 337 shift cycles. To
 shift, drive ``test_mode`` and ``scan_en`` high and run both clocks at 5 ns.
 ``test_mode`` takes the reset synchronizers out of the reset paths, so
 ``rst_n`` and ``presetn`` reach the flops directly. ``scan_en`` selects the

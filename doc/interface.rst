@@ -358,5 +358,5 @@ Test
 
 ``test_mode`` bypasses the reset synchronizers, so that ``rst_n`` and
 ``presetn`` reach the flip-flops directly. ``scan_en`` selects the scan path
-of every flip-flop but those of the reset synchronizers and opens every clock
-gate. Both must be low in operation.
+of every flip-flop but those of the reset synchronizers and the first stages
+of the other synchronizers, and opens every clock gate. Both must be low in operation.

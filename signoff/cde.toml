@@ -102,7 +102,7 @@ built = "build/handoff/cde_shift.sdc"
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "the flow swaps every flop but the reset synchronizers for a scan flop after the floorplan and stitches the chains by location after global placement, so the RTL ties scan_out low and leaves scan_in unread"
+reason = "the flow swaps every flop but the reset synchronizers and the synchronizers' first stages for a scan flop after the floorplan and stitches the chains by location after global placement, so the RTL ties scan_out low and leaves scan_in unread"
 
 # Clock-domain crossings
 [[crossing]]
