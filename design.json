@@ -70,7 +70,8 @@
       "+test=zero +seed=8",
       "+test=tables +seed=9",
       "+test=hold +seed=10",
-      "+test=dispersed +seed=11"
+      "+test=dispersed +seed=11",
+      "+test=edges +seed=12"
     ]
   },
   "spec": "doc/interface.rst",

@@ -97,11 +97,27 @@ module cde_tb;
     u_if.pclk_edge_ns = 0.0;
     u_if.setup_cycle = 0;
     u_if.setup_pclk = 0;
+    u_if.pclk_lock = 0;
+    u_if.pclk_lock_cycle = 0;
     if (!$value$plusargs("seed=%d", offset_seed)) offset_seed = 1;
     pclk_offset_ns = 1.3 + 0.173 * (offset_seed % 29);
     #(pclk_offset_ns);
     forever begin
       #2.5;
+
+      // On request, stretch the low phase so that pclk rises 0.3 clk periods
+      // after the rising edge of clk that brings clk_cycles to the requested
+      // count. Every access started there crosses in the same number of clk
+      // cycles, so a run can step an access one clk cycle at a time.
+      if (!u_if.pclk && u_if.pclk_lock) begin
+        forever begin
+          @(posedge u_if.clk);
+          #(0.3 * clk_period_ns);
+          if (u_if.clk_cycles >= u_if.pclk_lock_cycle) break;
+        end
+        u_if.pclk_lock = 0;
+      end
+
       u_if.pclk = ~u_if.pclk;
       u_if.pclk_edge_ns = $realtime;
     end

@@ -621,6 +621,7 @@ class cde_tb_env;
 
 
   `include "cde_tb_runs.svh"
+  `include "cde_tb_edges.svh"
 
   // main
 
@@ -651,6 +652,7 @@ class cde_tb_env;
       "tables":     run_tables();
       "hold":       run_hold();
       "dispersed":  run_dispersed();
+      "edges":      run_edges();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -17,6 +17,10 @@ interface cde_tb_if;
   real         clk_edge_ns;
   real         pclk_edge_ns;
 
+  // pclk rising edge held back to a set clk cycle
+  logic        pclk_lock;
+  longint      pclk_lock_cycle;
+
   // snapshot and result ports
   logic [31:0] snap_i;
   logic [31:0] snap_q;

@@ -64,6 +64,12 @@ package cde_tb_pkg;
   localparam int  RoundBudget = 320;
   localparam real ResetMinNs  = 15.0;
 
+  // stepped accesses at unit state edges
+  localparam int EdgeWindow   = 10;
+  localparam int StepEdges    = 4;
+  localparam int RearmLength  = 5;
+  localparam int RunStepFirst = 48;
+
   bit    failed = 0;
   string test_name = "";
 

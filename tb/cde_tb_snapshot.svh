@@ -71,6 +71,28 @@ class cde_tb_snapshot;
     busy = 0;
   endtask
 
+  // Send one block without gaps, beat 0 driven at the falling edge of clk
+  // at which clk_cycles equals first_cycle.
+  task automatic send_from(input logic [67:0] words [512], input int length, input longint first_cycle);
+    busy = 1;
+    beats_sent = 0;
+    do @(negedge vif.clk); while (vif.clk_cycles < first_cycle);
+    if (vif.clk_cycles != first_cycle)
+      bench_fail($sformatf("snapshot: beat 0 due at cycle %0d, now %0d", first_cycle, vif.clk_cycles));
+
+    for (int w = 0; w < length; w++) begin
+      drive_word(words[w][63:0]);
+      vif.snap_valid = 1;
+      vif.snap_start = w == 0;
+      beats_sent = w + 1;
+      @(negedge vif.clk);
+    end
+
+    vif.snap_valid = 0;
+    vif.snap_start = 0;
+    busy = 0;
+  endtask
+
   // beats and starts while nothing may capture them
   task automatic send_stray(input int beats);
     busy = 1;
