@@ -160,6 +160,13 @@ bit     name             meaning
 10:8    ``ROUND``        round in progress, or the last one run
 ======= ================ ====================================================
 
+A capture, sweep or search leaves one state and enters the next at a single
+rising edge of ``clk``, so a ``CTRL`` write or a register read meets exactly
+one of them in any cycle. ``CAP_WAITING`` and ``INT_STATUS.CAPTURE_DONE`` rise
+at the edge at which the capture stops being armed or busy,
+``INT_STATUS.SWEEP_DONE`` at the edge at which ``SWEEP_BUSY`` falls, and
+``INT_STATUS.RESULT`` at the edge at which ``SEARCH_BUSY`` falls.
+
 ``ERROR`` bits. A command that sets one is refused whole and changes nothing
 else. ``INT_STATUS[3]`` is the OR of these bits.
 
