@@ -36,6 +36,21 @@
     endcase
   endfunction
 
+  function automatic string side_name(input int after);
+    if (after != 0) return "after";
+    return "before";
+  endfunction
+
+  function automatic string taken_name(input int taken);
+    if (taken != 0) return "taken";
+    return "refused";
+  endfunction
+
+  function automatic string waiting_name(input bit waiting);
+    if (waiting) return "CAP_WAITING";
+    return "no CAP_WAITING";
+  endfunction
+
   // Check that the stage never goes back as the access lands later against
   // the edge, and that the window shows the first and last stage named. An
   // access lands later at lower offsets where the stages descend.
@@ -268,11 +283,11 @@
       capture_read_step(slot, AddrBlock, offset, value);
       if (value != ((states[k] == 2 ? 32'(length) << 16 : 32'h0) | 32'(exp_read_len)))
         fail($sformatf("BLOCK %08h at offset %0d of a %0d-beat capture, where STATUS shows %s", value, offset, length,
-                       states[k] == 2 ? "CAP_WAITING" : "no CAP_WAITING"));
+                       waiting_name(states[k] == 2)));
       capture_read_step(slot, AddrIntStatus, offset, value);
       if (value != (states[k] == 2 ? IntCaptureDone : 32'h0))
         fail($sformatf("INT_STATUS %08h at offset %0d of a %0d-beat capture, where STATUS shows %s", value, offset,
-                       length, states[k] == 2 ? "CAP_WAITING" : "no CAP_WAITING"));
+                       length, waiting_name(states[k] == 2)));
     end
 
     // each command against the STATUS read at its offset
@@ -280,7 +295,7 @@
       for (int k = 0; k < EdgeWindow; k++)
         if ((states[k] == 2) != (outcomes[c][k] != 0))
           fail($sformatf("%s at offset %0d of a %0d-beat capture acted %s the completion, but STATUS shows stage %0d",
-                         command_name(commands[c]), first + k, length, outcomes[c][k] != 0 ? "after" : "before",
+                         command_name(commands[c]), first + k, length, side_name(outcomes[c][k]),
                          states[k]));
     say($sformatf("%0d-beat capture: BLOCK, INT_STATUS and the commands agree with STATUS at every offset", length));
   endtask
@@ -417,7 +432,7 @@
                                                                    offset));
       if (taken != states[k])
         fail($sformatf("%s at offset %0d of a sweep was %s, but STATUS shows SWEEP_BUSY %0b", command_name(command),
-                       offset, taken ? "taken" : "refused", states[k] == 0));
+                       offset, taken_name(taken), states[k] == 0));
     end
     say($sformatf("sweep: SWEEP_BUSY at %0d offsets, SWEEP_DONE and commands taken at the other %0d",
                   EdgeWindow - states.sum(), states.sum()));
@@ -488,7 +503,7 @@
                                                                         command_name(command), offset));
       if (taken != (states[k] != 0))
         fail($sformatf("%s at offset %0d of a search was %s, but STATUS shows stage %0d", command_name(command),
-                       offset, taken ? "taken" : "refused", states[k]));
+                       offset, taken_name(taken), states[k]));
     end
     say("search: SEARCH_BUSY, RES_PENDING, INT_STATUS.RESULT and the commands agree at every offset");
   endtask
@@ -626,7 +641,7 @@
                                                                      command_name(command), offset));
       if (taken != (states[k] >= 2))
         fail($sformatf("%s at offset %0d of a release was %s, but STATUS shows stage %0d", command_name(command),
-                       offset, taken ? "taken" : "refused", states[k]));
+                       offset, taken_name(taken), states[k]));
     end
     say($sformatf("held-back word: held at %0d offsets, res_valid low at %0d, presented at %0d, ended at %0d; INT_STATUS and the commands agree",
                   counts[0], counts[1], counts[2], counts[3]));
