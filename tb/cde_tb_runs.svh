@@ -1089,7 +1089,7 @@
     set_resets(1'b1, 1'b0, 1'b0, 1'b0);
     fall_pclk = vif.pclk_cycles;
 
-    // CORE_IN_RESET rises two to three pclk cycles after rst_n falls
+    // CORE_IN_RESET rises at the second or third pclk edge after rst_n falls
     forever begin
       read_reg(AddrBridge, bridge);
       if (bridge[1] && vif.pclk_cycles - fall_pclk < 2)
@@ -1112,7 +1112,7 @@
     apb.transfer(1'b0, 1'b1, AddrCenter, 32'h0000_1111, rdata, error, aborted, waits);
     first_error = error;
 
-    // CORE_IN_RESET falls two to four pclk cycles after the release
+    // CORE_IN_RESET falls at the second to fourth pclk edge after the release
     forever begin
       read_reg(AddrBridge, bridge);
       if (!bridge[1] && vif.pclk_cycles - core_release_pclk < 2)
