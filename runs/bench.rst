@@ -381,3 +381,38 @@ past 3 GB with these runs, each fault's copy lacked 168 built files of over
 The release run SO11 (record *release*) planted the six faults again on the
 release build F12, with every view under ``[[rebuilt]]``, and each failed the
 same bench run as in B06 and B10 (``faults``, 6 of 6 items passed).
+
+Round overhead, worst case (B11)
+--------------------------------
+
+The ``workload`` run measured the round overhead only on a ``CTRL`` write
+that followed an idle bus. The bridge raises its request for a write that
+follows another access directly only once that access's acknowledge has
+fallen through ``u_ack_sync``, about one ``pclk`` cycle later, so that case
+reads more. The run now also times a one-round search on the model case
+``short_round`` (the workload's block and first round over 16 outputs, so it
+adds about 2 us of simulated time) whose ``CTRL`` write follows the ``STEP``
+write back to back, and prints the largest figure. It fails if the idle
+write has no idle cycle before it or the back-to-back write is not back to
+back, and each of those checks was seen failing on a changed bench.
+
+Run B11 is ``signoff run signoff/cde.toml --only
+lock,design,bench,coverage,mutants -j 4`` on that bench (``LANES`` 10). Every
+check passed::
+
+    round overhead after an idle bus (CTRL setup 2 pclk edges after the STEP write completed): 291
+    round overhead back to back (CTRL setup 1 pclk edge after the STEP write completed): 297
+    round overhead of the later rounds of the full search: 278 on average
+    FIGURE round_overhead_cycles 297
+
+The back-to-back figure depends on the phase between the clocks. Over seeds
+1 to 29 it read 297 for 18 seeds and 296 for 11, and the idle figure was 291
+every time; seed 1, which sign-off runs, reads 297. The limit is under 320.
+Coverage stayed at 99.2% of lines and 97.9% of branches, and the mutants at
+29 of 30 and 16 of 20 (control), with survivors 12, 90, 96, 106 and 107.
+
+The power check counts activity over the whole ``workload`` run. The run is
+unchanged cycle for cycle up to 256,265 ns and then adds the short round and
+about 35 APB accesses, 2.18 us in all (0.84% longer). The idle-power
+script's busy window is unchanged and its idle window keeps its 2,500 ns
+and its idle state, 175 ns later.
