@@ -534,6 +534,21 @@ for pin, layer, rect in signal_pins:
     blocked = [item for item in index.near(landing) if overlaps(item, landing)] if index else []
     if blocked:
         fail("landing blocked", f"a {microns(width)} um wire on {layer} cannot land on pin {pin['name']} from the {side}: obstruction at {box_text(blocked[0])}")
+
+    # Require the opening to reach past the pin's inner end by the minimum-width rule
+    # A wire that ends on the pin keeps its end-of-line spacing from an obstruction beyond
+    # it, so an opening that ends with the pin leaves the router no access point (DRT-0073).
+    if side == "west":
+        beyond = (rect[2], landing[1], rect[2] + narrow, landing[3])
+    elif side == "east":
+        beyond = (rect[0] - narrow, landing[1], rect[0], landing[3])
+    elif side == "south":
+        beyond = (landing[0], rect[3], landing[2], rect[3] + narrow)
+    else:
+        beyond = (landing[0], rect[1] - narrow, landing[2], rect[1])
+    blocked = [item for item in index.near(beyond) if overlaps(item, beyond)] if index else []
+    if blocked:
+        fail("opening ends at the pin", f"the opening of pin {pin['name']} on {layer} ends within {microns(narrow)} um of its inner end: obstruction at {box_text(blocked[0])}")
     for shape, net in foreign:
         if distance(shape, landing) < narrow:
             fail("landing too close", f"a {microns(width)} um wire landing on pin {pin['name']} on {layer} passes {microns(distance(shape, landing))} um from {net} at {box_text(shape)}, under {microns(narrow)} um")

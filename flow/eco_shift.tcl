@@ -2,9 +2,9 @@
 
 source flow/settings.tcl
 read_views {slow fast}
-read_db $out/eco_vt.odb
+read_db $out/eco_pins.odb
 foreach corner {slow fast} {
-  read_spef -corner $corner $out/eco.spef
+  read_spef -corner $corner $out/eco_pins.spef
 }
 set ::clock_tree_built 1
 read_constraints shift

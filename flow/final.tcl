@@ -3,7 +3,7 @@
 source flow/settings.tcl
 # Load with the ECO's extraction ahead of the SDC
 # Fill changes no signal wire, so those parasitics serve until the final extraction.
-load_stage fill {slow fast} propagated $out/eco.spef
+load_stage fill {slow fast} propagated $out/eco_pins.spef
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # Write the database and the views

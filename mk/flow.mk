@@ -137,7 +137,25 @@ $(FLOW)/eco_vt.odb: $(call sums,$(FLOW)/eco.odb $(FLOW)/eco.spef flow/eco_vt.tcl
 	$(call run_stage,eco_vt)
 	@grep -E "^Rerouted setup|^Vt swaps|^Swapped setup" $(FLOW)/eco_vt.log
 
-$(FLOW)/eco_shift.odb: $(call sums,$(FLOW)/eco_vt.odb $(FLOW)/eco.spef flow/eco_shift.tcl $(FLOW_COMMON) constraints/shift.sdc)
+# The useful-skew ECO writes eco_skew.spef itself; the extraction below repeats it.
+$(FLOW)/eco_skew.odb: $(call sums,$(FLOW)/eco_vt.odb $(FLOW)/eco.spef flow/eco_skew.tcl flow/eco_route.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,eco_skew)
+	@grep -E "^Swapped func|^Skew: [0-9]|^Skew buffers|^Skew nets|^ECO detailed|^Skewed func" $(FLOW)/eco_skew.log
+
+$(FLOW)/eco_skew.spef: $(call sums,$(FLOW)/eco_skew.odb flow/extract.tcl $(FLOW_COMMON))
+	@echo "flow: extract eco_skew"
+	@STAGE=eco_skew $(OPENROAD) flow/extract.tcl > $(FLOW)/extract_eco_skew.log 2>&1 || { tail -30 $(FLOW)/extract_eco_skew.log; echo "flow: extraction failed"; exit 1; }
+
+# The pin approach ECO writes eco_pins.spef itself; the extraction below repeats it.
+$(FLOW)/eco_pins.odb: $(call sums,$(FLOW)/eco_skew.odb $(FLOW)/eco_skew.spef flow/eco_pins.tcl flow/eco_route.tcl $(FLOW_COMMON) constraints/func.sdc)
+	$(call run_stage,eco_pins)
+	@grep -E "^Skewed func|^Pin zones|^ECO detailed|^Cleared func" $(FLOW)/eco_pins.log
+
+$(FLOW)/eco_pins.spef: $(call sums,$(FLOW)/eco_pins.odb flow/extract.tcl $(FLOW_COMMON))
+	@echo "flow: extract eco_pins"
+	@STAGE=eco_pins $(OPENROAD) flow/extract.tcl > $(FLOW)/extract_eco_pins.log 2>&1 || { tail -30 $(FLOW)/extract_eco_pins.log; echo "flow: extraction failed"; exit 1; }
+
+$(FLOW)/eco_shift.odb: $(call sums,$(FLOW)/eco_pins.odb $(FLOW)/eco_pins.spef flow/eco_shift.tcl $(FLOW_COMMON) constraints/shift.sdc)
 	$(call run_stage,eco_shift)
 	@grep -E "^Shift hold|^Vt swaps|^Swapped shift" $(FLOW)/eco_shift.log
 
