@@ -252,7 +252,8 @@ of finding 19 is a hand estimate, not a run.
        accepts a swap only with setup of 5 ps plus the correlation and hold
        of 4 ps plus the correlation in both modes at SS and FF, leaving the
        clock tree and ``eco_shift``'s buffers alone.
-     - sign-off's slack check and the recovery log (release 1.4)
+     - sign-off's slack check and the recovery log, once the recovery is
+       in the flow
    * - 22
      - The idle split put the register file ``cde_regs``, on ``clk``, under
        the APB bridge's unit, whose ``pclk`` domain has only 88 register
@@ -260,7 +261,7 @@ of finding 19 is a hand estimate, not a run.
      - minor
      - The idle report splits that unit by clock, and the threshold plan
        treats ``cde_regs`` as a ``clk`` unit.
-     - the idle-power report (release 1.4)
+     - the idle-power report, once it splits the unit
    * - 23
      - A link "with no missing arc" cannot hold, since six budgeted inputs
        have no arc by design and the scan ports none in the functional
@@ -270,7 +271,7 @@ of finding 19 is a hand estimate, not a run.
      - The trial checks each mode against a list of expected arcs, and the
        leakage third is stated as a floor.
      - the trial's timing step (runs I01 to I03), the idle-power report
-       (release 1.4)
+       once the recovery is in the flow
 
 Release 1.2 views
 -----------------
@@ -377,10 +378,11 @@ finding      what the covering test or run has shown
              openings shut the pins to the router (I02), and the released one
              routes every pin with no violation and no new marker at the block
              in the four edge bands (I03)
-21, 22       open; they belong to the leakage recovery of release 1.4
+21, 22       open; they belong to the leakage recovery, which is not in the
+             flow of release 1.4
 23           the trial links both modes at SS and FF with every expected arc
-             present and the six unread inputs without one (I03); the leakage
-             part belongs to release 1.4
+             present and the six unread inputs without one (I03, and F18's
+             trial); the leakage part stays open with the leakage recovery
 24           the abstract check fails release 1.2's abstract on 204 pins and
              48 strap shapes under obstructions (L01) and passes the released
              one (L03); the trial found 284 top-level shapes over release 1.2's

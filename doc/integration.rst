@@ -4,11 +4,11 @@ Willet-CDE integration
 Willet-CDE is delivered as one hard block, ``cde``, for ASAP7. It runs on the
 core clock ``clk`` at 1.125 GHz and the APB clock ``pclk`` at 200 MHz, takes
 its samples from the front end at the west edge and sends its result east.
-This guide describes release 1.3, flow run F16 of commit 1f0cce5. Its
-sign-off run SO17 and the release run SO18 on the same build end in SIGNOFF
-PASS. Release 1.3 has the design of release 1.2 (F15), byte for byte, with
-new hand-off views and the supply feed below. Releases 1.2 (F15, SO15 and
-SO16), 1.1 (F14, SO13 and SO14) and 1.0 (F12, SO10 and SO11) are
+This guide describes release 1.4, flow run F18. Its sign-off run SO21 and
+the release run SO22 on the same build end in SIGNOFF PASS. Release 1.4
+mends the register block's status at the end of a capture and keeps the
+synchronizers' first stages off the scan chains, and the block is laid out
+again. Releases 1.3 (F16), 1.2 (F15), 1.1 (F14) and 1.0 (F12) are
 superseded; their ports, pins and grid are the same. The ports and registers are specified in the
 interface document (*Willet-CDE interface*), and the design in the plan
 (*Willet-CDE plan*).
@@ -111,15 +111,9 @@ straight in on its own layer from outside the die, on M4 at the west and
 east edges and on M5 at the north and south edges. No pin needs a via, so
 the layers over and under each pin stay obstructed.
 
-Of the 204 pins, 193 have the full opening. The other 11 are snapshot pins
-on the west edge whose opening is cut back by a neighbouring net's via on
-the track between two pins, 0.133 um inside the edge, or by a jog into an
-empty pin slot. Eight of them (``snap_i[2]``, ``snap_i[7]``, ``snap_i[8]``,
-``snap_i[30]``, ``snap_q[9]``, ``snap_q[10]``, ``snap_q[18]`` and
-``snap_q[28]``) lie 0.055 um from such a via, which meets every rule of a
-minimum-width wire but not the wide-wire rule of 0.072 um. Land only a wire
-of the pin's own width (0.024 um) on these pins. The figures are those of
-run L03 (``runs/excerpts/l03_lef_check.txt``).
+Every one of the 204 pins has the full opening (F18, ``make handoff``). The
+flow keeps the tracks beside each pin free of other nets for 0.3 um from
+the edge, so no neighbouring shape cuts an opening back.
 
 M9 carries nothing of the block but its supply straps, so it is not
 obstructed, and V9 is left open for your vias onto the straps. You may
@@ -196,7 +190,7 @@ Outline and pins
 The block is a 3:2 rectangle, frozen since run F01. The die is 163.350 x
 109.620 um (17,906.4 um2) around a core of 161.190 x 107.460 um. Every signal
 pin is a shape 0.084 um deep on the die edge. The positions below are from
-the final database of run F07 and stand unchanged in F16, with x and y
+the final database of run F07 and stand unchanged in F18, with x and y
 measured from the lower left
 corner of the die.
 
@@ -221,7 +215,7 @@ Power
 The supply pins are the block's vertical M9 straps, VDD and VSS alternating,
 each 1.6 um wide and running the full height of the die. There are eight a
 net, every 21.6 um, with VSS from x = 2.68 um and VDD from x = 5.88 um (runs
-F07 and F16). Under them the block has its own mesh on M8 and M5 to M7, and
+F07 and F18). Under them the block has its own mesh on M8 and M5 to M7, and
 rails on M1 and M2.
 
 Connect the straps from a grid of your own on the Pad layer, above V9:
@@ -242,11 +236,59 @@ stripes 21.6 um apart, fails the limit at 2.66% on VDD (run U01).
 
 Sign-off measures the block's static drop from those 80 crossings of each
 net alone (``[power] sources`` in ``signoff/cde.toml``), at the power of its
-simulated workload, 57.8 mW for the whole block, or about 92 mA a rail. The
-drop is 1.12% on VDD (7.0 mV at ``u_score_table``) and 1.25% on VSS
+simulated workload, 58.0 mW for the whole block, or about 92 mA a rail. The
+drop is 1.11% on VDD (7.0 mV at ``u_score_table``) and 1.25% on VSS
 (7.9 mV at ``u_dtap_table``), against the specification's limit of 2% a
-rail, 12.6 mV at 0.63 V, for the block and the chip together (run U02 on
-F15's database, repeated by sign-off run SO17 on F16). In that figure each macro carries the specification's
+rail, 12.6 mV at 0.63 V, for the block and the chip together (sign-off run SO21 on F18's database). In that figure each macro carries the specification's
+power (4 mW in each ``fakeram_256x64`` and 2 mW in each of the other two)
+on top of what its Liberty view gives.
+
+The drop of your grid from the bumps down to the crossings adds to the
+block's. The block uses 1.25% of the 2% on its worse rail, so your grid must
+hold its own drop at the crossings within 0.75% of the supply (4.7 mV at
+0.63 V) on each rail while it delivers the block's current.
+
+The block idles most of the time. Its standard cells then draw 2.61 mW, which
+is 12.4% of the 21.09 mW that they draw in a busy stretch of the same
+workload (flow run F18, ``make checks``). Of the idle power, 1.04 mW goes to
+the registers, clock gates and clock tree on the free-running clocks, 0.17 mW
+to the cells behind the units' clock gates and 1.39 mW to the rest of the
+logic. Leakage makes up 1.56 mW of the whole. The split by unit is in
+``runs/excerpts/f18_idle_power.txt``.
+
+Clocks and port budgets*).
+
+Power
+-----
+
+The supply pins are the block's vertical M9 straps, VDD and VSS alternating,
+each 1.6 um wide and running the full height of the die. There are eight a
+net, every 21.6 um, with VSS from x = 2.68 um and VDD from x = 5.88 um (runs
+F07 and F18). Under them the block has its own mesh on M8 and M5 to M7, and
+rails on M1 and M2.
+
+Connect the straps from a grid of your own on the Pad layer, above V9:
+
+- horizontal Pad stripes 2.0 um wide that cross the whole block, one every
+  5.4 um, VSS and VDD alternating;
+- VSS stripes centred at y = 2.7 + 10.8 k um and VDD stripes at
+  y = 8.1 + 10.8 k um, for k = 0 to 9, measured from the block's lower left
+  corner;
+- a V9 array at every crossing of a stripe with a strap of its own net,
+  which gives 80 feed points a net.
+
+Do not feed the straps at their north and south ends alone. M9 would then
+carry the rail's current along 110 um of strap at 0.25 ohm a micrometre
+(0.401 ohm a square in the kit), and a hand estimate of that drop exceeds
+the whole budget. Even a feed of half the density above, with each net's
+stripes 21.6 um apart, fails the limit at 2.66% on VDD (run U01).
+
+Sign-off measures the block's static drop from those 80 crossings of each
+net alone (``[power] sources`` in ``signoff/cde.toml``), at the power of its
+simulated workload, 58.0 mW for the whole block, or about 92 mA a rail. The
+drop is 1.11% on VDD (7.0 mV at ``u_score_table``) and 1.25% on VSS
+(7.9 mV at ``u_dtap_table``), against the specification's limit of 2% a
+rail, 12.6 mV at 0.63 V, for the block and the chip together (sign-off run SO21 on F18's database). In that figure each macro carries the specification's
 power (4 mW in each ``fakeram_256x64`` and 2 mW in each of the other two)
 on top of what its Liberty view gives.
 
@@ -272,15 +314,15 @@ clock. Every port budget counts from the mean arrival of its clock at the
 block's registers on that port's paths (the port registers), not from the
 clock pin. Clock the registers on your side of each port at that mean
 arrival, and the budgets below hold as they were timed. The arrivals are from
-the clock reports of run F16 (``make reports``).
+the clock reports of run F18 (``make reports``).
 
 ======== ====== ============================== ============================
 clock    corner arrival at the port registers  skew over the port registers
 ======== ====== ============================== ============================
-``clk``  SS     314.0 to 325.9 ps, mean 320.2  11.9 ps over 83 pins
-``clk``  FF     178.3 to 188.5 ps, mean 183.5  10.2 ps over 83 pins
-``pclk`` SS     75.8 to 78.8 ps, mean 77.3     3.0 ps over 80 pins
-``pclk`` FF     42.9 to 45.9 ps, mean 44.3     2.9 ps over 80 pins
+``clk``  SS     313.7 to 333.0 ps, mean 321.2  19.2 ps over 83 pins
+``clk``  FF     177.5 to 194.6 ps, mean 184.0  17.1 ps over 83 pins
+``pclk`` SS     76.8 to 81.6 ps, mean 79.0     4.8 ps over 80 pins
+``pclk`` FF     43.4 to 47.5 ps, mean 45.3     4.1 ps over 80 pins
 ======== ====== ============================== ============================
 
 The budget is the delay outside the block, against a ``BUFx2_ASAP7_75t_R``
@@ -355,7 +397,7 @@ The six macros (``fakeram_256x64`` in ``u_bank_a0``, ``u_bank_a1``,
 ``fakeram7_128x64`` in ``u_score_table``) have typical Liberty views only.
 They are timed with a 10% derate at every corner, so every figure through
 them is an estimate. This covers the read paths of the banks (setup slack
-161.1 to 274.4 ps at SS and 365.2 to 426.6 ps at FF in run F16), the arcs of
+132.3 to 236.9 ps at SS and 358.7 to 422.6 ps at FF in run F18), the arcs of
 the block's own timing models that pass through a macro, and the power and
 IR drop, which take the macros' power from the specification.
 
@@ -396,20 +438,17 @@ What is open
 
 Nothing fails, and these limits remain:
 
-- Setup at SS has +8.3 ps inside lane 0 (SO17). The worst hold is +4.3 ps
-  at FF in ``shift``, from ``scan_in[4]`` to a lane 8 scan input; in
-  ``func`` it is +5.8 ps at FF on a scan input in the delay-tap unit, and
-  hold in ``shift`` at SS is +7.0 ps from ``scan_in[10]`` (SO17).
+- Setup at SS has +4.4 ps inside lane 1, whose accumulator registers are
+  clocked up to about 75 ps late on purpose to close it, so the clk skew over
+  the block's registers is 102.8 ps at SS; the port registers keep 19.2 ps
+  (F18). The worst hold is +5.3 ps at FF in both modes, on a lane 3 scan
+  input from lane 2, and hold in ``shift`` at SS is +8.1 ps from
+  ``scan_in[9]`` (SO21).
+- The clock-pin slew at TT reaches 58.8 ps of the specification's 60 ps on
+  ``u_capture.last_addr[0]`` (SO21).
 - The capture cycle of a scan test, with ``test_mode`` high, is not timed.
   The ``func`` constraints hold ``test_mode`` low, and the ``shift``
   constraints time the shift alone.
 - Every figure through the SRAM macros is an estimate (see *SRAM macros*).
-- DRC has checked every one of the die's 187 windows of the released layout,
-  153 in the sign-off ``drc`` check (thirteen draws, D100 to D112, on a GDS
-  that F16 repeated but for date records) and the 34 that its draw never
-  picks, which lie mostly over the macros, with the project's own run of
-  the same deck (run W05, record *drc-cover*). The markers of rules that
-  stock blocks also break (22,498 in SO17's windows) are not judged.
-- Eight west-edge pins take only a wire of the pin's own width (see
-  *Abstract*).
+- DRC_INTEGRATION_SENTENCE
 - ``scan_en`` and ``test_mode`` carry no arc (see *Timing models*).

@@ -115,6 +115,20 @@ Z03     2026-12-25   Vt recovery    +5.3     --        --        --       --    
 Z04     2026-12-25   Vt survey      --       --        --        --       --    --       *leakage-recovery*
 Z05     2026-12-25   Vt recovery    --       --        --        --       --    --       *leakage-recovery*
 Z06     2026-12-25   idle power     --       --        --        --       --    --       *leakage-recovery*
+A01     2026-12-26   placement      --       --        --        --       --    --       *scan-first-stages*
+T06     2026-12-26   bench          --       --        --        --       --    --       *capture-end*
+T07     2026-12-26   bench          --       --        --        --       --    --       *capture-end*
+B11     2026-12-26   bench          --       --        --        --       --    --       *bench*
+M03     2026-12-26   RTL sim        --       --        --        --       --    --       *interface-figures*
+M04     2026-12-26   RTL sim        --       --        --        --       --    --       *interface-figures*
+F17     2026-12-26   GDS            -28.4    -82.3     +5.3      0        0     7,184    *useful-skew*
+SO19    2026-12-26   sign-off       -28.4    -82.3     +5.3      --       0     7,184    *useful-skew*
+E08     2026-12-26   skew ECO       --       --        --        --       --    --       *useful-skew*
+E09     2026-12-26   skew ECO       +6.6     --        +5.3      --       --    --       *useful-skew*
+F18     2026-12-26   GDS            +4.4     0.0       +5.3      0        0     7,191    *release-1.4*
+SO20    2026-12-26   sign-off       +4.4     0.0       +5.3      --       0     7,191    *release-1.4*
+SO21    2026-12-26   sign-off       +4.4     0.0       +5.3      --       0     7,191    *release-1.4*
+SO22    2026-12-26   release bars   +4.4     0.0       +5.3      --       0     7,191    *release-1.4*
 ======= ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -214,3 +228,13 @@ recovery's swap step, Z03 the leakage recovery stage on a copy of F15's
 ``eco_shift`` database, Z04 the survey of Z03's database, Z05 the recovery's check on a database
 that does not match its swap record, and Z06 the idle-power check on Z03's
 result with F15's activity.
+A01 is the floorplan check of commit eff9936 on release 1.3's flow taken
+to its scan stitch. T06 and T07 are the bench run ``edges`` on release
+1.3's register block and on the mended one, B11 the bench with the
+round overhead measured back to back, and M03 and M04 RTL simulations that
+time a sweep and the APB accesses at the ports. F17 is ``make signoff`` of
+commit ba10c97 and SO19 its sign-off run; E08 and E09 are trials of the
+useful-skew ECO on a copy of F17's build. F18 continues F17's build from the
+``eco_skew`` stage with the release flow, SO20 is its sign-off run, SO21
+its sign-off run with the views committed and SO22 the release run on the
+same build and commit.

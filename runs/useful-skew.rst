@@ -43,13 +43,14 @@ shift-mode hold at it is unchanged. A register qualifies only while its hold
 keeps 30 ps a stage and 10 ps more. The paths that a delayed register
 launches lose that time; those that then miss are taken in the next round.
 
-E08 is the first version with four rounds, on a copy of F17's build. It
-left the estimate at -11.4 ps after its fourth round and was stopped during
-its route. E09 is the selection alone with ten rounds on the same database.
-It settles after six rounds: the delay moves along lane 1's accumulator
-loop (``acc_real``, then ``real_sum_row`` and ``real_carry_row``, then the
-lane's ``sum`` and ``peak``), and the last rounds find nothing under the
-target:
+E08 is the first version, with a target of 6 ps and four rounds, on a copy
+of F17's build. It left the estimate at -11.4 ps after its fourth round and
+was stopped during its route. E09 is its selection alone with ten rounds on
+the same database; it settled after six rounds at an estimate of +6.6 ps.
+The delay moves along lane 1's accumulator loop (``acc_real``, then
+``real_sum_row`` and ``real_carry_row``, then the lane's ``sum`` and
+``peak``). The committed stage takes a target of 8 ps and ten rounds; in
+F18 it settled after six:
 
 =========== ======== ============================
 round       chains   estimate (ps)
@@ -62,8 +63,7 @@ round       chains   estimate (ps)
 6           35       +8.5
 =========== ======== ============================
 
-(figures of the committed stage, with the 8 ps target.) The committed stage
-inserted 100 buffers in 35 chains, rerouted 156 nets in 1,073 s without a
+The stage inserted 100 buffers in 35 chains, rerouted 156 nets in 1,073 s without a
 violation, and read +4.4 ps of setup and +5.0 ps of hold at FF on its own
 extraction.
 

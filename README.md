@@ -9,85 +9,116 @@ the next on the lowest score at half the step. The winning hypothesis leaves
 on a valid/ready port with an interrupt. Firmware drives it over APB3.
 
 The block `cde` is hardened flat on ASAP7 at 1.125 GHz with six SRAM macros.
-Release 1.3 is commit 1f0cce5, built by one `make signoff` of that commit
-from a fresh clone with an empty build folder on 8 threads (flow run F16),
-from the RTL to GDS. Its sign-off run SO17 ended in SIGNOFF PASS with 29
-checks passed, `rebuilt` 11 of 11 among them (the committed views equal the
-built ones), and `signoff run signoff/cde.toml --release` on the same build
-(SO18) ends in SIGNOFF PASS with 31 checks passed and every planted fault
-failing `bench`. The project's own reports and checks, the
-top-level trial among them, ran in F16's `make signoff` and all pass.
-`signoff/pending` has no rows.
+Release 1.4 is the layout of flow run F18, signed off at commit 16a3631.
+F17, a `make signoff` of commit ba10c97 from a fresh clone with an empty
+build folder on 8 threads, built the block from the RTL; F18 took F17's build
+folder on from the new `eco_skew` stage with the flow of the release commit
+and wrote the views. Its sign-off run SO21 ended in SIGNOFF PASS, and so did
+`signoff run signoff/cde.toml --release` (SO22) on the same build and
+commit. `make reports` and `make checks`, the top-level trial among them,
+ran on F18 and all pass. `signoff/pending` has no rows.
 
-Release 1.3 changes the hand-off, not the design: F16 builds the same final
-database as release 1.2 (F15), byte for byte. The abstract now opens every
-signal pin and the M9 supply straps, there are early and late timing models
-of both modes at SS and FF, the GDS draws every pin on its metal, sign-off
-feeds the supply at the Pad crossings that the integration guide
-prescribes, and `make checks` routes a small top level around the block
-from its views and checks it.
+Release 1.4 mends two defects and is laid out again:
+
+- For one `clk` cycle at the end of every capture the register block saw
+  the capture as neither busy nor waiting, so `STATUS` read no state, `ARM`
+  was accepted and the completed block was dropped. A unit's done pulse now
+  counts as busy and its start strobe as armed or busy, so each flag falls at
+  the edge at which the state after it rises (bench run `edges`, runs T06
+  and T07, record *capture-end*).
+- The first stages of the five `cde_sync` synchronizers were scan flops, and
+  each drove the next flop's scan input besides its second stage. They are
+  now plain flops outside the chains, and the floorplan check follows each
+  first stage to the flops it reaches (runs A01 and F17, record
+  *scan-first-stages*).
+
+The relayout missed setup by 28.4 ps after its ECO (F17, SO19), in lane 1's
+accumulator, whose paths were already SLVT at the largest size. The new
+`eco_skew` stage clocks such registers later, and `eco_pins` keeps the
+tracks beside each pin clear, because the top-level trial found no access
+point on `snap_q[16]` in F17's abstract (record *useful-skew*). The workload
+run now measures the round overhead with the `CTRL` write back to back after
+another access as well (run B11, record *bench*), and the sign-off size check
+reads the planned 52,000 cells.
 
 RTL freeze is declared at commit f584d9a. From then on an RTL change needs a
 reason from a report, a review or a failing test, named in its commit, and CI
-runs the coverage check as well as the mutants. No RTL change was made after
-the freeze.
+runs the coverage check as well as the mutants. The register block has
+changed once since, in commit ba10c97, for the status gap above.
 
-![Layout of cde in flow run F15, shaded by unit](runs/layout.png)
+![Layout of cde in flow run F18, shaded by unit](runs/layout.png)
 
-The picture shows the final database of flow run F15 (`make layout-picture
-RUN=f15`). A cell takes its unit from the RTL instance in its name
+The picture shows the final database of flow run F18 (`make layout-picture
+RUN=f18`). A cell takes its unit from the RTL instance in its name
 (`u_capture` and `u_bank_read`, `u_delay_tap`, `g_lane[i]`, `u_sequencer` and
 `u_divider`, `u_result`, `u_apb_bridge` and `u_regs`), or from the top-level
 wire that its register drives. Logic cells, which flat synthesis numbers, take
-the unit of most of their neighbours. Clock tree, repair and hold buffers and
-the reset synchronizers are grey.
+the unit of most of their neighbours. Clock tree, repair, hold and skew buffers
+and the reset synchronizers are grey.
 
 ## Targets
 
 Figures at SS (0.63 V, 100 C) with 5% OCV and the specification's clock
-uncertainty unless a corner is named, from flow run F16 (commit 1f0cce5) and
-its sign-off runs SO17 and SO18, at the frozen RTL of commit f584d9a. F16
-built the same final database as release 1.2's F15, so every figure of the
-design repeats F15's. Run records are in `runs/` (F16, SO17 and SO18 in the
-record *release-1.3*; the views in *views*, the supply feed in
-*supply-feed*, the top-level trial in *top-trial*; the DRC cover in
-*drc-cover*; the ECO in *eco-incremental*; earlier releases in
-*release-1.2*, *release-1.1* and *release*), and the run table is
-`runs/table.rst`.
+uncertainty unless a corner is named, from flow run F18 and its sign-off
+runs SO20, SO21 and SO22 (commit 16a3631). Run records are in `runs/`
+(F17 to F18 and SO19 to SO22 in *release-1.4* and *useful-skew*; the RTL
+mend in *capture-end*; the scan chains in *scan-first-stages*; the DRC cover
+in *drc-cover*; the views in *views*, the supply feed in *supply-feed*, the
+top-level trial in *top-trial*; the ECO in *eco-incremental*; earlier
+releases in *release-1.3*, *release-1.2*, *release-1.1* and *release*), and
+the run table is `runs/table.rst`.
 
 | target | specification | measured | run | state |
 |---|---|---|---|---|
-| core clock at SS | 888.9 ps, setup slack >= 0 | +8.3 ps worst (lane 0 multiply-accumulate), 0 of 20,155 timed endpoints failing | SO17 | met |
-| hold, both modes | no violation at any corner | worst +4.3 ps at FF in the shift mode, on `scan_in[4]` to a lane 8 scan input; functional +5.8 ps at FF (`u_delay_tap.digits_real[2][3]`); shift +7.0 ps at SS (`scan_in[10]`) | SO17 | met |
-| shift mode at 200 MHz | setup and hold met | setup +99.1 ps at SS, hold +7.0 ps at SS and +4.3 ps at FF | SO17 | met |
-| cells | about 52,000 | 47,112 synthesized, 52,653 routed (with taps, the clock tree, the scan enable tree and repair buffers) | SO17, F16 (`make reports`) | met; nothing padded |
-| outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2, the `die_area_um2` goal); 53.5% starting, 60.1% routed | SO17, F16 (`make reports`) | met, frozen in the flow |
-| SLVT share | at most 35% of cells | 20.4% of 52,653 (18.0% in release 1.1, before the Vt swaps at global route) | F16 (`make reports`) | met |
-| idle power | at most 15% of full load | 12.3% (2.5536 of 20.8088 mW standard-cell power); release 1.1 read 11.8% (F14) and F07 11.6%. Of the 0.133 mW more in idle than in F14, 0.132 mW is leakage, from the cells swapped to a faster Vt at global route; since the balanced tree (F10, F12) the clock tree on the free clocks draws about 0.04 mW more in idle than in F07 | F16 (`make checks`) | met |
-| static IR drop | 2% per rail | 1.12% VDD (7.0 mV at `u_score_table`), 1.25% VSS (7.9 mV at `u_dtap_table`), fed at the 80 Pad crossings a net that the integration guide prescribes; release 1.2 fed the straps over their whole length and read 1.11% and 1.05% (SO15) | SO17, U02 | met; 0.75% left to the chip's grid |
-| round overhead | under 320 cycles | 291 cycles | SO15 (bench) | met |
-| read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F16 (`make reports`) | met |
-| last tap to score registers | at most 6 cycles | 2 in every lane | F16 (`make reports`) | met |
-| stage use | at least 60% of the period | 91.1% to 95.0% | F16 (`make reports`) | met |
-| bank read timing | reported (design review, finding 8) | setup slack of the four banks' read paths 161.1 to 274.4 ps at SS, 365.2 to 426.6 ps at FF | F16 (`make reports`) | met; the banks differ by up to 113.3 ps |
-| lane-control fanout | at most 24 sinks | 22 at most; 80 clones inside their lanes | F16 (`make reports`) | met |
-| clock insertion and skew | reported (no target) | clk at SS 298.4 to 340.4 ps, skew 42.0 ps over 4,715 pins, 11.9 ps over the 83 port registers; pclk skew 3.0 ps; clk at FF 167.3 to 197.8 ps | F16 (`make reports`) | reported |
-| clocks | clock-pin slew at TT at most 60 ps, port skew | 32.2 ps worst; port skew 8.5 ps on clk at SS against 44.4 | SO17 | met |
-| DRC | no error class beyond a stock block's, over the whole die | none; 22,498 markers in 14 rules that stock blocks also break, not judged (SO17). All 187 windows checked on the same layout: 153 drawn by thirteen runs of the `drc` check (D100 to D112), each passing, and the 34 that the draw never picks by the project's own stand-in, 0 violations (W05) | SO17, D100 to D112, W05 | met; 34 windows by the own check (see *What is open*) |
-| LVS, routing, grid | clean | clean; antenna not applicable (the kit states no antenna rules) | SO17 | met |
-| netlist against RTL | equal | final equal to synthesized (`equiv`); 4,575 of 5,053 registers proved equal to the RTL, 0 differences in 64 random runs of 20,000 cycles (`rtl`) | SO17 | met |
-| testbench | every run passes, 90% coverage | 11 of 11 runs on the synthesized and final netlists; lines 99.2%, branches 97.9%; mutants 29 of 30 and 16 of 20 (control) | SO17 | met |
-| planted faults | each fails the bench | 6 of 6 design-review hazards fail `bench` | SO18 | met |
-| scan | every chain shifts | 16 chains of 4,799 flops, longest 337, on the final netlist | F16 (`make checks`) | met |
-| four-state reset | no unknown control output after reset | none in 2,091 samples | F16 (`make checks`) | met |
-| hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC | 10 views in `build/handoff`; the LEF, both Liberty models and both SDCs committed in `views/` and equal to the built ones (`rebuilt`, SO15) | F15 (`make handoff`), SO15 | met |
+| core clock at SS | 888.9 ps, setup slack >= 0 | +4.4 ps worst (lane 1, `acc_real[22]` to `real_carry_row[8]`), 0 of 20,145 timed endpoints failing | SO21 | met |
+| hold, both modes | no violation at any corner | worst +5.3 ps at FF in both modes, on a lane 3 scan input from lane 2; shift +8.1 ps at SS (`scan_in[9]`) | SO21 | met |
+| shift mode at 200 MHz | setup and hold met | setup +92.5 ps at SS, hold +8.1 ps at SS and +5.3 ps at FF | SO21 | met |
+| cells | about 52,000 | 47,128 synthesized (44,772 without buffers and ties, against the sign-off bar of 78,000, 1.5 times the planned 52,000), 53,813 routed (with taps, the clock tree, the scan enable tree, repair buffers and 100 skew buffers) | SO21, F18 (`make reports`) | met; nothing padded |
+| outline | 3:2 at 54% starting utilization | core 161.190 x 107.460 um, die 163.350 x 109.620 um (17,906.4 um2, the `die_area_um2` goal); 53.5% starting, 60.6% routed | SO21, F18 (`make reports`) | met, frozen in the flow |
+| SLVT share | at most 35% of cells | 20.7% of 53,813 | F18 (`make reports`) | met |
+| idle power | at most 15% of full load | 12.4% (2.607 of 21.093 mW standard-cell power; release 1.3 read 12.3%); leakage is 1.565 mW of the idle power | F18 (`make checks`) | met |
+| static IR drop | 2% per rail | 1.11% VDD (7.0 mV at `u_score_table`), 1.25% VSS (7.9 mV at `u_dtap_table`), fed at the 80 Pad crossings a net that the integration guide prescribes | SO21 | met; 0.75% left to the chip's grid |
+| round overhead | under 320 cycles | 297 cycles with the `CTRL` write back to back after another access, 291 after an idle bus | SO21 (bench), B11 | met |
+| read address to accumulator | at most 8 cycles, equal across lanes | 3 in every lane | F18 (`make reports`) | met |
+| last tap to score registers | at most 6 cycles | 2 in every lane | F18 (`make reports`) | met |
+| stage use | at least 60% of the period | 91.6% to 98.2% | F18 (`make reports`) | met |
+| bank read timing | reported (design review, finding 8) | setup slack of the four banks' read paths 132.3 to 236.9 ps at SS, 358.7 to 422.6 ps at FF | F18 (`make reports`) | met; the banks differ by up to 104.6 ps |
+| lane-control fanout | at most 24 sinks | 22 at most; 80 clones inside their lanes | F18 (`make reports`) | met |
+| clock insertion and skew | reported (no target) | clk at SS 297.5 to 400.3 ps, skew 102.8 ps over 4,715 pins, of which the skew buffers of `eco_skew` make the late end on purpose; 19.2 ps over the 83 port registers; pclk skew 4.8 ps; clk at FF 166.8 to 226.2 ps | F18 (`make reports`) | reported |
+| clocks | clock-pin slew at TT at most 60 ps, port skew | 58.8 ps worst clock-pin slew at TT (`u_capture.last_addr[0]`); port skew 11.3 ps on clk at SS against 44.4 | SO21 | met |
+| DRC | no error class beyond a stock block's, over the whole die | none; 22,681 markers of rules that stock blocks also break, not judged (SO20). DRC_COVER_FIGURE | SO21, DRC_COVER_RUNS | met |
+| LVS, routing, grid | clean | clean; antenna not applicable (the kit states no antenna rules) | SO21 | met |
+| netlist against RTL | equal | final equal to synthesized (`equiv`); 4,668 of 5,053 registers proved equal to the RTL, 0 differences in 64 random runs of 20,000 cycles (`rtl`) | SO21 | met |
+| testbench | every run passes, 90% coverage | 12 of 12 runs on the synthesized and final netlists; lines 99.2%, branches 97.9%; mutants 29 of 30 and 16 of 20 (control) | SO21 | met |
+| planted faults | each fails the bench | 6 of 6 design-review hazards fail `bench` | SO22 | met |
+| scan | every chain shifts | 16 chains of 4,794 flops, longest 337, on the final netlist | F18 (`make checks`) | met |
+| four-state reset | no unknown control output after reset | none in 2,091 samples | F18 (`make checks`) | met |
+| hand-off views | GDS, LEF, Liberty at SS and FF, netlists, SPEF, SDC | 10 views in `build/handoff`; the LEF, the eight Liberty models and both SDCs committed in `views/` and equal to the built ones (`rebuilt`, SO21); every one of the 204 pins has the full opening in the abstract | F18 (`make handoff`), SO21 | met |
+| top-level trial | (the project's own check of the views) | 14 of 14 checks pass on F18's views: 0 route violations, 204 of 204 pins reached, no top-level shape over an obstruction, 16 of 16 straps joined, 0 new markers at the block, every expected arc at SS and FF in both modes; F17's views stopped the route with DRT-0073 on `snap_q[16]` | F18 (`make checks`) | met |
 
-The stage-balance and idle-power reports of F15 are excerpted in
-`runs/excerpts/f15_stages.txt` and `runs/excerpts/f15_idle_power.txt`, and
-the worst paths of SO15 in `runs/excerpts/so15_*.txt`.
+The stage-balance and idle-power reports of F18 are excerpted in
+`runs/excerpts/f18_stages.txt` and `runs/excerpts/f18_idle_power.txt`, and
+the worst paths of SO20, which SO21 repeats, in `runs/excerpts/so20_*.txt`.
 
 ### What is closed
 
+- Every consumer of the capture's, the sweep's and the search's state sees
+  it change at one `clk` edge: `STATUS`, `BLOCK`, `INT_STATUS` and the
+  `ARM`, `SWEEP` and `SEARCH` checks. The bench run `edges` steps commands
+  and status reads across each end one cycle at a time; it fails on release
+  1.3's register block (T06) and passes now (T07), on the RTL and both
+  netlists (SO21).
+- No synchronizer's first stage drives anything but its second stage. The
+  floorplan check follows each of the seven first stages to the flops it
+  reaches and fails a first stage at any place of a chain; it failed on
+  release 1.3's stitch (A01) and passes in F18.
+- The flow times the routed block as sign-off does: F18's final session read
+  setup +4.43 ps and hold +5.29 ps, SO20 +4.432 and +5.289 ps (record
+  *flow-signoff-correlation*, runs K02 and K03).
+- Every one of the 204 pins has the full opening in the abstract, since
+  `eco_pins` clears the tracks beside each pin near the edge. The abstract
+  check now fails an opening that ends with its pin; it failed F17's
+  abstract on 12 pins (record *useful-skew*).
 - The clock tree balances the root gates' subtrees against the ungated
   registers and clocks the SRAM macros from a trunk of their own. Against
   F07 the skew over the clk registers at SS fell from 108.4 to 42.1 ps, the
@@ -136,8 +167,8 @@ the worst paths of SO15 in `runs/excerpts/so15_*.txt`.
   its width, each signal pin has an opening that reaches past its inner
   end, M9 and V9 are open over the supply straps, and the implant layers
   are left out. Its check fails release 1.2's abstract with 458 faults
-  (L01) and passes the released one, with 193 of 204 pins fully open and 11
-  narrowed by a neighbouring via or jog (L03). The block's GDS now draws
+  (L01) and passed release 1.3's with 193 of 204 pins fully open (L03);
+  F18's has all 204 fully open. The block's GDS now draws
   every pin on its metal as well (Y01, record *views*).
 - Each mode (`func`, `shift`) has an early and a late model at SS and FF,
   read as the min and max library of one instance. The early models carry
@@ -169,63 +200,81 @@ the worst paths of SO15 in `runs/excerpts/so15_*.txt`.
 
 ### What is open
 
-Nothing fails in SO17 or SO18, and these weaknesses remain:
+Nothing fails in SO21 or SO22, and these weaknesses remain:
 
-- The worst hold in sign-off, +4.3 ps at FF in the shift mode from
-  `scan_in[4]` to a lane 8 scan input, is 1.5 ps under the flow's own
-  shift-mode reading of the same database (+5.8 ps in `eco_shift`). The
-  input delay of that port counts from the mean clock arrival at the
-  registers; where the two readings part was not traced, and the shift
-  plan, which works on the flow's reading, saw nothing under its margin
-  (record *release-1.2*; F16 repeats it).
-- The ECO's route takes about as long for 171 nets (1,868 s in F15) as for
-  1,233 (2,204 s in F14), since the router's first iteration walks every
-  window of the die; a small ECO is small in what it changes, not in time
-  (record *eco-incremental*).
-- The repair at global route swapped 1,560 cells to a faster Vt and sized
-  up 281. The SLVT share rose from 18.0 to 20.4% (limit 35%), cell area by
-  7.45 um2, workload power from 57.5 to 57.8 mW and idle power from 11.8 to
-  12.3% of full load (record *release-1.2*); release 1.3 keeps the same
-  database.
+- Setup closes at +4.4 ps only through `eco_skew`, which clocks 35 groups of
+  registers later by 100 buffers, most of them along lane 1's accumulator.
+  Lane 1 is placed in a long strip through the channel between the bank
+  macros (see the picture), which makes its paths long, and the ECO's
+  repair, which estimates the nets it changes without parasitics, took its
+  worst path from -13.9 to -28.4 ps with pin swaps and the reroute (F17,
+  record *useful-skew*). Neither cause is mended. The skew stage's estimate
+  read +8.5 ps and its route gave back 4.1 ps.
+- The clock-pin slew at TT is 58.8 ps on `u_capture.last_addr[0]`, under
+  the specification's 60 ps by 1.2 ps (SO21); release 1.3 read 32.2 ps. The
+  cause was not traced.
+- The clk skew over the registers is 102.8 ps at SS by design of the skew
+  stage; the port registers' skew (19.2 ps) and the macros' (17.1 ps) are
+  not affected.
+- F18 continued F17's build folder from the `eco_skew` stage with the
+  committed flow; no `make signoff` of the release commit has run from a
+  fresh clone. The stages before `eco_skew` have the same inputs there, and
+  the flow has repeated itself byte for byte at 8 threads before (F15, F16).
+- The register block's start-strobe terms (`cap_arm`, `sweep_start` and
+  `search_start` counted as armed or busy) cannot be seen at the ports,
+  because the APB bridge serves one access per request; a mutant that drops
+  one would survive (record *capture-end*).
+- The ECO's route takes about as long for a few nets as for many, since the
+  router's first iteration walks every window of the die: 1,068 s for 398
+  nets in F17's ECO, 1,073 s for the 156 of `eco_skew` and 866 s for the 9
+  of `eco_pins`.
 - The `drc` check's draw never picks a window that lies mostly over a
-  black-box macro, in 116 draws over F07, F10, E05, E07 and the release 1.3
-  GDS. On the release 1.3 layout those 34 windows rest on the project's own
-  stand-in (`make drc-own`, W05), not on sign-off. This is a
-  limit of the `signoff` command; it cannot stand as a row in
-  `signoff/pending`, because a row must name a check under which something
-  fails, and `drc` passes.
-- The `rtl` check proves 4,575 of 5,053 registers; the other 478 compare
+  black-box macro. DRC_OPEN_SENTENCE This is a limit of the `signoff`
+  command; it cannot stand as a row in `signoff/pending`, because a row must
+  name a check under which something fails, and `drc` passes.
+- The `rtl` check proves 4,668 of 5,053 registers; the other 385 compare
   points rest on random simulation. The mutant check passes with five
-  survivors at the default seed (12, 90, 96, 106, 107) and nine more at
-  seeds 2 and 3, each with a reason and none with a test.
-- Eight west-edge pins of the abstract (`snap_i[2]`, `snap_i[7]`,
-  `snap_i[8]`, `snap_i[30]`, `snap_q[9]`, `snap_q[10]`, `snap_q[18]`,
-  `snap_q[28]`) lie 0.055 um from a neighbouring net's via, which meets the
-  rules of a minimum-width wire but not the wide-wire rule, so only a wire
-  of the pin's own width may land on them (run L03, integration guide).
+  survivors at the default seed (12, 90, 96, 106, 107), each with a reason
+  and none with a test.
 - `scan_en` and `test_mode` have no arc in the models, because the shift
   constraints hold them constant; their change between shift and capture
   belongs to the capture cycle, which is not timed.
 - The top-level trial judges DRC only in the four edge bands, and a new
-  marker only within 0.1 um of the block; eight M4.S.5 markers between two
-  top-level wires above the block are listed and not judged (I03). It reads
-  a run-time copy of the kit's technology LEF whose Pad-to-M9 via rule draws
-  40 nm cuts, because the kit's 32 nm cuts break the flow's deck. Its hold
-  figures come from a top without a clock tree and are not a top's.
+  marker only within 0.1 um of the block. It reads a run-time copy of the
+  kit's technology LEF whose Pad-to-M9 via rule draws 40 nm cuts, because
+  the kit's 32 nm cuts break the flow's deck. Its hold figures come from a
+  top without a clock tree and are not a top's.
 - The block's drop of 1.25% on VSS with the guide's feed leaves 0.75% of the
-  supply (4.7 mV) to the chip's grid down to the Pad crossings (U02).
+  supply (4.7 mV) to the chip's grid down to the Pad crossings (SO21).
 - The `eco_vt` and `eco_shift` stages pass their margins to
   `find_timing_paths -slack_max` in seconds, where the command takes the
   library's unit of ps, so they act only on paths below 0 ps and not below
-  their intended 6 and 2.5 ps. Their inputs in release 1.2 and 1.3 have no
-  path under the intended margins (+8.3 ps setup, +5.8 ps functional hold in
-  the flow's reading), so their results do not change, but the margins are
-  not in force.
+  their intended 6 and 2.5 ps. In F18, `eco_vt` saw -28.4 ps and found no
+  cell to swap, and `eco_shift` saw +5.3 ps, so neither result depends on it.
 - The SRAM macros have typical views only, timed with a 10% derate, so every
   figure through them is an estimate, and their power is the specification's
   figure.
-- The four bank macros differ in read-path setup slack by up to 113.3 ps
-  at SS (161.1 ps at the worst bank, F16), though each meets setup.
+- The four bank macros differ in read-path setup slack by up to 104.6 ps
+  at SS (132.3 ps at the worst bank, F18), though each meets setup.
+- Leakage recovery is not in the flow. `flow/eco_leakage.tcl` stays in the
+  tree outside the make rules and CI; it runs at commit 03918bf on a copy of
+  F15's `eco_shift` database (runs Z03 to Z06, record *leakage-recovery*),
+  and has not run on F18. The threshold plan in the plan's section on
+  thresholds is not followed by the flow either.
+
+### Release 1.4
+
+Release 1.4 is the layout of F18 at commit 16a3631 (record
+*release-1.4*). F17, `make signoff` of ba10c97 from a fresh clone with an
+empty build folder on 8 threads, missed setup by 28.4 ps and failed the
+top-level trial (SO19). F18 took F17's build folder on from the `eco_skew`
+stage with the flow of the release commit, then `make handoff`, sign-off,
+`make reports` and `make checks`. SO20 passed every check but `rebuilt`;
+with F18's views committed, SO21 ended in SIGNOFF PASS with 29 checks passed, `rebuilt` 11 of 11 and `goals` 3 of 3, and
+SO22 (`--release`) in SIGNOFF PASS with 31 checks passed, `faults` 6 of 6
+and `record` 20 of 20 (`runs/excerpts/so21_verdict.txt` and
+`so22_verdict.txt`). SO21 wrote the same figures to `runs/signoff.csv` as
+SO20. The commits after 16a3631 add records and documents only.
 
 ### Release 1.3
 
@@ -239,30 +288,6 @@ in SIGNOFF PASS with 29 checks passed, `rebuilt` 11 of 11 and `goals` 3 of
 the same 18 figures to `runs/signoff.csv` as SO15, so the file did not
 change. The commits from 1f0cce5 to 4740875 add records, documents and
 figures, and change no input of the flow, of the views or of the design.
-
-### After release 1.3
-
-The commits after 4740875 hold work toward leakage recovery that no `make
-signoff` has built yet, so they are not a release and the figures above
-stay those of 1f0cce5:
-
-- The flow's routed stages now read their parasitics before the
-  constraints, so a port budget counts from the register that sign-off
-  picks, and two-corner sessions time the FF library's 14 extra XOR, XNOR
-  and half-adder arcs. The flow then agrees with sign-off within 0.28 ps on
-  every endpoint of release 1.2's database (run K03; up to 10 ps apart
-  before, K02; record *flow-signoff-correlation*). Rerun from F15's inputs,
-  `eco_shift_plan` now plans one hold buffer on `scan_in[4]`, so the next
-  build will differ from release 1.3.
-- The plan's section on thresholds gives each unit and kind of cell its
-  starting threshold and the thresholds its repairs may use, from the
-  survey of run Z01; the flow does not follow it yet.
-- `flow/eco_leakage.tcl` is a leakage recovery stage for the routed
-  database after `eco_shift`, not yet in the make rules. On a copy of F15's
-  `eco_shift` database it took idle leakage at SS from 1.522 to 0.921 mW and
-  idle power to 9.9% of full load, with setup at +5.3 ps and hold unchanged
-  (runs Z03 to Z06, record *leakage-recovery*); sign-off and DRC have not
-  run on its result.
 
 ### Release 1.2
 
