@@ -1,4 +1,4 @@
-DRC over the whole die (runs D01 to D112, W01 to W05)
+DRC over the whole die (runs D01 to D125, W01 to W07)
 ======================================================
 
 The ``drc`` check of a sign-off run draws 38 of the die's 187 windows of
@@ -266,14 +266,96 @@ Both reports are in ``runs/excerpts/r13_drc_cover.txt``. The seeds took
 F16's GDS differs from this one only in its 193 date records (BGNLIB and
 BGNSTR), so the cover holds for the release build's layout.
 
+F18's layout (runs D113 to D125, W06 and W07)
+----------------------------------------------
+
+F17 placed and routed the design afresh, and F18 adds the useful-skew and
+pin approach stages to it (record *useful-skew*), so the cover was run on
+F18's final GDS. D113 is the ``drc`` check with the default seed, as the
+whole sign-off run SO20 drew it on the same GDS. D114 to D125 are the twelve
+seeds, each ``signoff run signoff/cde.toml --only drc --seed K -j 2`` on a
+copy of F18's final GDS and database, three at a time.
+
+===== ======= ======== ============ ========== =========== =========
+run   seed    result   violations   stock      stock rules seconds
+                                    markers
+===== ======= ======== ============ ========== =========== =========
+D113  default pass     0            22,681     18          924
+D114  10      pass     0            23,921     16          694
+D115  13      pass     0            22,243     17          652
+D116  28      pass     0            22,366     17          678
+D117  55      pass     0            23,493     16          633
+D118  35      pass     0            23,387     14          680
+D119  16      pass     0            23,369     16          639
+D120  25      pass     0            22,898     17          643
+D121  14      pass     0            22,284     17          642
+D122  15      pass     0            22,178     16          644
+D123  30      pass     0            22,469     16          665
+D124  36      pass     0            22,280     17          665
+D125  59      pass     0            23,573     14          659
+===== ======= ======== ============ ========== =========== =========
+
+D113's time is that of SO20's ``drc`` check, which shared 5 cores with the
+other checks of the run. The seeds took 633 to 694 s each on 2 threads,
+less than half the time of D101 to D112 on as many threads. The windows
+and markers are much the same, so the difference is most likely the
+machine's lighter load.
+
+The stock markers differ from D100 to D112 in every run, by -1.6% (seed 28)
+to +1.1% (seed 36), and a run now breaks 14 to 18 stock rules where D100 to
+D112 broke 14 to 17. Together the thirteen runs break 18 stock rules, one
+more than the 17 of D100 to D112. The earlier runs' rule names were not
+kept, so which rule is new cannot be told from them. Both changes follow
+from the new layout rather than from the draw. Ten of the thirteen draws
+picked one to three windows other than those of the same seed on release
+1.3's GDS (the default seed drew window 166 instead of 13, and seed 35
+windows 125, 146 and 149 instead of 101, 172 and 181), but seeds 55, 14
+and 15 drew the same windows as then and still found 39 fewer, 14 more and
+41 fewer markers. Five rules
+are broken in some draws only (M1.S.4-5, LIG.SDT.S.8, LIG.LISD.S.7, M4.S.4
+and M5.S.5, with 1 to 24 distinct markers each), so a run's rule count
+depends on whether its windows hold one of them. None of their markers lies
+within 1 um of the die's edge. There, where the pin approach stage works,
+the draws found 14 M4.S.5 markers and one V5.M6.AUX.2 marker, two rules
+that every draw breaks across the core. The draws again cover 153 of the
+187 windows and leave out the same 34.
+
+W06 runs ``make drc-own`` on F18's GDS over those 34 windows, with D113 to
+D125 as the stock runs. It found no violation, between 460 and 615
+markers a window, all of the 18 stock rules, and the check passed in
+1,122 s on 2 decks::
+
+    Running /opt/orfs/flow/platforms/asap7/drc/asap7.lydrc on 34 of 187 windows of build/flow/final.gds, die 163.350 x 109.620 um; 18 stock rules from 13 runs
+    window 0 (0.00,0.00;9.61,9.97): 568 markers, 568 stock, 0 violations
+    ...
+    window 186 (153.74,99.65;163.35,109.62): 562 markers, 562 stock, 0 violations
+    PASS drc_own_windows 34 windows, 0 violations
+
+Fourteen windows hold as many markers as in W05 on release 1.3's GDS, and
+20 differ by 1 to 21 markers. These windows lie 75 to 90% over the macros,
+so the relayout has less in them to change than in the drawn ones.
+
+W07 is ``make drc-own-bad`` on the same GDS and stock runs. The planted M2
+bars in window 0 failed the check, beside the window's 568 stock markers::
+
+    window 0 (0.00,0.00;9.61,9.97): 569 markers, 568 stock, 1 violations
+      M2.S.1 at 4.804 5.028
+    FAIL drc_own_windows 1 violations in 1 windows
+    PASS drc-own-bad: the planted error in window 0 failed the check
+
+Both reports, with W07's lines, are in ``runs/excerpts/f18_drc_cover.txt``.
+W06 and W07 ran held to 4 cores (``taskset -c 0-3``), because the kit's
+deck asks for 8 threads.
+
 What is open
 ------------
 
-- Every window of the release 1.3 layout has been checked, 153 by the
-  sign-off ``drc`` check (D100 to D112) and 34 only by the project's own
-  stand-in (W05), because the check's draw never picks a window that lies
-  mostly over a black-box macro. The split was the same for release 1.2
-  (E07, F15; D87 to D99, W04) and release 1.1 (E05, F14; SO12, D75 to D86,
-  W03), and for release 1.0 (F12) it was 152 and 35 (D63 to D74, W02).
+- Every window of F18's layout has been checked, 153 by the sign-off
+  ``drc`` check (D113 to D125) and 34 only by the project's own stand-in
+  (W06), because the check's draw never picks a window that lies mostly
+  over a black-box macro. The split was the same for release 1.3 (F15's
+  database streamed with its pins on metal; D100 to D112, W05), release
+  1.2 (E07, F15; D87 to D99, W04) and release 1.1 (E05, F14; SO12, D75 to
+  D86, W03), and for release 1.0 (F12) it was 152 and 35 (D63 to D74, W02).
 - The macros themselves have no layout, so nothing inside their outlines is
   checked by either.
