@@ -450,5 +450,10 @@ Nothing fails, and these limits remain:
   The ``func`` constraints hold ``test_mode`` low, and the ``shift``
   constraints time the shift alone.
 - Every figure through the SRAM macros is an estimate (see *SRAM macros*).
-- DRC_INTEGRATION_SENTENCE
+- DRC has checked every one of the die's 187 windows of the released layout,
+  153 in the sign-off ``drc`` check (thirteen draws, D113 to D125) and the
+  34 that its draw never picks, which lie mostly over the macros, with the
+  project's own run of the same deck (run W06, record *drc-cover*). The
+  markers of rules that stock blocks also break (22,681 in SO21's windows)
+  are not judged.
 - ``scan_en`` and ``test_mode`` carry no arc (see *Timing models*).

@@ -272,7 +272,8 @@ F18's layout (runs D113 to D125, W06 and W07)
 F17 placed and routed the design afresh, and F18 adds the useful-skew and
 pin approach stages to it (record *useful-skew*), so the cover was run on
 F18's final GDS. D113 is the ``drc`` check with the default seed, as the
-whole sign-off run SO20 drew it on the same GDS. D114 to D125 are the twelve
+whole sign-off run SO21 drew it on the same GDS (SO20 drew the same windows
+and found the same 22,681 markers in 18 rules). D114 to D125 are the twelve
 seeds, each ``signoff run signoff/cde.toml --only drc --seed K -j 2`` on a
 copy of F18's final GDS and database, three at a time.
 
@@ -295,7 +296,7 @@ D124  36      pass     0            22,280     17          665
 D125  59      pass     0            23,573     14          659
 ===== ======= ======== ============ ========== =========== =========
 
-D113's time is that of SO20's ``drc`` check, which shared 5 cores with the
+D113's time is that of SO21's ``drc`` check, which shared 5 cores with the
 other checks of the run. The seeds took 633 to 694 s each on 2 threads,
 less than half the time of D101 to D112 on as many threads. The windows
 and markers are much the same, so the difference is most likely the

@@ -129,6 +129,9 @@ F18     2026-12-26   GDS            +4.4     0.0       +5.3      0        0     
 SO20    2026-12-26   sign-off       +4.4     0.0       +5.3      --       0     7,191    *release-1.4*
 SO21    2026-12-26   sign-off       +4.4     0.0       +5.3      --       0     7,191    *release-1.4*
 SO22    2026-12-26   release bars   +4.4     0.0       +5.3      --       0     7,191    *release-1.4*
+D113-25 2026-12-26   DRC windows    --       --        --        --       0     --       *drc-cover*
+W06     2026-12-26   own DRC        --       --        --        --       0     --       *drc-cover*
+W07     2026-12-26   own DRC (bad)  --       --        --        --       1     --       *drc-cover*
 ======= ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -238,3 +241,7 @@ useful-skew ECO on a copy of F17's build. F18 continues F17's build from the
 ``eco_skew`` stage with the release flow, SO20 is its sign-off run, SO21
 its sign-off run with the views committed and SO22 the release run on the
 same build and commit.
+D113 to D125 are the ``drc`` check with the default seed, as SO21 drew it,
+and with the twelve seeds on F18's GDS, W06 the project's DRC stand-in on
+the 34 windows that no draw picked, and W07 the same check with a planted
+M2 error, which it fails.

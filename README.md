@@ -86,7 +86,7 @@ the run table is `runs/table.rst`.
 | lane-control fanout | at most 24 sinks | 22 at most; 80 clones inside their lanes | F18 (`make reports`) | met |
 | clock insertion and skew | reported (no target) | clk at SS 297.5 to 400.3 ps, skew 102.8 ps over 4,715 pins, of which the skew buffers of `eco_skew` make the late end on purpose; 19.2 ps over the 83 port registers; pclk skew 4.8 ps; clk at FF 166.8 to 226.2 ps | F18 (`make reports`) | reported |
 | clocks | clock-pin slew at TT at most 60 ps, port skew | 58.8 ps worst clock-pin slew at TT (`u_capture.last_addr[0]`); port skew 11.3 ps on clk at SS against 44.4 | SO21 | met |
-| DRC | no error class beyond a stock block's, over the whole die | none; 22,681 markers of rules that stock blocks also break, not judged (SO20). DRC_COVER_FIGURE | SO21, DRC_COVER_RUNS | met |
+| DRC | no error class beyond a stock block's, over the whole die | none; 22,681 markers of rules that stock blocks also break, not judged (SO21). All 187 windows checked on F18's layout: 153 drawn by thirteen runs of the `drc` check (D113 to D125), each passing, and the 34 that the draw never picks by the project's own stand-in, 0 violations (W06) | SO21, D113 to D125, W06 | met; 34 windows by the own check (see *What is open*) |
 | LVS, routing, grid | clean | clean; antenna not applicable (the kit states no antenna rules) | SO21 | met |
 | netlist against RTL | equal | final equal to synthesized (`equiv`); 4,668 of 5,053 registers proved equal to the RTL, 0 differences in 64 random runs of 20,000 cycles (`rtl`) | SO21 | met |
 | testbench | every run passes, 90% coverage | 12 of 12 runs on the synthesized and final netlists; lines 99.2%, branches 97.9%; mutants 29 of 30 and 16 of 20 (control) | SO21 | met |
@@ -229,7 +229,7 @@ Nothing fails in SO21 or SO22, and these weaknesses remain:
   nets in F17's ECO, 1,073 s for the 156 of `eco_skew` and 866 s for the 9
   of `eco_pins`.
 - The `drc` check's draw never picks a window that lies mostly over a
-  black-box macro. DRC_OPEN_SENTENCE This is a limit of the `signoff`
+  black-box macro. On F18's layout those 34 windows rest on the project's own stand-in (`make drc-own`, W06, record *drc-cover*), not on sign-off. This is a limit of the `signoff`
   command; it cannot stand as a row in `signoff/pending`, because a row must
   name a check under which something fails, and `drc` passes.
 - The `rtl` check proves 4,668 of 5,053 registers; the other 385 compare
