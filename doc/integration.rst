@@ -156,9 +156,9 @@ insertion arcs are the same, and each is the pessimistic value for its own
 check: setup takes the late data path against the early capture clock, and
 hold the early data path against the late clock. OpenSTA reads setup
 checks from the ``-max`` library and hold checks from the ``-min`` one. At
-FF the early clock-to-output of ``res_valid`` is 233.3 ps against 267.0 ps
-late, a spread of 33.7 ps that a late-only model would hide from your hold
-check (run N02).
+FF the early clock-to-output of ``res_valid`` is 234.1 ps against 268.2 ps
+late, a spread of 34.1 ps that a late-only model would hide from your hold
+check (F18, ``make handoff``).
 
 Propagate the clocks that reach the block. With an ideal clock OpenSTA
 takes the model's insertion arcs out of its clock-to-output.
