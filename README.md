@@ -256,6 +256,12 @@ Nothing fails in SO21 or SO22, and these weaknesses remain:
   figure.
 - The four bank macros differ in read-path setup slack by up to 104.6 ps
   at SS (132.3 ps at the worst bank, F18), though each meets setup.
+- `make views-excerpt RUN=f18 SIGNOFF_RUN=so21` stops with "sign-off lists
+  no setup slack for apb_paddr[8]": sign-off lists one path an endpoint, and
+  in F18 no endpoint's worst setup path starts at that port, so the
+  excerpt's fixed list of ports needs another APB input. The excerpt of
+  release 1.3 (64 of 64 arcs against SO17) was not repeated; the models
+  passed `make handoff`'s own checks and the top-level trial.
 - Leakage recovery is not in the flow. `flow/eco_leakage.tcl` stays in the
   tree outside the make rules and CI; it runs at commit 03918bf on a copy of
   F15's `eco_shift` database (runs Z03 to Z06, record *leakage-recovery*),
