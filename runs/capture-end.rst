@@ -69,17 +69,16 @@ survivors as before, none in the changed lines.
 Changes planted by hand in the mended lines, outside the mutant check's
 draw:
 
-===================================================== ===================================
-change                                                ``edges``
-===================================================== ===================================
-``cap_done`` dropped from ``CAP_BUSY``                fails (the 0xB case)
-``sweep_done`` dropped from ``SWEEP_BUSY``            fails (``INT_STATUS`` at offset 193)
-``STATUS`` bit 1 from ``cap_busy`` alone              fails (``STATUS 00000000``)
-``ARM`` check back to ``cap_armed | cap_busy``        fails (the 0xB case)
-run check back to ``sweep_busy``                      fails (``SEARCH`` taken while busy)
-``cap_arm``, ``sweep_start`` or ``search_start``      passes
-dropped
-===================================================== ===================================
+======================================================== ====================================
+change                                                   ``edges``
+======================================================== ====================================
+``cap_done`` dropped from ``CAP_BUSY``                   fails (the 0xB case)
+``sweep_done`` dropped from ``SWEEP_BUSY``               fails (``INT_STATUS`` at offset 193)
+``STATUS`` bit 1 from ``cap_busy`` alone                 fails (``STATUS 00000000``)
+``ARM`` check back to ``cap_armed | cap_busy``           fails (the 0xB case)
+run check back to ``sweep_busy``                         fails (``SEARCH`` taken while busy)
+``cap_arm``, ``sweep_start`` or ``search_start`` dropped passes
+======================================================== ====================================
 
 The last row cannot fail at the ports (see *Fix*), so a mutant of those
 terms, if the draw picks one, is equivalent at the ports and stays a

@@ -40,31 +40,31 @@ Runs
 - SO20 passed 28 checks and failed ``rebuilt`` alone, which held release
   1.3's committed views to F18's. The views were then copied from F18's
   ``build/handoff`` into ``views/`` and committed.
-- SO21 is ``signoff run signoff/cde.toml -j 8 --record`` on F18's build at
+- SO21 is ``signoff run signoff/cde.toml -j 5 --record`` on F18's build at
   the release commit, and SO22 ``signoff run signoff/cde.toml --release``
   on the same build and commit, with its own output folder.
 
 Figures
 -------
 
-======================== ================= =================
-figure                   release 1.3 (F16) release 1.4 (F18)
-======================== ================= =================
-setup at SS              +8.3 ps           +4.4 ps
-hold, worst              +4.3 ps (shift FF) +5.3 ps (FF)
-synthesized cells        47,112            47,128
-routed cells             52,653            53,813
-cell area                7,102.5 um2       7,190.8 um2
-SLVT share               20.4%             20.7%
-power, workload          57.8 mW           58.0 mW
-idle power               12.3%             12.4%
-IR drop VDD / VSS        1.12% / 1.25%     1.11% / 1.25%
-round overhead           291 (idle bus)    297 (back to back)
-scan flops in chains     4,799             4,794
-clk skew at SS           42.0 ps           102.8 ps
-clock-pin slew at TT     32.2 ps           58.8 ps
-stock DRC markers        22,498            22,681
-======================== ================= =================
+======================== =================== ===================
+figure                   release 1.3 (F16)   release 1.4 (F18)
+======================== =================== ===================
+setup at SS              +8.3 ps             +4.4 ps
+hold, worst              +4.3 ps (shift FF)  +5.3 ps (FF)
+synthesized cells        47,112              47,128
+routed cells             52,653              53,813
+cell area                7,102.5 um2         7,190.8 um2
+SLVT share               20.4%               20.7%
+power, workload          57.8 mW             58.0 mW
+idle power               12.3%               12.4%
+IR drop VDD / VSS        1.12% / 1.25%       1.11% / 1.25%
+round overhead           291 (idle bus)      297 (back to back)
+scan flops in chains     4,799               4,794
+clk skew at SS           42.0 ps             102.8 ps
+clock-pin slew at TT     32.2 ps             58.8 ps
+stock DRC markers        22,498              22,681
+======================== =================== ===================
 
 SO21 and SO22
 -------------
