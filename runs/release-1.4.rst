@@ -36,7 +36,16 @@ Runs
   checks``. Every stage before ``eco_skew`` has the same inputs at the
   release commit as at ba10c97, so a fresh ``make signoff`` would build the
   same databases up to there if the flow repeats itself, as F16 repeated F15
-  byte for byte. No such run was made.
+  byte for byte.
+- F19 is ``make flow-gds THREADS=8`` of commit 16a3631 from a fresh clone
+  with an empty build folder, run to check that claim. Every database it
+  wrote, from the synthesized netlist through ``detail_route``, ``eco``,
+  ``eco_skew``, ``eco_pins`` and ``fill`` to ``final.odb``, ``final.def``
+  and ``final.v``, is the same file as F18's, byte for byte, and its SPEF
+  files differ only in their date line. Its GDS has the same length as
+  F18's and differs in 1,104 bytes, which fits its date records; it was not
+  compared record by record. F19 took 1 hour 51 minutes to the GDS; its
+  views, sign-off, reports and checks were not run.
 - SO20 passed 28 checks and failed ``rebuilt`` alone, which held release
   1.3's committed views to F18's. The views were then copied from F18's
   ``build/handoff`` into ``views/`` and committed.

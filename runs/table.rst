@@ -132,6 +132,7 @@ SO22    2026-12-26   release bars   +4.4     0.0       +5.3      --       0     
 D113-25 2026-12-26   DRC windows    --       --        --        --       0     --       *drc-cover*
 W06     2026-12-26   own DRC        --       --        --        --       0     --       *drc-cover*
 W07     2026-12-26   own DRC (bad)  --       --        --        --       1     --       *drc-cover*
+F19     2026-12-26   GDS            +4.4     0.0       +5.3      0        0     7,191    *release-1.4*
 ======= ============ ============== ======== ========= ========= ======== ===== ======== =====================
 
 Run S01 is the first synthesis of the full RTL at ``LANES`` 8, and S02 the
@@ -245,3 +246,5 @@ D113 to D125 are the ``drc`` check with the default seed, as SO21 drew it,
 and with the twelve seeds on F18's GDS, W06 the project's DRC stand-in on
 the 34 windows that no draw picked, and W07 the same check with a planted
 M2 error, which it fails.
+F19 is ``make flow-gds`` of the release commit from a fresh clone, which
+repeats F18's final database byte for byte.

@@ -217,9 +217,12 @@ Nothing fails in SO21 or SO22, and these weaknesses remain:
   stage; the port registers' skew (19.2 ps) and the macros' (17.1 ps) are
   not affected.
 - F18 continued F17's build folder from the `eco_skew` stage with the
-  committed flow; no `make signoff` of the release commit has run from a
-  fresh clone. The stages before `eco_skew` have the same inputs there, and
-  the flow has repeated itself byte for byte at 8 threads before (F15, F16).
+  committed flow. F19, `make flow-gds` of the release commit from a fresh
+  clone on 8 threads, built the same final database, DEF and netlist as F18,
+  byte for byte, and every database before them; its GDS differs only in
+  1,104 bytes, which fits its date records (record *release-1.4*). Its views,
+  sign-off, reports and checks were not run, so no whole `make signoff` of
+  the release commit has run from a fresh clone.
 - The register block's start-strobe terms (`cap_arm`, `sweep_start` and
   `search_start` counted as armed or busy) cannot be seen at the ports,
   because the APB bridge serves one access per request; a mutant that drops
