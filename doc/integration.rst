@@ -386,7 +386,7 @@ The chains hold 4,794 flops, and the longest takes 337 shift cycles. To
 shift, drive ``test_mode`` and ``scan_en`` high and run both clocks at 5 ns.
 ``test_mode`` takes the reset synchronizers out of the reset paths, so
 ``rst_n`` and ``presetn`` reach the flops directly. ``scan_en`` selects the
-scan input of every flop and opens every clock gate. In operation both must
+scan input of every scan flop and opens every clock gate. In operation both must
 be held low.
 
 SRAM macros

@@ -260,8 +260,9 @@ overhead*). A sweep of a block of ``len`` beats takes 32 ``len`` + 165 cycles,
 from the ``pclk`` edge that samples the setup phase of its ``CTRL`` write to
 the ``clk`` edge at which ``SWEEP_BUSY`` falls and ``SWEEP_DONE`` rises. It
 can take one cycle more, depending on when the write's request reaches the
-``clk`` domain. The count is derived in the plan (section *Sweep time*) and
-was measured in run M03.
+``clk`` domain, and up to six more when its setup phase directly follows
+another forwarded access. The count is derived in the plan (section *Sweep
+time*); run M03 measured it on writes that followed an idle ``pclk`` cycle.
 
 A hypothesis h filters frequencies up to about ``h T / 2^16`` cycles per
 sample. Above ``h = 2^15 / T`` the chirp sweeps past the band, so keep the
